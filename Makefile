@@ -146,4 +146,5 @@ clean:
 
 # Scan stitching, clock tree, routing and sign-off stages
 -include flow/scan.mk
+-include flow/bist.mk
 -include flow/backend.mk

@@ -56,6 +56,10 @@ check chains make check-stitch
 check shift make shift-sim
 check shift_fault make shift-sim-cut
 
+# Run the March test through the TAP on the stitched netlist, also with a stuck macro bit
+check bist make bist-sim BIST_NETLIST=build/layout/stitch.v
+check bist_fault make bist-sim-fault BIST_NETLIST=build/layout/stitch.v
+
 # See every control output known after reset, and the check fail on a cut reset
 check reset make reset-sim
 
