@@ -86,15 +86,15 @@ The testbench has twelve runs, the most that sign-off allows, and each ends with
    * - ``+test=random +seed=2``
      - The same set with another pattern of stalls and order.
    * - ``+test=reset_core``
-     - A 16-cycle core reset while a burst is half delivered, then a long one with APB and TAP accesses inside it. ``STATUS`` must end in ``apb_pslverr``, the other domains must answer, and a command and a template waiting from the first cycle after release must be taken.
+     - A 16-cycle core reset while a burst is half delivered, then a long one with APB and TAP accesses inside it. ``STATUS`` must end in ``apb_pslverr``, the other domains must answer, and a command and a template waiting from the first cycle after release must be taken. A third reset comes in test mode while a prediction beat waits for ``pred_ready``, and every handshake output must be low from the second edge at which ``rst_n`` is seen low.
    * - ``+test=reset_apb``
      - An APB reset in the access phase of a read while CUs run. The registers return to their reset values, ``cmd_ready`` stays low while ``CTRL.ENABLE`` is 0, the accepted CUs complete, and an access in the first cycle after release completes.
    * - ``+test=reset_tap``
      - A TAP reset in the middle of a BYPASS shift and another during a BIST run, while CUs run. IDCODE is selected after each, the BIST run is aborted, ``BIST_CTRL`` is clear, and the CUs go on.
    * - ``+test=trst_stopped``
-     - ``trst_n`` pulsed and released with ``tck`` stopped. TMS 0, 1, 1, 0, 0 from the first edge must reach Shift-IR and capture ``0001``. A second reset with BYPASS loaded must select IDCODE. One CU follows.
+     - ``trst_n`` pulsed and released with ``tck`` stopped. TMS 0, 1, 1, 0, 0 from the first edge must reach Shift-IR and capture ``0001``. A second reset with BYPASS loaded must select IDCODE. Then BYPASS is loaded with Pause-IR in the middle of the shift, an Update-IR straight from Capture-IR must select IDCODE, IDCODE is read in two halves around Pause-DR, and an Update-DR straight from Capture-DR must leave ``BIST_CTRL`` as it was. One CU follows.
    * - ``+test=bist``
-     - The March test on all twelve macros through the TAP. ``BIST_CTRL`` captures its own value, ``BUSY`` is seen, ``DONE`` does not come before 5,120 cycles, ``PASS`` is set with no ``FAIL`` bit, ``BIST_ADDR`` reads 0 and clearing ``RUN`` clears ``DONE``. The first request comes while a CU is still fetching its windows, and the run must wait for it; a second request comes behind the next CU. The six CUs of the ``obmc_far`` set follow.
+     - The March test on all twelve macros through the TAP. ``BIST_CTRL`` captures its own value, ``BUSY`` is seen, ``DONE`` does not come before 5,120 cycles, ``PASS`` is set with no ``FAIL`` bit, ``BIST_ADDR`` reads 0 and clearing ``RUN`` clears ``DONE``. The first request comes while a CU is still fetching its windows, and the run must wait for it; a second request comes behind the next CU. A third request waits behind a CU whose prediction is held back, and clearing ``RUN`` there must leave ``DONE`` and ``BUSY`` at 0 and the CU intact. With the core idle, a whole run is timed by ``tpl_ready``, and the next run is aborted by ``trst_n`` six cycles before that end. The remaining CUs of the ``obmc_far`` set follow.
    * - ``+test=obmc_far``
      - The ``obmc_far`` set, with neighbor vectors 10 to 60 samples from the CU's own, and left-boundary sums on and just below a rounding step.
    * - ``+test=tm_ties``
@@ -108,7 +108,7 @@ These checks run in each cycle of all twelve runs:
 
 - each prediction beat equals the model's, and no beat is lost, repeated or changed before ``pred_ready``
 - ``wb_out`` equals ``wb_in`` of two ``clk`` edges earlier
-- no handshake output is high at a ``clk`` edge from the fourth at which ``rst_n`` is seen low to the fourth at which it is seen high again
+- no handshake output is high at a ``clk`` edge from the fourth at which ``rst_n`` is seen low to the fourth at which it is seen high again, or in test mode from the second at which it is seen low
 - ``apb_pready`` is low over the same ``pclk`` edges of an APB reset, and high in any access phase outside one
 - ``tap_tdo`` changes only at a rising edge of ``tck`` and is low outside Shift-IR and Shift-DR
 - ``cmd_ready`` is low during a BIST run and while ``CTRL.ENABLE`` is 0
@@ -175,7 +175,7 @@ The scan shift and BIST simulations need the routed netlist with its chains stit
 Gaps
 ----
 
-No run injects a fault into a macro. The ``FAIL`` bits and ``BIST_ADDR`` are therefore checked only with their fault-free values and by mutants. No run resets the core during a BIST run or clears ``RUN`` in mid-run, and no run changes ``MASK`` while ``RUN`` stays 1. The workload's picture is 96x64 samples, and several of its CUs touch the border and need fewer read beats than a CU inside a large picture. Its ``stream_cycles`` is therefore lower than such a stream would give.
+No run injects a fault into a macro. The ``FAIL`` bits and ``BIST_ADDR`` are therefore checked only with their fault-free values and by mutants. No run resets the core during a BIST run, clears ``RUN`` while the March test itself runs, or changes ``MASK`` while ``RUN`` stays 1. The ``trst_n`` abort at the end of a run in ``+test=bist`` reaches the abort of the last compares, but its results at the ports are the same as those of a run that completes and is cleared at once, so no check tells the two apart. The workload's picture is 96x64 samples, and several of its CUs touch the border and need fewer read beats than a CU inside a large picture. Its ``stream_cycles`` is therefore lower than such a stream would give.
 
 Mutant survivors
 ----------------
@@ -201,3 +201,43 @@ The mutant check of commit 4a4ef9e catches 26 of 30 mutants over all modules and
      - About two extra matching reads per refinement; ``stream_cycles`` grows from 1,409 to 1,411 and no data changes.
    * - ``u_window_fetch.write_last_beat[0]`` stuck at 1
      - One extra padding write per odd window row, to a word rewritten later or never read; ``stream_cycles`` grows from 1,409 to 1,580. No bound that the design meets would catch it.
+
+Coverage
+--------
+
+Sign-off measures the line and branch coverage of the RTL over the twelve runs together, with every instance of a module counted as one. The figures below were made with:
+
+.. code-block:: sh
+
+   signoff run signoff/inter_pred.toml -j 4 --only coverage --out build/coverage_work/run4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Covered
+     - Figure
+     - Required
+   * - lines
+     - 1,670 of 1,672
+     - 99.88%
+     - 90%
+   * - branches
+     - 720 of 721
+     - 99.86%
+     - 90%
+
+Sign-off leaves out 31 points in constant functions and in code that the parameters switch off. The one branch not reached records the first failing address of a macro in ``memory_bist`` (``if (new_fail[m])``, with the line below it). A faulty macro reaches it, so it is not excluded, but no macro model fails (see Gaps).
+
+An exclusion is written as a ``[[coverage.exclude]]`` table in ``signoff/inter_pred.toml`` with its reason, and must match a point that is not reached. There is one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Module
+     - Code
+     - Reason
+   * - ``interpolator``
+     - the lower clip of the vertical stage, ``scaled_y[i] < -18'sd32768``
+     - With 10-bit samples the most negative vertical sum over every pair of luma or chroma phases scales to -16,880, about half of -32,768, so only the upper clip can act. The clip stays because the datapath defines ``clip16`` on both sides.

@@ -8,10 +8,14 @@ design = "design.json"
 # paths are timed together there. Elsewhere every crossing is bounded.
 related_clocks = [["clk", "pclk", "tck"]]
 
+# The layout folder can be named on the command line (-D layout=FOLDER)
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/inter_pred.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes, functional first
 [[mode]]
@@ -161,3 +165,9 @@ scheme = "qualified"
 from = ["u_memory_bist.fail_q*", "u_memory_bist.fail_addr_q*", "u_memory_bist.pass_q*"]
 gated_by = ["u_tap_controller.u_done_sync.q*"]
 reason = "the BIST results hold from before DONE rises until RUN falls, and the TAP captures them only while the synchronized DONE is high"
+
+# Coverage
+[[coverage.exclude]]
+module = "interpolator"
+text = ["scaled_y[i] < -18'sd32768"]
+reason = "The lower clip of the vertical stage cannot be reached. With 10-bit samples the most negative vertical sum over every pair of luma or chroma phases scales to -16880, about half of -32768, so only the upper clip can act."
