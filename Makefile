@@ -20,12 +20,11 @@ export LAYOUT ?= build/layout
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # Floorplan
-# Repair, hold buffers and the clock tree add 8 to 24% to a scanned ASAP7 netlist's cell area by
-# routing, the more the further timing is missed. The low middle of that range is taken while the
-# core clock is met at placement.
+# The outline is fixed at RTL freeze. It gives the target utilization with the standard-cell area
+# measured after the clock tree and its repair (run 05 in runs/runs.rst), taps and macros.
 export UTILIZATION := 52
 export ASPECT_RATIO := 1.5
-export REPAIR_GROWTH := 1.15
+export CELL_AREA := 8738
 export NORTH_BAND := 20
 export EDGE_CLEARANCE := 14
 export CHANNEL_WIDTH := 12
@@ -49,7 +48,7 @@ export TIMING_MODES := func capture bist
 
 # Sum each stage's inputs
 # A stage runs again when the content of its scripts, inputs or settings changes, whatever the dates.
-FLOORPLAN_SETTINGS := DESIGN UTILIZATION ASPECT_RATIO REPAIR_GROWTH NORTH_BAND EDGE_CLEARANCE \
+FLOORPLAN_SETTINGS := DESIGN UTILIZATION ASPECT_RATIO CELL_AREA NORTH_BAND EDGE_CLEARANCE \
   CHANNEL_WIDTH MACRO_HALO TAP_DISTANCE SIGNAL_LAYERS WRITEBACK SCAN_ENABLE SCAN_EXEMPT TAP_INSTANCE
 PLACE_SETTINGS := PLACE_THREADS PLACE_DENSITY TIMING_MODES
 FLOORPLAN_INPUTS := $(NETLIST) $(CONSTRAINTS)/*.sdc flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl \

@@ -23,13 +23,14 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
   }
 }
-set grown_area [expr {($cell_area + $scan_area) * $::env(REPAIR_GROWTH)}]
-puts [format "Cells %.0f um2, scan flops add %.0f um2, repair and clock tree x%.2f give %.0f um2" \
-  $cell_area $scan_area $::env(REPAIR_GROWTH) $grown_area]
+puts [format "Cells %.0f um2, scan flops add %.0f um2, the clock tree and repair give %.0f um2" \
+  $cell_area $scan_area $::env(CELL_AREA)]
 puts [format "Macros %.0f um2" $macro_area]
+set grown_area $::env(CELL_AREA)
 
 # Size the core for the target utilization
-# The core is whole rows and sites, and an even row count keeps 1.5:1 exact. Taps depend on the
+# The core is whole rows and sites, and an even row count keeps 1.5:1 exact. The count is rounded to
+# the nearer even number, so the utilization lies within a row pair of the target. Taps depend on the
 # outline, so the outline is found again until it settles.
 set site_width 0.054
 set row_height 0.27
@@ -39,7 +40,7 @@ set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
 set tap_area 0.0
 for {set pass 0} {$pass < 4} {incr pass} {
   set core_area [expr {($grown_area + $macro_area + $tap_area) / $target}]
-  set rows [expr {2 * int(ceil(sqrt($core_area / $ratio) / $row_height / 2))}]
+  set rows [expr {2 * round(sqrt($core_area / $ratio) / $row_height / 2)}]
   set sites [expr {round($ratio * $rows * $row_height / $site_width)}]
   set width [expr {$sites * $site_width}]
   set height [expr {$rows * $row_height}]
@@ -166,7 +167,7 @@ proc fence_stage {name flops xlow xhigh ylow yhigh} {
   foreach inst $flops {
     $group addInst $inst
   }
-  puts [format "Fence %s: %d flops in (%.2f %.2f) (%.2f %.2f)" $name [llength $flops] $xlow $ylow $xhigh $yhigh]
+  puts [format "Fence %s: %d cells in (%.2f %.2f) (%.2f %.2f)" $name [llength $flops] $xlow $ylow $xhigh $yhigh]
 }
 
 # List the ports behind a net
@@ -201,6 +202,29 @@ foreach stage {first_stage second_stage} {
   if {[llength [set $stage]] != $bits} {
     error "found [llength [set $stage]] flops of the write-back $stage, expected $bits"
   }
+}
+
+# Add each stage's output inverters
+# The flops have only an inverted output, so synthesis put an inverter behind each. In the fence it
+# drives the link or the port from beside its flop, so that the bus crosses the fence edge once.
+proc output_inverters {flops} {
+  set found {}
+  foreach inst $flops {
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(INV|BUF)x} [[$sink getMaster] getName]]} {
+        lappend found $sink
+      }
+    }
+  }
+  return $found
+}
+foreach stage {first_stage second_stage} {
+  set inverters [output_inverters [set $stage]]
+  if {[llength $inverters] != $bits} {
+    error "found [llength $inverters] output inverters of the write-back $stage, expected $bits"
+  }
+  lappend $stage {*}$inverters
 }
 
 # Fence the stages at the ends of the row

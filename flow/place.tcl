@@ -5,8 +5,37 @@ source [file dirname [info script]]/setup.tcl
 set_thread_count $::env(PLACE_THREADS)
 set start [clock seconds]
 
+# Buffer the ports that meet logic
+# A port that drives or is driven by gates directly has no known cell at the boundary, so each gets a
+# buffer of its own. Ports that meet a repeater or a register already have one, and the clock ports are
+# left to the tree.
+set block [ord::get_db_block]
+proc meets_logic {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {![regexp {^(BUF|INV|HB[0-9]|SDF|DFF|TAPCELL)} [$master getName]] && ![$master isBlock]}]
+}
+set buffered 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$net getSigType] ne "SIGNAL" || [$term getName] in {clk pclk tck}} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {[meets_logic $iterm]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name [string map {[ _ ] {}} [$term getName]]_port -net_name [string map {[ _ ] {}} [$term getName]]_port
+    incr buffered
+  }
+}
+puts "Buffered $buffered ports that meet logic"
+
 # Place globally by timing
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 puts "Global placement done after [expr {[clock seconds] - $start}] s"
 
 # Repair slew, load and fanout

@@ -8,9 +8,12 @@ export LOCKUP_LATCH := DLLx1_ASAP7_75t_R
 # Clock that times the scan ports
 export SCAN_CLOCK := clk
 
+# Most cells that a chain's last flop may drive beside scan_out
+export SCAN_END_LOADS := 2
+
 # Sum the stitching inputs
 STITCH_INPUTS := $(LAYOUT)/place.sum $(CONSTRAINTS)/*.sdc flow/setup.tcl flow/scan_stitch.tcl
-STITCH_SETTINGS := SCAN_ENABLE SCAN_EXEMPT TAP_INSTANCE LOCKUP_LATCH SCAN_CLOCK
+STITCH_SETTINGS := SCAN_ENABLE SCAN_EXEMPT TAP_INSTANCE LOCKUP_LATCH SCAN_CLOCK SCAN_END_LOADS
 $(eval $(call content_sum,stitch,$(STITCH_INPUTS),$(STITCH_SETTINGS)))
 
 # Stitch the chains in placement order

@@ -212,6 +212,23 @@ if {[second_stage [lindex $sequence end 0]] ne ""} {
   error "the last chain ends on synchronizer stage [lindex $sequence end 0]"
 }
 
+# Count the cells that a flop's output drives
+# Scan inputs still share the nets of the data inputs before stitching, so they are not counted.
+proc functional_loads {name} {
+  set net [[[ord::get_db_block] findInst $name] findITerm QN]
+  set net [$net getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      dict set loads [[$iterm getInst] getName] 1
+    }
+  }
+  return [dict size $loads]
+}
+
 # Find the nets to reuse
 set scan_enable [$block findNet $::env(SCAN_ENABLE)]
 if {$scan_enable eq "NULL"} {
@@ -274,6 +291,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set run [linsert $run [expr {$index - 1}] $stage]
       }
     }
+  }
+
+  # Keep the chain off a loaded flop
+  # The last flop drives scan_out within half a core clock period beside its own loads, and a flop
+  # with a wide fanout cannot do that from far off. The nearest lightly loaded flop of the scan ports'
+  # domain ahead of it, outside any synchronizer, moves to the end.
+  set index [expr {[llength $run] - 1}]
+  while {$index >= 0 && ([functional_loads [lindex $run $index 0]] > $::env(SCAN_END_LOADS) ||
+                         [lindex $run $index 1] ne $scan_clock ||
+                         [second_stage [lindex $run $index 0]] ne "" ||
+                         [dict exists $stages [lindex $run $index 0]])} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "chain $chain has no lightly loaded flop to end on"
+  }
+  if {$index != [llength $run] - 1} {
+    set moved [lindex $run $index]
+    set run [concat [lreplace $run $index $index] [list $moved]]
+    puts "Chain $chain ends on [lindex $moved 0], moved from position [expr {$index + 1}]"
   }
 
   foreach element $run {

@@ -33,6 +33,11 @@ def setting(name):
     return value
 
 
+# Cells that pass one input on, as synthesis, repair and the clock tree insert them
+REPEATER = re.compile(r"^(BUF|INV|CKINVDC|HB[0-9])")
+INVERTER = re.compile(r"^(INV|CKINVDC)")
+
+
 def path_regexp(path):
     return path.replace("/", r"[./]")
 
@@ -202,8 +207,9 @@ class Layout:
 
 
 class Checker:
-    def __init__(self, layout, library, unstitched):
+    def __init__(self, layout, library, unstitched, stage):
         self.layout = layout
+        self.stage = stage
         self.library = library
         self.unstitched = unstitched
         self.failures = 0
@@ -281,8 +287,9 @@ class Checker:
 
     # Check the utilization
     def utilization(self):
-        # Repair, hold buffers and the clock tree still add a few points after placement, so the placed
-        # layout may stand up to 6 points under the target, never over it.
+        # The outline gives the target with the cell area after the clock tree. Repair, hold buffers and
+        # the clock tree still add a few points after placement, so the placed layout may stand up to 6
+        # points under the target, never over it. Routing adds more, so a routed layout is only reported.
         target = float(setting("UTILIZATION"))
         low_x, low_y, high_x, high_y = self.core
         area = 0.0
@@ -299,9 +306,12 @@ class Checker:
             if component["status"] == "UNPLACED":
                 problems.append(f"{name} is not placed")
         value = 100.0 * area / ((high_x - low_x) * (high_y - low_y))
-        if value > target + 0.5 or value < target - 6.0:
-            problems.append(f"utilization {value:.1f}% lies outside {target - 6:.0f}% to {target + 0.5:.1f}%")
-        self.report("utilization", problems, f"{value:.1f}% of the core (target {target:.0f}% after the clock tree)")
+        low, high = {"placed": (target - 6.0, target + 0.5), "cts": (target - 0.5, target + 0.5),
+                     "routed": (0.0, 100.0)}[self.stage]
+        if not low <= value <= high:
+            problems.append(f"utilization {value:.1f}% lies outside {low:.1f}% to {high:.1f}%")
+        self.report("utilization", problems,
+                    f"{value:.1f}% of the core after {self.stage} stage (target {target:.0f}% after the clock tree)")
 
     # Check the macros
     def macros(self):
@@ -461,15 +471,18 @@ class Checker:
         self.report("write-back fences", problems, f"WB1 and WB2 hold {len(first)} and {len(second)} flops")
 
     def ports_behind(self, net):
-        # List the ports behind a net
-        if net is None:
-            return []
-        ports = [pin for instance, pin in self.layout.nets[net] if instance == "PIN"]
-        for instance, pin in self.layout.nets[net]:
-            master = self.layout.components.get(instance, {}).get("master", "")
-            if re.match(r"^(BUF|INV)x", master) and pin in self.library.outputs[master]:
-                source = self.pin_nets[instance].get("A")
-                ports += [port for where, port in self.layout.nets.get(source, []) if where == "PIN"]
+        # List the ports behind a net and its repeaters
+        ports = []
+        for _ in range(64):
+            if net is None:
+                break
+            ports += [pin for instance, pin in self.layout.nets[net] if instance == "PIN"]
+            driver = next((instance for instance, pin in self.layout.nets[net]
+                           if instance != "PIN" and REPEATER.match(self.layout.components[instance]["master"])
+                           and pin in self.library.outputs[self.layout.components[instance]["master"]]), None)
+            if driver is None:
+                break
+            net = self.pin_nets[driver].get("A")
         return ports
 
     # Check the pin sides
@@ -599,8 +612,8 @@ class Checker:
             nets[net] = inverted
             for instance, pin in self.layout.nets.get(net, []):
                 master = self.layout.components.get(instance, {}).get("master", "")
-                if re.match(r"^(BUF|INV)x", master) and pin == "A":
-                    pending.append((self.pin_nets[instance].get("Y"), inverted ^ master.startswith("INV")))
+                if REPEATER.match(master) and pin == "A":
+                    pending.append((self.pin_nets[instance].get("Y"), inverted ^ bool(INVERTER.match(master))))
         return nets
 
     def source(self, net):
@@ -609,13 +622,14 @@ class Checker:
         inverted = 0
         for _ in range(64):
             driver = next(((where, pin) for where, pin in self.layout.nets.get(net, [])
-                           if where != "PIN" and re.match(r"^(BUF|INV|TIE)", self.layout.components[where]["master"])
+                           if where != "PIN" and (REPEATER.match(self.layout.components[where]["master"])
+                                                  or self.layout.components[where]["master"].startswith("TIE"))
                            and pin in ("Y", "H", "L")), None)
             if driver is None:
                 break
             if driver[1] in ("H", "L"):
                 return driver[1], inverted
-            inverted ^= self.layout.components[driver[0]]["master"].startswith("INV")
+            inverted ^= bool(INVERTER.match(self.layout.components[driver[0]]["master"]))
             net = self.pin_nets[driver[0]].get("A")
         return net, inverted
 
@@ -673,6 +687,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed layout to the floorplan and scan targets.")
     parser.add_argument("layout", help="placed DEF")
     parser.add_argument("--unstitched", action="store_true", help="accept a layout whose chains are not stitched yet")
+    parser.add_argument("--stage", choices=("placed", "cts", "routed"), default="placed",
+                        help="flow stage of the layout, which sets the utilization window")
     arguments = parser.parse_args()
     try:
         platform = Path(setting("PLATFORM_DIR"))
@@ -682,7 +698,7 @@ def main():
         views = [platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
         views += [platform / "lef" / f"{master}.lef" for master in sorted(masters) if master.startswith("fakeram")]
         library = Library(views)
-        checker = Checker(layout, library, arguments.unstitched)
+        checker = Checker(layout, library, arguments.unstitched, arguments.stage)
         for check in (checker.outline, checker.utilization, checker.macros, checker.keepouts,
                       checker.pin_sides, checker.routing_layers, checker.scan):
             check()
