@@ -1,0 +1,138 @@
+# Clock tree, routing and final views
+
+.PHONY: cts route final timing-cts timing-final check-floorplan-cts check-floorplan-routed clock-report signoff
+
+BACKEND_THREADS ?= 8
+export BACKEND_THREADS
+export ROUTE_THREADS := $(BACKEND_THREADS)
+export REPAIR_MODES := func shift capture bist
+TIMING_CORNERS := slow fast
+
+# Clock tree
+# The skew bound leaves room for the macros' lead and the routing. The slew aim is well inside the
+# clock pins' limit.
+export CTS_MAX_SKEW := 30
+export CTS_MAX_SLEW := 60
+export CLOCK_BALANCE_WINDOW := 10
+export MACRO_CLOCK_LEAD := 30
+
+# Repair margins
+export SETUP_MARGIN := 10
+export HOLD_MARGIN := 5
+
+# Routing
+export CLOCK_LAYERS := M4-M7
+# The lower layers keep the platform's reserve of a quarter of their tracks for pin access. M5 to M7
+# reach no cell pins, so they keep less, which lets the write-back bus and the fill data share the
+# north band.
+export LAYER_ADJUSTMENTS := M2-M4 0.25 M5-M7 0.15
+# Each threshold's own fillers go beside its cells.
+export FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
+  $(cell)_ASAP7_75t_$(vt)))
+
+# Sum each stage's inputs
+BACKEND_SCRIPTS := flow/backend_setup.tcl
+CTS_INPUTS := $(LAYOUT)/stitch.sum $(CONSTRAINTS)/*.sdc $(BACKEND_SCRIPTS) flow/cts.tcl
+CTS_SETTINGS := BACKEND_THREADS REPAIR_MODES CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_BALANCE_WINDOW \
+  MACRO_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN MACRO_HALO
+ROUTE_INPUTS := $(LAYOUT)/cts.sum $(BACKEND_SCRIPTS) flow/route.tcl
+ROUTE_SETTINGS := BACKEND_THREADS REPAIR_MODES SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS \
+  LAYER_ADJUSTMENTS FILL_CELLS
+FINAL_INPUTS := $(LAYOUT)/route.sum $(BACKEND_SCRIPTS) flow/final.tcl scripts/gds_merge.py
+$(eval $(call content_sum,cts,$(CTS_INPUTS),$(CTS_SETTINGS)))
+$(eval $(call content_sum,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS)))
+$(eval $(call content_sum,final,$(FINAL_INPUTS),))
+
+# Build the clock trees and repair setup and hold
+cts: $(LAYOUT)/cts.odb
+
+$(LAYOUT)/cts.odb $(LAYOUT)/cts.def &: $(LAYOUT)/cts.sum | $(LAYOUT)/stitch.odb
+	@echo "Clock tree, log in $(LAYOUT)/cts.log"
+	CTS_INPUT=$(LAYOUT)/stitch.odb $(PNR_CMD) flow/cts.tcl > $(LAYOUT)/cts.log 2>&1 \
+	  || { tail -30 $(LAYOUT)/cts.log; exit 1; }
+	@grep -E '^(Took|Clock tree done|Mean arrival|Delayed|  u_.*ahead|worst slack|tns|Repair done)' $(LAYOUT)/cts.log
+
+# Route, repair on the global routes, and fill
+route: $(LAYOUT)/route.odb
+
+$(LAYOUT)/route.odb $(LAYOUT)/route.def $(LAYOUT)/congestion.rpt &: $(LAYOUT)/route.sum | $(LAYOUT)/cts.odb
+	@echo "Routing, log in $(LAYOUT)/route.log"
+	$(PNR_CMD) flow/route.tcl > $(LAYOUT)/route.log 2>&1 || { tail -30 $(LAYOUT)/route.log; exit 1; }
+	@grep -E '^(Global route done|Timing on|worst slack|tns|Repair done|Detailed route done|Fill done)|GRT-0018|DRT-0199' \
+	  $(LAYOUT)/route.log
+
+# Write the final database, DEF, netlist, constraints and parasitics, and stream the GDS
+final: $(LAYOUT)/final.gds
+
+$(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/final.spef &: $(LAYOUT)/final.sum \
+    | $(LAYOUT)/route.odb
+	@echo "Final views, log in $(LAYOUT)/final.log"
+	FINAL_INPUT=route $(PNR_CMD) flow/final.tcl > $(LAYOUT)/final.log 2>&1 || { tail -30 $(LAYOUT)/final.log; exit 1; }
+
+$(LAYOUT)/final.gds: $(LAYOUT)/final.def
+	@echo "GDS merge, log in $(LAYOUT)/gds.log"
+	python3 scripts/gds_merge.py $< $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --cells $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --empty 'fakeram.*' 2>&1 | tee $(LAYOUT)/gds.log
+
+# Time each stage by mode and corner, one corner a session
+define stage_timing
+timing-$(1): $(LAYOUT)/$(1).odb
+	@mkdir -p $(LAYOUT)/timing
+	@for mode in $(REPAIR_MODES); do for corner in $(TIMING_CORNERS); do \
+	  STAGE=$(1) MODE=$$$$mode CORNER=$$$$corner $(PNR_CMD) flow/timing.tcl \
+	    > $(LAYOUT)/timing/$(1)_$$$${mode}_$$$$corner.log 2>&1 & \
+	done; done; wait
+	@grep -h '^Summary' $(foreach mode,$(REPAIR_MODES),$(foreach corner,$(TIMING_CORNERS),$(LAYOUT)/timing/$(1)_$(mode)_$(corner).log))
+endef
+$(eval $(call stage_timing,cts))
+$(eval $(call stage_timing,final))
+
+# Hold the layout after the clock tree to the outline's utilization, and the routed one to the rest
+check-floorplan-cts: $(LAYOUT)/cts.def
+	python3 scripts/check_floorplan.py $< --stage cts
+
+check-floorplan-routed: $(LAYOUT)/final.def
+	python3 scripts/check_floorplan.py $< --stage routed
+
+# Measure skew and insertion delay at the port registers
+# A port register's clock must arrive within the tree's skew bound of its clock's mean arrival, which
+# the port budgets are taken from.
+export PORT_SKEW_LIMIT := $(CTS_MAX_SKEW)
+CORNER ?= slow
+clock-report: $(LAYOUT)/final.spef
+	STAGE=final CORNER=$(CORNER) $(PNR_CMD) flow/clock_report.tcl 2>&1 | tee $(LAYOUT)/clock_$(CORNER).log \
+	  | grep -E '^(clk|pclk|tck|  u_|CLOCK)'
+	@grep -q '^CLOCK PASS' $(LAYOUT)/clock_$(CORNER).log
+
+# Rebuild the layout and run the whole sign-off and the project's own checks on it
+signoff: $(LAYOUT)/final.gds $(LAYOUT)/congestion.rpt
+	bash scripts/signoff.sh
+
+# Write the hand-off views: GDS, LEF, netlist, parasitics, and a Liberty view and constraints for
+# every mode, one corner a session
+VIEWS ?= build/views
+export VIEWS
+.PHONY: views
+views: $(LAYOUT)/final.gds $(LAYOUT)/final.spef
+	@mkdir -p $(VIEWS)
+	cp $(LAYOUT)/final.gds $(LAYOUT)/final.v $(LAYOUT)/final.spef $(LAYOUT)/final.def $(VIEWS)/
+	echo 'read_db $(LAYOUT)/final.odb; write_abstract_lef -bloat_occupied_layers $(VIEWS)/inter_pred.lef' \
+	  > $(VIEWS)/lef.tcl
+	$(PNR_CMD) $(VIEWS)/lef.tcl > $(VIEWS)/lef.log 2>&1
+	@for mode in $(REPAIR_MODES); do for corner in $(TIMING_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner $(PNR_CMD) flow/views.tcl > $(VIEWS)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@ls $(VIEWS)
+
+# Draw the routed layout and the congestion map
+.PHONY: pictures-routed
+pictures-routed: $(LAYOUT)/final.def
+	PICTURE=layout PICTURE_INPUT=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit \
+	  flow/picture_routed.tcl > $(LAYOUT)/picture_final.log 2>&1
+	PICTURE=congestion PICTURE_INPUT=cts QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit \
+	  flow/picture_routed.tcl > $(LAYOUT)/picture_congestion.log 2>&1
+	@ls -la $(LAYOUT)/final.png $(LAYOUT)/congestion.png

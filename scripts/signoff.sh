@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Whole sign-off of the routed layout
+
+set -u
+cd "$(dirname "$0")/.."
+
+OUT=build/signoff_checks
+LAYOUT=${LAYOUT:-build/layout}
+mkdir -p $OUT
+passed=0
+failed=0
+failures=()
+
+# Record one check's verdict
+verdict() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name (log in $OUT/$name.log)"
+  fi
+}
+
+# Run a check with its log
+check() {
+  local name=$1
+  shift
+  echo "Running $name"
+  "$@" > "$OUT/$name.log" 2>&1
+  verdict "$name" $?
+}
+
+# Run the sign-off command on every mode
+echo "Running the sign-off command, log in $OUT/signoff.log"
+signoff run signoff/inter_pred.toml -j 4 > $OUT/signoff.log 2>&1
+grep -E "^(PASS|FAIL|OPEN|N/A)|^ +(fail|note)|SIGNOFF" $OUT/signoff.log
+# Only SIGNOFF PASS signs the layout off. An open verdict has every miss in signoff/pending.
+grep -q "^SIGNOFF PASS" $OUT/signoff.log
+verdict signoff $?
+
+# See the SLVT share of the routed netlist within its bound
+check slvt python3 scripts/slvt_share.py $LAYOUT/final.v
+
+# Hold the routed layout to the floorplan and scan targets, with the utilization after the clock tree
+check floorplan_routed make check-floorplan-routed
+check floorplan_cts make check-floorplan-cts
+
+# See no global-route overflow where the write-back bus runs
+check congestion python3 scripts/check_congestion.py $LAYOUT/congestion.rpt $LAYOUT/final.def
+
+# Measure skew and insertion delay at the port registers, one corner a session
+check clock_slow make clock-report CORNER=slow
+check clock_fast make clock-report CORNER=fast
+
+# Shift through every chain, run the March test through the TAP, and check the outputs after reset,
+# all on the routed netlist
+check shift make shift-sim SHIFT_NETLIST=$LAYOUT/final.v
+check bist make bist-sim BIST_NETLIST=$LAYOUT/final.v
+check reset make reset-sim RESET_NETLIST=$LAYOUT/final.v
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "Failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
