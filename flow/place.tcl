@@ -14,7 +14,7 @@ proc meets_logic {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {![regexp {^(BUF|INV|HB[0-9]|SDF|DFF|TAPCELL)} [$master getName]] && ![$master isBlock]}]
 }
-set buffered 0
+set port_buffers {}
 foreach term [$block getBTerms] {
   set net [$term getNet]
   if {[$net getSigType] ne "SIGNAL" || [$term getName] in {clk pclk tck}} {
@@ -27,15 +27,38 @@ foreach term [$block getBTerms] {
     }
   }
   if {$logic} {
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
-      -buffer_name [string map {[ _ ] {}} [$term getName]]_port -net_name [string map {[ _ ] {}} [$term getName]]_port
-    incr buffered
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name [string map {[ _ ] {}} [$term getName]]_port -net_name [string map {[ _ ] {}} [$term getName]]_port]
+    lappend port_buffers $buffer
   }
 }
-puts "Buffered $buffered ports that meet logic"
+puts "Buffered [llength $port_buffers] ports that meet logic"
+
+# Keep the port buffers through repair
+# Timing repair would otherwise take them out again where the port's path is short of time.
+set_dont_touch $port_buffers
+
+# Thin out the north band
+# The band's cells hold the AXI registers and the window fill, whose pins crowd the lower layers where
+# the write-back bus also runs. Global placement fills the band to half at most. The blockage is then
+# taken away, since legalization would count the taps under it as faults.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+  }
+}
+set west [[lindex [[$block findRegion WB1] getBoundaries] 0] xMax]
+set east [[lindex [[$block findRegion WB2] getBoundaries] 0] xMin]
+set band [lmap value [list $west [expr {$row_top + $::env(MACRO_HALO) * $dbu}] $east [[$block getCoreArea] yMax]] \
+  {expr {$value / double($dbu)}}]
+set band_blockage [create_blockage -region $band -max_density $::env(BAND_DENSITY)]
+puts [format "North band (%.2f %.2f) (%.2f %.2f) at most %d%% full in global placement" {*}$band $::env(BAND_DENSITY)]
 
 # Place globally by timing
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+odb::dbBlockage_destroy $band_blockage
 puts "Global placement done after [expr {[clock seconds] - $start}] s"
 
 # Repair slew, load and fanout

@@ -33,9 +33,9 @@ check() {
   verdict "$name" $?
 }
 
-# Start the testbench, coverage of the draw and mutants beside the layout
-echo "Running function (lock, design, bench, mutants) in the background"
-signoff run signoff/inter_pred.toml -j 6 --only lock,design,bench,mutants --out $CI/function \
+# Start the testbench, its coverage and mutants beside the layout
+echo "Running function (lock, design, bench, coverage, mutants) in the background"
+signoff run signoff/inter_pred.toml -j 6 --only lock,design,bench,coverage,mutants --out $CI/function \
   > $CI/function.log 2>&1 &
 function_pid=$!
 

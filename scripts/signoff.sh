@@ -34,14 +34,6 @@ check() {
   verdict "$name" $?
 }
 
-# Run the sign-off command on every mode
-echo "Running the sign-off command, log in $OUT/signoff.log"
-signoff run signoff/inter_pred.toml -j 4 > $OUT/signoff.log 2>&1
-grep -E "^(PASS|FAIL|OPEN|N/A)|^ +(fail|note)|SIGNOFF" $OUT/signoff.log
-# Only SIGNOFF PASS signs the layout off. An open verdict has every miss in signoff/pending.
-grep -q "^SIGNOFF PASS" $OUT/signoff.log
-verdict signoff $?
-
 # See the SLVT share of the routed netlist within its bound
 check slvt python3 scripts/slvt_share.py $LAYOUT/final.v
 
@@ -61,6 +53,14 @@ check clock_fast make clock-report CORNER=fast
 check shift make shift-sim SHIFT_NETLIST=$LAYOUT/final.v
 check bist make bist-sim BIST_NETLIST=$LAYOUT/final.v
 check reset make reset-sim RESET_NETLIST=$LAYOUT/final.v
+
+# Run the sign-off command on every mode, after the project's own checks
+echo "Running the sign-off command, log in $OUT/signoff.log"
+signoff run signoff/inter_pred.toml -j 4 > $OUT/signoff.log 2>&1
+grep -E "^(PASS|FAIL|OPEN|N/A)|^ +(fail|note)|SIGNOFF" $OUT/signoff.log
+# Only SIGNOFF PASS signs the layout off. An open verdict has every miss in signoff/pending.
+grep -q "^SIGNOFF PASS" $OUT/signoff.log
+verdict signoff $?
 
 echo
 if [ "$failed" -ne 0 ]; then
