@@ -108,7 +108,7 @@ check-floorplan-fault: $(LAYOUT)/place.def
 
 # Check that no control output is unknown after reset, in four states with tck stopped
 # The netlist's LVT and SLVT cells are simulated by the RVT models of the same function. A copy
-# whose TDO register has lost trst_n must fail.
+# whose TDO register has lost its clear must fail.
 RESET_NETLIST ?= $(NETLIST)
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 RESET_SIM = $(call GATE_SIM_CMD,reset_tb,$(CELL_MODELS),-f tests/reset/files.f)
@@ -117,7 +117,7 @@ reset-sim: $(RESET_NETLIST)
 	@mkdir -p build/reset
 	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(RESET_NETLIST) > build/reset/netlist.v
 	$(RESET_SIM) build/reset/netlist.v 2>&1 | tee build/reset/netlist.log | grep -E 'RESET CHECK'
-	@sed -E '/u_tap_controller\.tdo_q/,/\);/s/\.(SETN|RESETN)\(trst_n\)/.\1(1'"'"'b1)/' build/reset/netlist.v \
+	@sed -E '/u_tap_controller\.tdo_q/,/\);/s/\.(SETN|RESETN)\([^)]*\)/.\1(1'"'"'b1)/' build/reset/netlist.v \
 	  > build/reset/fault.v
 	@if cmp -s build/reset/netlist.v build/reset/fault.v; then echo "no TDO register to cut"; exit 1; fi
 	@if $(RESET_SIM) build/reset/fault.v > build/reset/fault.log 2>&1; then \

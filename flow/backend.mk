@@ -1,6 +1,6 @@
 # Clock tree, routing and final views
 
-.PHONY: cts route final timing-cts timing-final check-floorplan-cts check-floorplan-routed clock-report signoff
+.PHONY: cts route final timing-cts timing-final check-floorplan-cts check-floorplan-routed clock-report clock-report-fault signoff
 
 BACKEND_THREADS ?= 8
 export BACKEND_THREADS
@@ -136,3 +136,11 @@ pictures-routed: $(LAYOUT)/final.def
 	PICTURE=congestion PICTURE_INPUT=cts QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit \
 	  flow/picture_routed.tcl > $(LAYOUT)/picture_congestion.log 2>&1
 	@ls -la $(LAYOUT)/final.png $(LAYOUT)/congestion.png
+
+# See the skew check fail where the bound is tighter than the tree's spread
+clock-report-fault: $(LAYOUT)/final.spef
+	@if STAGE=final CORNER=slow PORT_SKEW_LIMIT=5 $(PNR_CMD) flow/clock_report.tcl > $(LAYOUT)/clock_fault.log 2>&1; then \
+	  echo "the skew check passed a 5 ps bound"; exit 1; \
+	fi
+	@grep -q '^CLOCK FAIL' $(LAYOUT)/clock_fault.log || { tail -5 $(LAYOUT)/clock_fault.log; exit 1; }
+	@echo "The skew check fails at a 5 ps bound, as it must"

@@ -23,63 +23,88 @@ puts "Clock arrivals at the $corner corner after $stage, $source"
 proc register_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    if {![get_property [get_property $pin instance] is_macro]} {
+    if {![string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
       lappend pins $pin
     }
   }
   return $pins
 }
 
-# Name the registers that a port's paths start or end at
-proc port_registers {ports side} {
+# Name every register
+set registers {}
+foreach inst [all_registers -cells] {
+  if {![string match fakeram* [get_property $inst ref_name]]} {
+    dict set registers [string map {\\ {}} [get_full_name $inst]] 1
+  }
+}
+
+# Name the registers behind a port's logic
+# The search follows the netlist through gates from each port, forward from an input and backward from
+# an output, and stops at registers, clock gates and macros. Ports that the mode holds constant are left
+# out, and so are rst_n and presetn, which reach every reset gate through the test-mode bypass that the
+# mode holds off, while their timed paths end at their synchronizers. The macros
+# are clocked ahead of the registers on purpose, so they are reported on their own below.
+proc port_registers {} {
+  set block [ord::get_db_block]
   set found {}
-  foreach port $ports {
-    if {$side eq "in"} {
-      set paths [find_timing_paths -from $port -group_path_count 4096 -endpoint_path_count 1 -unconstrained]
-    } else {
-      set paths [find_timing_paths -to $port -group_path_count 4096 -endpoint_path_count 4096 \
-        -unique_paths_to_endpoint -unconstrained]
+  foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {$name in {clk pclk tck scan_en test_mode rst_n presetn} || [$term getSigType] ne "SIGNAL"} {
+      continue
     }
-    foreach path $paths {
-      if {$side eq "in"} {
-        set pin [get_property $path endpoint]
-      } else {
-        set pin [get_property $path startpoint]
+    set forward [expr {[$term getIoType] eq "INPUT"}]
+    set pending [list [$term getNet]]
+    set seen {}
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {[dict exists $seen [$net getName]]} {
+        continue
       }
-      set inst [get_property $pin instance]
-      if {$inst ne "" && [get_property [get_property $inst cell] is_sequential]} {
-        dict set found [get_full_name $inst] 1
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$forward != [$iterm isInputSignal] || [$iterm isClocked]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set inst_name [string map {\\ {}} [$inst getName]]
+        if {[dict exists $::registers $inst_name]} {
+          dict set found $inst_name 1
+          continue
+        }
+        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL" && $forward == [$other isOutputSignal]} {
+            lappend pending [$other getNet]
+          }
+        }
       }
     }
   }
   return [dict keys $found]
 }
+set port_registers [port_registers]
+puts "[llength $port_registers] registers stand behind the ports' logic"
 
 # Compare each clock's port registers with its mean arrival
 set failures 0
 foreach clock {clk pclk tck} {
   set arrivals {}
   foreach pin [register_pins $clock] {
-    dict set arrivals [get_full_name [get_property $pin instance]] [get_property $pin arrival_max_rise]
+    dict set arrivals [string map {\\ {}} [get_full_name [get_property $pin instance]]] \
+      [get_property $pin arrival_max_rise]
   }
   set values [dict values $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set low [tcl::mathop::min {*}$values]
-  set high [tcl::mathop::max {*}$values]
-  set clock_ports [get_ports -quiet [get_property [get_clocks $clock] sources]]
-  set inputs {}
-  set outputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk pclk tck}} {
-      lappend inputs $port
-    }
-  }
-  set registers [concat [port_registers $inputs in] [port_registers [all_outputs] out]]
+  set sorted [lsort -real $values]
+  set low [lindex $sorted 0]
+  set high [lindex $sorted end]
   set port_low 1e30
   set port_high -1e30
   set worst ""
   set counted 0
-  foreach name [lsort -unique $registers] {
+  foreach name $port_registers {
     if {![dict exists $arrivals $name]} {
       continue
     }
@@ -115,8 +140,8 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise])}]
 }
 puts [format "clk: worst register clock pin slew %.1f ps" $worst_slew]
-foreach inst [get_cells -hierarchical *] {
-  if {[get_property $inst is_macro]} {
+foreach inst [get_cells *] {
+  if {[string match fakeram* [get_property $inst ref_name]]} {
     set pin [get_pins [get_full_name $inst]/clk]
     puts [format "  %-45s clock %.1f ps, slew %.1f ps" [get_full_name $inst] \
       [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]

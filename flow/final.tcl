@@ -16,7 +16,7 @@ foreach net {VDD VSS} {
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $layout/final.odb
 write_def $layout/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER*} $layout/final.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $layout/final.v
 write_sdc -no_timestamp $layout/final.sdc
 
 # Extract the wires

@@ -41,12 +41,16 @@ check slvt python3 scripts/slvt_share.py $LAYOUT/final.v
 check floorplan_routed make check-floorplan-routed
 check floorplan_cts make check-floorplan-cts
 
+# See the committed bump points match the floorplan
+check bumps bash -c "python3 scripts/bumps.py $LAYOUT/floorplan.def $OUT/bumps.toml && cmp $OUT/bumps.toml signoff/bumps.toml"
+
 # See no global-route overflow where the write-back bus runs
 check congestion python3 scripts/check_congestion.py $LAYOUT/congestion.rpt $LAYOUT/final.def
 
 # Measure skew and insertion delay at the port registers, one corner a session
 check clock_slow make clock-report CORNER=slow
 check clock_fast make clock-report CORNER=fast
+check clock_fault make clock-report-fault
 
 # Shift through every chain, run the March test through the TAP, and check the outputs after reset,
 # all on the routed netlist
@@ -56,7 +60,7 @@ check reset make reset-sim RESET_NETLIST=$LAYOUT/final.v
 
 # Run the sign-off command on every mode, after the project's own checks
 echo "Running the sign-off command, log in $OUT/signoff.log"
-signoff run signoff/inter_pred.toml -j 4 > $OUT/signoff.log 2>&1
+signoff run signoff/inter_pred.toml -j 4 --record > $OUT/signoff.log 2>&1
 grep -E "^(PASS|FAIL|OPEN|N/A)|^ +(fail|note)|SIGNOFF" $OUT/signoff.log
 # Only SIGNOFF PASS signs the layout off. An open verdict has every miss in signoff/pending.
 grep -q "^SIGNOFF PASS" $OUT/signoff.log
