@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan, which is now the :doc:`specification`, was reviewed before any design work, by reviewers who had no part in it and were given only the requirements and the plan. Concrete cases were worked through it step by step, in ordinary operation, at limits, errors and mode changes, and against its budgets, and a fault was reported only where a failing case could be shown. Each fault was then fixed in the plan. A later review of the same kind found two more cases (S1 and S2). The status of each finding gives the last run of its cover, by commit. A finding stays open until that run or check has passed on the routed design.
+The architecture plan, which is now the :doc:`specification`, was reviewed before any design work, by reviewers who had no part in it and were given only the requirements and the plan. Concrete cases were worked through it step by step, in ordinary operation, at limits, errors and mode changes, and against its budgets, and a fault was reported only where a failing case could be shown. Each fault was then fixed in the plan. A later review of the same kind found two more cases (S1 and S2). The status of each finding gives the last run of its cover, by commit. A finding stays open until that run or check has passed on the routed design. The figures of routed timing come from the whole sign-off run recorded in run record 04.
 
 .. list-table::
    :header-rows: 1
@@ -18,84 +18,84 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - high
      - ``COLUMNS`` is 2 or 4. The cycle formula rounds the strip counts up, and the specification gives the budget for each column count.
      - ``+test=workload`` (``FIGURE cu_cycles`` and ``FIGURE columns``), held by the goal ``cu_cycles_times_columns``
-     - bench passes at 19b33ff: 671 cycles x 4 columns = 2,684
+     - met: 671 cycles x 4 columns = 2,684 (bench at 086b7e9)
    * - R2. Accumulation writes lose lanes
      - The accumulation macros have no write mask. With a word holding a 16-sample row, strip 1 rewrites the word that strip 0 wrote 23 cycles earlier from the old bank, and hypothesis 1 is lost in columns 0 to 11. A read-modify-write instead costs about 96 cycles a pass.
      - high
      - A word is a tile of one strip (4x4 at four columns, 2 wide and 8 high at two), gathered over its rows, read once and written once a pass.
      - ``+test=workload`` and ``+test=random``, each sample of four-hypothesis CUs compared with the model, and the workload's cycle figure
-     - bench passes at 19b33ff
+     - bench passes at 086b7e9
    * - R3. TDO on the falling edge cannot meet a half-period budget
      - With ``tck`` at 20 ns and an output delay of 10 ns against the rising capture edge, a TDO launched at the falling edge is due at the moment it is launched, at about -0.15 ns of slack in every mode.
      - high
      - ``tap_tdo`` is launched on the rising edge of ``tck`` with the whole half-period budget (5 ns in ``shift``). The chip's TAP linking retimes it, as :doc:`integration` states.
      - sign-off timing of ``tap_tdo`` in every mode, and ``+test=trst_stopped`` and ``+test=bist``, which sample TDO at the next rising edge
-     - met at placement with ideal clocks (19b33ff); sign-off timing not run
+     - met in the sign-off run of 086b7e9 (setup and hold in every mode at SS, TT and FF)
    * - R4. A synchronously reset TAP is not an IEEE 1149.1 TAP
      - At power-up with ``tck`` stopped and ``trst_n`` low, synchronously reset TAP flops keep random values, and so does the BIST request decoded from them. After release a two-stage synchronizer swallows the first two TMS edges, so 0, 1, 1, 0, 0 ends in Run-Test/Idle instead of Shift-IR.
      - high
      - The TAP state, the instruction register and the BIST request bits are DFFASRHQNx1 cleared by ``trst_n``, not scanned, with recovery and removal timed against ``tck``. ``trst_n`` is held low in ``shift`` and ``capture``.
      - ``+test=trst_stopped``, the four-state reset simulation with ``tck`` stopped, and sign-off recovery and removal of ``trst_n``
-     - bench passes at 19b33ff; four-state reset simulation not run
+     - met: bench passes, the four-state reset simulation of the routed netlist passes with ``tck`` stopped, and recovery and removal pass in the sign-off run of 086b7e9
    * - R5. Core reset in mid-burst, and handshakes in the cycle that reset falls
      - With 27 read beats outstanding when ``rst_n`` falls, the first read after release on the same ID receives the old beats and an early RLAST, and every later burst is misframed. Synchronously reset ready and valid outputs also stay high at the first edge after ``rst_n`` falls, so a transfer completes into logic in reset.
      - high
      - ``rst_n`` is the ARESETn of the AXI port, and the chip resets the fabric's port with it. The handshake outputs are closed around a core reset, from the third edge at which ``rst_n`` is seen low since S1.
      - ``+test=reset_core``, with the AXI responder reset alongside, handshake outputs low from the third edge, no transfer from the fourth, and a fetch in the first cycle after release
-     - bench passes at 19b33ff
+     - bench passes at 086b7e9
    * - R6. Clearing the write-back in a core reset loses the loop filter's data
      - The loop filter is not reset and sends a word every cycle with no retry. Clearing both stages during a 16-cycle ``rst_n`` replaces 19 words of a reconstructed picture with zeros.
      - high
      - The write-back stages have no reset and pass data through a core reset.
      - the feed-through check (``wb_out`` equals ``wb_in`` of two cycles earlier) in each cycle of all runs, through the resets of ``+test=reset_core``, ``+test=reset_apb`` and ``+test=reset_tap``
-     - bench passes at 19b33ff
+     - bench passes at 086b7e9
    * - R7. OBMC neighbor areas are in no window
      - A top neighbor's vector of (+40, 0) needs luma columns 37 to 59, which no window holds. Fetching them in mid-CU puts AXI latency inside the 800 cycles.
      - high
      - Each window also holds one neighbor-vector area in its spare words, loaded with the window.
      - ``+test=obmc_far``
-     - bench passes at 19b33ff
+     - bench passes at 086b7e9
    * - R8. The write-back bus does not fit on M6 over the macro row
      - The 42 um row has 656 M6 tracks. The straps feeding the macros' grid take about 100 and the router's layer adjustment a quarter of the rest, which leaves about 420 for 512 bits, and the overflow would spill into the read buses under the row.
      - medium
      - The row stands 20 um below the north edge, and the bus also uses that band's M4 and M6. The ``wb_in`` and ``wb_out`` pins spread over the 62 um beside the row and the band.
      - global route overflow in the north band (layout run), with its congestion map in the run record
-     - placement estimate at 19b33ff: no overflow; routing not run
+     - open: the bus fits (1 of 22 gcell edges over the adjusted capacity lies in the band, 1 track over, carrying no bus net), but the check fails, and the map is in the run record 03; listed in ``signoff/pending``
    * - R9. The unbuffered write-back link breaks the slew limit
      - An SDFHx1 driving the 200 um link (about 36 fF) gives more than 500 ps of slew on all 512 bits against the 320 ps limit, and repair cannot place buffers over the macros.
      - medium
      - Each bit is driven by a strong buffer in the fence, with one repeater in the north band where the slew needs it.
      - sign-off electrical check of the write-back nets
-     - open: not routed yet
+     - met: electrical passes in the sign-off run of 086b7e9. The output inverters stand in the fences, and repair adds the repeaters
    * - R10. Hold at the macro inputs costs thousands of unbudgeted buffers
      - The macros need 50 ps of hold at every corner, about 20 ps more than a flop's clock to output at FF. Fixing 1,266 macro inputs with delay cells takes 2,500 to 6,300 cells, and scan hold about 2,000 more, none of them in the size estimate.
      - medium
      - The macros' clock pins are clocked about 30 ps ahead of the register leaves. The size estimate carries a line for hold and clock buffers, and the core is sized from the area after the clock tree.
      - sign-off hold slack at FF in every mode, and the hold-buffer count in the run record
-     - open: no clock tree yet
+     - met: hold passes at FF in every mode in the sign-off run of 086b7e9, with the macros clocked 21 to 40 ps ahead of the mean leaf and 4,497 hold buffers (3,269 after the tree, 1,228 after global routing)
    * - R11. The 8K60 margin ignored window fill
      - A stream of four-hypothesis CUs needs several hundred AXI beats of fill a CU through the same single-port macros, while interpolation and matching keep both groups busy in passes 0 to 2. The 6% margin at 849 cycles does not hold without a fill schedule.
      - medium
      - Matching reads each search row once (about 36 reads a hypothesis), the specification gives the fill order, and the 800 cycles stay counted from resident windows.
      - ``+test=workload`` (``FIGURE stream_cycles``), reported against 849
-     - missed: 1,409 cycles a CU against 849 (19b33ff)
+     - missed: 1,409 cycles a CU against 849 (bench at 086b7e9); listed in ``signoff/pending``
    * - R12. Two boundary-macro reads in one cycle at the corner
      - In the last pass, luma rows 0 to 3 of strip 0 need a top and a left neighbor word from the single-port boundary macro in the same cycle, and so do the chroma corners.
      - low
      - The corner's top words are read into a register during the first strip's row refill.
      - ``+test=workload``, ``+test=random`` and ``+test=obmc_far``, corner samples of CUs with both boundaries compared with the model
-     - bench passes at 19b33ff
+     - bench passes at 086b7e9
    * - S1. Reset timing at the handshake outputs
      - ``rst_n`` is timed as an input arriving 455 ps into the cycle. Gating ``cmd_ready`` through the asynchronous clear of the reset synchronizer leaves about 67 ps of the 909 - 360 - 27 = 522 ps for the path to the port, so ``cmd_ready`` can fall inside the sender's setup window while the command logic still runs. In ``capture`` the bypassed path from ``rst_n`` to ``axi_arvalid`` needs 455 + 500 + 27 = 982 ps.
      - high
      - ``rst_n`` and ``presetn`` are sampled by their clocks through three flops without an asynchronous clear. A copy of the second and third stages at each edge of the block closes the handshake outputs from the third edge at which the reset is seen low, the internal reset is asserted after the third, and a transfer taken at the first three edges is discarded (Resets in :doc:`interface`). No path runs from a reset port to an output. This replaces the asynchronous assertion of R5's fix.
      - ``+test=reset_core``, and sign-off timing of the handshake outputs in ``func`` and ``capture``
-     - bench passes at 19b33ff; met at placement with ideal clocks
+     - met: bench passes, and the handshake outputs meet timing in ``func`` and ``capture`` in the sign-off run of 086b7e9
    * - S2. Template matching ties
      - No rule said which offset wins when template SADs are equal, as they are on flat sky, black borders and periodic texture. Raster-first, centre-first and raster-last readings give different predictions, and random tests would not notice.
      - high
      - The tie-break is least SAD, then least ``|dx| + |dy|``, then raster order, stated in Template matching in :doc:`datapath` and followed by the reference model.
      - ``+test=tm_ties``, with cases that give a different prediction under each other reading
-     - bench passes at 19b33ff
+     - bench passes at 086b7e9
 
 The review also corrected the time of the March test, which takes about 5,200 cycles on the 256-word macros, not 2,600.

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The decoder chip carries six copies of ``inter_pred``, each a flat hard block of about 225 x 150 um with its own twelve SRAM macros, three clocks and power grid up to M9. The outline is not frozen yet. It is fixed at RTL freeze from the measured area, and the hand-off LEF gives it then. The ports and registers are specified in :doc:`interface`, and the floorplan and clocking in :doc:`specification`.
+The decoder chip carries six copies of ``inter_pred``, each a flat hard block of 236.52 x 157.68 um (core 230.04 x 153.36 um) with its own twelve SRAM macros, three clocks and power grid up to M9. The outline was fixed at RTL freeze from the area measured after the clock tree, and the hand-off LEF gives it. The block is one level with no partitions, so it needs no flat timing across a hierarchy of its own. The ports and registers are specified in :doc:`interface`, and the floorplan and clocking in :doc:`specification`.
 
 Placement and pins
 ------------------
@@ -42,7 +42,7 @@ Power
 
 Each copy is fed from VDD and VSS bumps over it. Each rail's bumps lie on a 50 um pitch in x and y, the two rails are offset by half a pitch, and each bump lands 16 um on M9. Place the chip's bumps on this grid over each copy. The block's drop limit (2.4% at the workload's power) assumes that every bump feeds the block's M9 straps directly. Any drop in a chip grid between the bumps and the block adds to it and is not covered.
 
-A copy is expected to draw 90 to 100 mW at the sustained workload, and the six together about 0.55 to 0.6 W. These figures are estimates that rest on the macros' typical-only views.
+A copy draws about 81 mW (59.6 mW of it in the macros) at the sustained workload at the TT corner, by the sign-off power analysis of the routed layout, so the six together draw about 0.49 W. These figures are estimates that rest on the macros' typical-only views.
 
 Six copies
 ----------
@@ -62,28 +62,28 @@ Hand-off views
      - Content
      - State
    * - GDS
-     - layout of the block, merged with the kit's cells and macros
-     - not built
+     - layout of the block, merged with the kit's cells (the macros are empty, as the kit ships them)
+     - ``build/views/final.gds``
    * - LEF
      - outline, pins and obstructions
-     - not built
+     - ``build/views/inter_pred.lef``
    * - Liberty
-     - timing model for each mode (``func``, ``shift``, ``capture``, ``bist``) and each corner (SS, TT, FF)
-     - not built
+     - timing model for each mode (``func``, ``shift``, ``capture``, ``bist``) at SS and FF, each written in a session of its own, with the ports' driving cells taken off
+     - ``build/views/inter_pred_MODE_CORNER.lib``
    * - Netlist
-     - routed netlist with scan chains
-     - not built
+     - routed netlist with scan chains, without taps, fill and decap cells
+     - ``build/views/final.v``
    * - SPEF
-     - parasitics extracted from the routed layout, for each corner
-     - not built
+     - parasitics extracted from the routed layout with the kit's one set of rules, which serves both corners
+     - ``build/views/final.spef``
    * - SDC
-     - constraints for each mode
-     - not built
+     - constraints for each mode, as the routed layout is timed
+     - ``build/views/inter_pred_MODE.sdc``
    * - Scan definition
-     - the 16 chains, their order and length, lockup latches, ``scan_en`` and ``test_mode``
-     - not built
+     - the 16 chains, each flop's position, master, clock domain and place, and the lockup latches
+     - ``build/views/scan_chains.tsv``
    * - BIST and TAP register map
      - instructions, data registers and macro numbers
-     - specified in :doc:`interface`, machine-readable form not built
+     - specified in :doc:`interface`
 
-The views are made from the routed database. None of them has been built yet, and none can be used until the outline is frozen.
+``make views`` writes them from the routed database of ``make final``. The Liberty views have not been checked against the layout's own timing, and the chip has not read them yet.

@@ -405,7 +405,7 @@ Two columns take about 11,000 cells fewer. The standard cells take about 8,300 u
      - 9,452
      -
 
-At 52% utilization, (8,300 + 9,452) / 0.52 = 34,140 um2 of core, which at 1.5:1 is about 225 x 150 um. Utilization counts standard cells, taps and macros over the core. The outline is fixed at RTL freeze from the area measured after the clock tree, not from synthesis, and it is not frozen yet.
+At 52% utilization the planned (8,300 + 9,452) / 0.52 = 34,140 um2 of core would be about 225 x 150 um at 1.5:1. Utilization counts standard cells, taps and macros over the core. The outline is fixed at RTL freeze from the area measured after the clock tree, not from synthesis. That area was 8,738 um2 of standard cells, which with the macros and taps gives a core of 230.04 x 153.36 um (568 rows of 4,260 sites) and a die of 236.52 x 157.68 um, both 1.5:1 (RTL freeze in the run records).
 
 Floorplan
 ---------

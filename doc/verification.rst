@@ -113,7 +113,7 @@ These checks run in each cycle of all twelve runs:
 - ``tap_tdo`` changes only at a rising edge of ``tck`` and is low outside Shift-IR and Shift-DR
 - ``cmd_ready`` is low during a BIST run and while ``CTRL.ENABLE`` is 0
 - AXI requests and responses keep to the read channel's rules
-- the run stops with ``BENCH FAIL`` after 20,000 cycles without a transfer or after 400,000 cycles in all
+- the run stops with ``BENCH FAIL`` after 20,000 cycles without a transfer or after 100,000 cycles in all
 
 Figures
 -------
@@ -158,24 +158,35 @@ The project's own scripts cover the targets that sign-off does not measure, and 
      - SLVT cells are at most 35% of all cells
      - synthesized and routed netlists
    * - Floorplan
-     - utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers against the specification
-     - placed design, in continuous integration
+     - utilization, keep-outs, pin sides, macro orientation, write-back fences, scan chains and routing layers against the specification, with utilization judged after the clock tree
+     - placed design in continuous integration, the layout after the clock tree and the routed layout in ``make signoff``
+   * - Band congestion
+     - no gcell edge over the global router's adjusted capacity over the reference row or in the north band, where the write-back bus runs (design review R8)
+     - global route of the routed layout
+   * - Skew at the port registers
+     - every register behind a port's logic is clocked within 30 ps of its clock's mean arrival, with the insertion delay, the macros' lead and the clock pins' slew reported, at SS and at FF
+     - routed layout with extracted parasitics
+   * - Bump points
+     - the committed drop-analysis feed points are those of the frozen floorplan
+     - floorplan
    * - Reset simulation
      - no handshake or status output is unknown after reset, with ``tck`` stopped, in a four-state simulation
-     - RTL
+     - synthesized netlist in continuous integration, routed netlist in ``make signoff``
    * - Scan shift
-     - a pattern shifted through each of the 16 chains comes out unchanged
-     - routed netlist
+     - a pattern shifted through each of the 16 chains comes out unchanged and after the right number of shifts
+     - stitched netlist in continuous integration, routed netlist in ``make signoff``
    * - BIST
-     - the March test run through the TAP passes on all twelve macros
-     - routed netlist
+     - the March test run through the TAP passes on all twelve macros, with IDCODE, BYPASS, the run length and the result registers checked
+     - stitched netlist in continuous integration, routed netlist in ``make signoff``
 
-The scan shift and BIST simulations need the routed netlist with its chains stitched, and they come after the first complete layout.
+Each is seen to fail on a bad input: the floorplan check on a layout with one reference macro turned round, the reset check on a netlist whose TDO register has lost its clear, the shift simulation on a chain cut at flop 300 of chain 5, the BIST simulation on a copy of the 256x64 model with bit 17 of word 0x5a stuck at 1 in macro 6 alone (which must fail with that macro and address only), and the skew check at a bound of 5 ps. The band congestion check failed on the first routed layouts (see the run records), and the bump check fails on a copy of the points with one point moved (``make check-bumps-fault``). The drop analysis itself found the stale points of the earlier outline on no strap.
+
+The block is flat, with one level, so there is no hierarchy to time flat and no partition views to check against it.
 
 Gaps
 ----
 
-No run injects a fault into a macro. The ``FAIL`` bits and ``BIST_ADDR`` are therefore checked only with their fault-free values and by mutants. No run resets the core during a BIST run, clears ``RUN`` while the March test itself runs, or changes ``MASK`` while ``RUN`` stays 1. The ``trst_n`` abort at the end of a run in ``+test=bist`` reaches the abort of the last compares, but its results at the ports are the same as those of a run that completes and is cleared at once, so no check tells the two apart. The workload's picture is 96x64 samples, and several of its CUs touch the border and need fewer read beats than a CU inside a large picture. Its ``stream_cycles`` is therefore lower than such a stream would give.
+The testbench injects no fault into a macro, so it checks the ``FAIL`` bits and ``BIST_ADDR`` only with their fault-free values and by mutants. The gate-level BIST simulation's fault case reads one failing macro and address, and no run reads several failing macros at once. ``rtl/memory_bist.sv`` lines 249 and 250, which record a first failing address, are therefore not covered by the testbench. No run resets the core during a BIST run, clears ``RUN`` while the March test itself runs, or changes ``MASK`` while ``RUN`` stays 1. The ``trst_n`` abort at the end of a run in ``+test=bist`` reaches the abort of the last compares, but its results at the ports are the same as those of a run that completes and is cleared at once, so no check tells the two apart. The workload's picture is 96x64 samples, and several of its CUs touch the border and need fewer read beats than a CU inside a large picture. Its ``stream_cycles`` is therefore lower than such a stream would give.
 
 Mutant survivors
 ----------------

@@ -119,6 +119,7 @@ export VIEWS
 views: $(LAYOUT)/final.gds $(LAYOUT)/final.spef
 	@mkdir -p $(VIEWS)
 	cp $(LAYOUT)/final.gds $(LAYOUT)/final.v $(LAYOUT)/final.spef $(LAYOUT)/final.def $(VIEWS)/
+	cp $(LAYOUT)/stitch_chains.tsv $(VIEWS)/scan_chains.tsv
 	echo 'read_db $(LAYOUT)/final.odb; write_abstract_lef -bloat_occupied_layers $(VIEWS)/inter_pred.lef' \
 	  > $(VIEWS)/lef.tcl
 	$(PNR_CMD) $(VIEWS)/lef.tcl > $(VIEWS)/lef.log 2>&1
@@ -144,3 +145,14 @@ clock-report-fault: $(LAYOUT)/final.spef
 	fi
 	@grep -q '^CLOCK FAIL' $(LAYOUT)/clock_fault.log || { tail -5 $(LAYOUT)/clock_fault.log; exit 1; }
 	@echo "The skew check fails at a 5 ps bound, as it must"
+
+# See the bump check fail on a copy with one point moved by 2 um
+.PHONY: check-bumps-fault
+check-bumps-fault: $(LAYOUT)/floorplan.def
+	@mkdir -p build/signoff_checks
+	python3 scripts/bumps.py $< build/signoff_checks/bumps.toml
+	sed '0,/\["M9", \([0-9.]*\),/s//["M9", 2.000,/' signoff/bumps.toml > build/signoff_checks/bumps_moved.toml
+	@if cmp -s build/signoff_checks/bumps.toml build/signoff_checks/bumps_moved.toml; then \
+	  echo "the bump check passed a moved point"; exit 1; \
+	fi
+	@echo "The bump check fails on a moved point, as it must"

@@ -17,7 +17,7 @@ set options [concat {*}[lmap option $plain {list -display_option $option}]]
 
 # Draw the routed layout
 if {$::env(PICTURE) eq "layout"} {
-  save_image -resolution 0.2 {*}$options $layout/final.png
+  save_image -resolution 0.35 {*}$options $layout/final.png
   exit
 }
 
@@ -31,5 +31,5 @@ foreach {layers adjustment} $::env(LAYER_ADJUSTMENTS) {
 global_route -allow_congestion
 lappend plain {{Heat Maps/Routing Congestion} true}
 set options [concat {*}[lmap option $plain {list -display_option $option}]]
-save_image -resolution 0.2 {*}$options $layout/congestion.png
+save_image -resolution 0.3 {*}$options $layout/congestion.png
 exit

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something is listed here, failed ones too, with its record. Slack is at the SS corner (0.63 V, 100 C) with 5% derates and 27 ps of setup uncertainty. Before the clock tree the clocks are ideal and the wires are estimated from the placement. Figures that rest on the fakeram macros' typical-only timing view are estimates.
+Every run that decided something is listed here, failed ones too, with its record. Slack is at the SS corner (0.63 V, 100 C) with 5% derates and 27 ps of setup uncertainty, and hold at the FF corner. Before the clock tree the clocks are ideal and the wires are estimated from the placement. Behind the tree the clocks are propagated, and routed runs use extracted wires. Figures that rest on the fakeram macros' typical-only timing view are estimates. The sign-off command's own figures are kept in ``signoff.csv``, which ``make signoff`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -42,3 +42,66 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 (119% at the tightest gcell)
      - not run
      - 8,235 after scan swap and repair; 49% utilization
+   * - :doc:`03_clock_tree_and_routing` A
+     - 08184f7 and the back end of 2b705ab
+     - detailed route; fill stopped
+     - +23.6 after the tree (estimated)
+     - 0
+     - +5.0 (estimated)
+     - 291 tracks, 174 at the WB2 fence edge
+     - 0
+     - 50.7% after the tree
+   * - :doc:`03_clock_tree_and_routing` B
+     - as A, write-back inverters fenced
+     - GDS
+     - +32.9 / -40.5 / +32.9
+     - -40.5 (capture, scan_out[15])
+     - -2.8 (shift, SS)
+     - 128 tracks
+     - 0
+     - 3,626 hold buffers after the tree
+   * - :doc:`03_clock_tree_and_routing` D
+     - as B, chain ends, port buffers, outline from 8,891 um2
+     - GDS
+     - +26.6 / +26.6 / +26.6
+     - 0
+     - +0.7 (shift, SS)
+     - 20 tracks in the band
+     - 0
+     - core 231.66 x 154.44 um
+   * - :doc:`03_clock_tree_and_routing` E
+     - as D, M5 to M7 reserve 15%
+     - GDS
+     - +23.3 / +23.3 / +23.3
+     - 0
+     - +6.5
+     - 5 tracks in the band
+     - 0
+     - 8,738 um2 after the tree (sizes the frozen outline)
+   * - :doc:`03_clock_tree_and_routing` F
+     - 3bff91d
+     - GDS
+     - +29.7 / +29.7 / +29.7
+     - 0
+     - +2.4 (shift, SS)
+     - 37 tracks in the band
+     - 0
+     - 52.3% after the tree
+   * - :doc:`03_clock_tree_and_routing` H
+     - d80649f
+     - GDS
+     - +28.4 / +28.4 / +28.4
+     - 0
+     - +6.7
+     - 22 tracks, 1 in the band
+     - 0
+     - 8,751 um2 after the tree, 52.0%
+   * - :doc:`04_rtl_freeze`
+     - 086b7e9
+     - whole sign-off from an empty build folder
+     - +35.2 / +35.2 / +35.2
+     - 0
+     - +7.2 (FF, every mode)
+     - 22 tracks, 1 in the band
+     - 0 router violations, DRC pass
+     - 8,857 um2 routed, 52.3%
