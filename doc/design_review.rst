@@ -60,7 +60,7 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - medium
      - The row stands 20 um below the north edge, and the bus also uses that band's M4 and M6. The ``wb_in`` and ``wb_out`` pins spread over the 62 um beside the row and the band.
      - global route overflow in the north band (layout run), with its congestion map in the run record
-     - open: the bus fits (1 of 22 gcell edges over the adjusted capacity lies in the band, 1 track over, carrying no bus net), but the check fails, and the map is in the run record 03; listed in ``signoff/pending``
+     - open: 1 of the 22 gcell edges over the global router's adjusted capacity lies in the band, 1 track over (8 nets on 7 tracks over macro a3, one of them a write-back bit), so the check fails in the sign-off run of 086b7e9. Detailed routing is clean, and the congestion map is in the run records. Listed in ``signoff/pending``
    * - R9. The unbuffered write-back link breaks the slew limit
      - An SDFHx1 driving the 200 um link (about 36 fF) gives more than 500 ps of slew on all 512 bits against the 320 ps limit, and repair cannot place buffers over the macros.
      - medium

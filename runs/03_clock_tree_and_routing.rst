@@ -99,7 +99,7 @@ Run G fenced the band with a placement blockage at 50% density, which legalizati
    Summary final capture slow setup 28.4 ps, tns 0.0 ps, 0 failing; hold 16.3 ps
    Summary final bist    slow setup 28.4 ps, tns 0.0 ps, 0 failing; hold 16.3 ps
 
-The one remaining gcell over its adjusted capacity lies at the top edge of the row where groups A and B abut, where the macros leave 7 of its tracks. Detailed routing of run H ended with no violations after four passes.
+The one remaining gcell over its adjusted capacity lies over macro a3 just below the top of the row, where the macro leaves 7 tracks on M6. Its eight nets are one write-back link bit and seven nets of the window fill, which spill down from the band. Detailed routing of run H ended with no violations after four passes.
 
 .. image:: images/congestion.png
    :width: 640

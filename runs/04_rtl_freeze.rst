@@ -98,7 +98,7 @@ Project checks
    BIST PASS
    RESET CHECK PASS: every control output is known after reset
 
-The one miss is the band's global route. Its gcell lies over macro a3, 2 um below the top of the row, where the macros leave 7 horizontal tracks, and its nets are the window fill's write data and decode, not the write-back bus. It stands in ``signoff/pending`` under ``band_congestion``. The other row there, ``stream_cycles``, is the bench's 8K60 stream figure (1,409 cycles a CU against 849), which no layout run changes.
+The one miss is the band's global route. Its gcell lies over macro a3, 2 um below the top of the row, where the macro leaves 7 horizontal tracks on M6. Eight nets cross it: one bit of the write-back link (311) and seven nets of the window fill's write data and decode, which spill down from the band. It stands in ``signoff/pending`` under ``band_congestion``. The other row there, ``stream_cycles``, is the bench's 8K60 stream figure (1,409 cycles a CU against 849), which no layout run changes.
 
 The macros are clocked 21 to 40 ps ahead of the mean register leaf at SS (182.5 to 201.3 ps against 222.1 ps), as the specification plans for their hold.
 

@@ -45,7 +45,7 @@ Closed at this commit:
 
 Open (each stands in `signoff/pending`):
 
-- `band_congestion`: the global route leaves one gcell edge in the north band 1 track over the router's adjusted capacity (8 of 7 tracks over macro a3). The write-back bus is not among its nets, and detailed routing ends with no violations (design review R8).
+- `band_congestion`: the global route leaves one gcell edge in the north band 1 track over the router's adjusted capacity (8 nets on 7 tracks over macro a3, one of them a write-back link bit). Detailed routing ends with no violations. Three fixes took the band from about 260 tracks over to this one (design review R8, [run record](runs/03_clock_tree_and_routing.rst)).
 - `stream_cycles`: a stream of CUs whose windows are all fetched over AXI takes 1,409 cycles a CU against 849, because a full four-hypothesis CU with both boundary areas needs 788 to 1,059 AXI beats (design review R11). The 800 cycles from resident windows are met.
 
 Not done yet: the hand-off timing views are written by `make views` but not checked against the layout, and no ECO has been asked for.
