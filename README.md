@@ -23,8 +23,9 @@ Figures come from the whole sign-off run of commit 086b7e9 (`make signoff` from 
 | Utilization | 52%, fixed at RTL freeze | 52.0% after the clock tree, 52.3% routed | `make check-floorplan-cts`, sign-off |
 | Outline | 1.5:1 | die 236.52 x 157.68 um, core 230.04 x 153.36 um | frozen at RTL freeze |
 | Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no router violation | sign-off `routing` |
+| Global route of the north band | no overflow (design review R8) | 1 track over in one gcell, missed | `scripts/check_congestion.py` |
 | Static IR drop | under 2.4% at workload power (3% at 1.25 times) | 1.31% on VDD, 1.80% on VSS (12.6 mV) | sign-off `ir`, estimate |
-| Power | (workload) | 81.1 mW at TT, 59.6 mW of it in the macros | sign-off `power`, estimate |
+| Power at the sustained workload | no limit; the grid is planned for 90 to 100 mW | 81.1 mW at TT, 59.6 mW of it in the macros | sign-off `power`, estimate |
 | Scan | 16 chains within one flop, lockup latches | 14 chains of 750 and 2 of 749 flops, 2 DLLx1 lockup latches; shift simulation of the routed netlist passes | `make check-floorplan-routed`, `make shift-sim` |
 | Memory BIST | March on all twelve macros through the TAP, passing on the routed netlist | passes on the routed netlist | `make bist-sim` |
 | Clock skew at port registers | within the tree's 30 ps skew bound | -21.0 to +21.3 ps from the mean (clk, SS); insertion 222 ps | `make clock-report` |
