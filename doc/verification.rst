@@ -188,6 +188,12 @@ Gaps
 
 The testbench injects no fault into a macro, so it checks the ``FAIL`` bits and ``BIST_ADDR`` only with their fault-free values and by mutants. The gate-level BIST simulation's fault case reads one failing macro and address, and no run reads several failing macros at once. ``rtl/memory_bist.sv`` lines 249 and 250, which record a first failing address, are therefore not covered by the testbench. No run resets the core during a BIST run, clears ``RUN`` while the March test itself runs, or changes ``MASK`` while ``RUN`` stays 1. The ``trst_n`` abort at the end of a run in ``+test=bist`` reaches the abort of the last compares, but its results at the ports are the same as those of a run that completes and is cleared at once, so no check tells the two apart. The workload's picture is 96x64 samples, and several of its CUs touch the border and need fewer read beats than a CU inside a large picture. Its ``stream_cycles`` is therefore lower than such a stream would give.
 
+Three differences between the TAP as built and what the documents or IEEE 1149.1 lead you to expect were found while the gate-level BIST testbench was written. None is seen at the ports in any run, and the frozen RTL keeps them:
+
+- The instruction register and ``BIST_CTRL`` take their new values at the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a period after the falling edge inside those states that IEEE 1149.1 gives.
+- The manufacturer field of ``IDCODE`` (0x10A7_0001) is 0, which is no JEDEC code.
+- :doc:`interface` does not say what ``PASS``, ``FAIL`` and ``BIST_ADDR`` read before ``DONE``. The RTL reads them as 0.
+
 Mutant survivors
 ----------------
 
