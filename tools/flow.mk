@@ -5,7 +5,8 @@ COLUMNS ?= 4
 
 SYNTH_CMD = gatesyn
 PNR_CMD = laypnr -no_init -no_splash -exit -threads 4
-SIM_CMD = poppy sim --threads 4
+SIM_THREADS ?= 4
+SIM_CMD = poppy sim --threads $(SIM_THREADS)
 EQ_CMD = eqcheck
 
 # Gate-level simulation without delays: $(call GATE_SIM_CMD,TOP,CELL LIBRARIES,SOURCES AND PLUSARGS)
