@@ -148,3 +148,4 @@ clean:
 -include flow/scan.mk
 -include flow/bist.mk
 -include flow/backend.mk
+-include flow/stream.mk

@@ -77,8 +77,8 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - A stream of four-hypothesis CUs needs several hundred AXI beats of fill a CU through the same single-port macros, while interpolation and matching keep both groups busy in passes 0 to 2. The 6% margin at 849 cycles does not hold without a fill schedule.
      - medium
      - Matching reads each search row once (about 36 reads a hypothesis), the specification gives the fill order, and the 800 cycles stay counted from resident windows.
-     - ``+test=workload`` (``FIGURE stream_cycles``), reported against 849
-     - missed: 1,409 cycles a CU against 849 (bench at 086b7e9); listed in ``signoff/pending``
+     - ``+test=workload`` (``FIGURE stream_cycles``), reported against 849, and ``make stream-account``, which sorts each cycle of the stream into its cause
+     - missed: 1,409 cycles a CU against 849 (bench at 086b7e9), a figure that the specification reports and the block is not held to. ``make stream-account`` at 146cc56 gives the same 1,409 and finds that only 22% of the fill overlaps the CU before, because no window is free until cycle 247 and the store's one write a cycle paces the rest (Fill of a CU stream in :doc:`specification`). Listed in ``signoff/pending``
    * - R12. Two boundary-macro reads in one cycle at the corner
      - In the last pass, luma rows 0 to 3 of strip 0 need a top and a left neighbor word from the single-port boundary macro in the same cycle, and so do the chroma corners.
      - low

@@ -296,6 +296,115 @@ For 8K60 the next CU's windows are filled over AXI while the current CU runs, in
 
 The read data channel delivers at most one beat a cycle. A run of back-to-back CUs of this kind therefore needs between 788 and 1,059 cycles of read data a CU, about 920 when the two alignments are evenly mixed, against the 849 cycles of 8K60. CUs with fewer hypotheses or without OBMC need fewer beats. The testbench prints ``FIGURE stream_cycles`` for back-to-back CUs fetched over AXI, and the figure is reported against 849, not held to it.
 
+Fill of a CU stream
+~~~~~~~~~~~~~~~~~~~
+
+The workload's stream figure is 1,409 cycles a CU, because most of the next CU's window fill runs after the CU before it has finished. The block's own target, 800 cycles from resident windows, is met at 671. Of the 796 beats that a CU of the workload fetches, 175 (22%) arrive while the CU before it still issues rows, and 621 arrive after its last row. Of the 1,409 cycles between the starts of two CUs, 654 overlap the running CU's passes and 755 follow them, with only the fill at work.
+
+Three things keep the overlap small:
+
+- No window is free for the next CU until cycle 247 of the running one. The neighbor-vector passes read all four windows before pass 0, and window k is released only when pass k ends.
+- The reference store takes one fill write a cycle. Each beat, each padded beat at a picture edge and each cycle in which a pass reads the written group costs a cycle of that port, and the read data channel is held whenever the three-beat queue in ``window_fetch`` is full. Window 0 goes to group A, and its writes wait through the whole of pass 2 (136 cycles), which interpolates window 2 in the same group.
+- ``window_fetch`` fills one window at a time in window order, so windows 1 to 3 are requested 213, 324 and 473 cycles after they are freed. Window 3 is freed only when the running CU issues its last row, so its whole fill is exposed.
+
+.. list-table:: Windows of the next CU, in cycles from the start of the running CU
+   :header-rows: 1
+
+   * - Window
+     - Freed
+     - Requested
+     - Filled
+     - Beats
+     - Padded writes
+   * - 0
+     - 247
+     - 248
+     - 682
+     - 196
+     - 47
+   * - 1
+     - 383
+     - 596
+     - 947
+     - 213
+     - 49
+   * - 2
+     - 519
+     - 843
+     - 1,177
+     - 195
+     - 29
+   * - 3
+     - 655
+     - 1,128
+     - 1,408
+     - 192
+     - 34
+
+Every cycle between two starts falls in one of these parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Part of the interval
+     - Cycles
+   * - No window free yet, while the neighbor-vector passes and pass 0 run
+     - 248
+   * - Read beats, each written to a window
+     - 796
+   * - Padded writes at the picture edges, which take no beat
+     - 159
+   * - Writes waiting for group A while pass 2 interpolates window 2
+     - 136
+   * - Writes waiting for a group that template matching reads
+     - 23
+   * - Region set-up, read latency and turnarounds
+     - 47
+   * - Total
+     - 1,409
+
+The write port is busy or waiting in 1,114 of the 1,160 cycles from the first request to the last window filled, so it paces the fill, and the read data channel is held for 334 cycles a CU because of it. The testbench's memory returns the first beat of a burst 4 cycles after its address and takes up to 16 bursts. With that latency the fill waits on the memory for only 6 cycles a CU. The latency seen at the port (5 to 221 cycles) is mostly bursts queued behind the held data.
+
+The workload's picture is 96 x 64 samples, so every CU lies near an edge, which an 8K picture seldom has. The 159 padded writes come from this, and so do 71 of the 796 beats, because ``window_fetch`` reads a clamped row again for every row of a region above or below the picture.
+
+The figures are the means of CUs 2 to 8, the CUs of ``FIGURE stream_cycles``, from ``make stream-account`` on commit 146cc56. That target runs the workload on the RTL with a monitor (``tb/stream_account.sv``) bound into the testbench, prints a table of each CU and ``FIGURE stream_*`` lines, and fails unless the monitor's own period equals the testbench's figure. ``make stream-account-fault`` shows that comparison failing on a log where the two differ by one cycle. The monitor reads internal signals, so it is not part of the sign-off testbench.
+
+For 849 cycles a CU, at most 849 - 655 = 194 cycles of fill may follow the running CU's last row. The estimates below subtract the measured parts from 1,409. They are not simulated, because the RTL is frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Change
+     - Cycles saved
+     - Estimated cycles a CU
+   * - A deeper read queue in ``window_fetch``
+     - none, the write port still paces the fill
+     - 1,409
+   * - More outstanding bursts
+     - 6
+     - 1,403
+   * - Fill writes only to a group that no pass reads
+     - 159
+     - 1,250
+   * - Padding written with the beat that it pads
+     - 159
+     - 1,250
+   * - Both of the last two
+     - 318
+     - 1,091
+   * - Both, and a second set of four windows (eight more 256x64 macros), so that the fill starts with the running CU
+     - 566
+     - 843
+   * - Two beats a cycle (256-bit read data and four-word writes), with writes only to a free group
+     - 636
+     - 773
+
+The second set of windows meets 849 only while a CU needs about 800 beats or fewer. A full CU away from the picture edges needs 788 to 1,059 (see `Window fill`_), about 920 mixed, so reuse of reference samples between neighboring CUs would have to cut the beats by 13% on average and by 24% at the worst alignment. Reuse alone, with the windows and the write port as they are, would have to save 560 cycles, more than half of the beats and their padding. A CU beside one with the same vector shares only 16 of the 32 columns of a luma region, so reuse cannot give that alone. Two beats a cycle also change the read port, which is 128 bits wide by the requirements.
+
+The chip must also carry the reads. At 796 beats of 16 bytes and one CU every 849 cycles, each copy reads 16.5 GB/s and the six copies 99 GB/s. At 920 beats a CU a copy would need 1.08 beats a cycle, more than its read data channel carries. The 284 bursts of a CU average 2.8 beats, so the 16 bursts allowed in flight hold about 45 beats, which keeps one beat a cycle flowing only while the fabric's read latency is under about 45 cycles (41 ns). A longer latency L needs about L / 2.8 bursts in flight, 36 at 100 cycles.
+
 Accumulation tiles
 ~~~~~~~~~~~~~~~~~~
 
