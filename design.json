@@ -76,8 +76,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_tap",
-      "+test=trst_stopped",
       "+test=bist",
+      "+test=bist_faults +fault_macro=u_bank_a3,u_bank_b1,u_bank1,u_boundary_ram +fault_addr=200,255,63,100 +fault_bit=5,63,255,0 +fault_value=0,1,0,0",
       "+test=obmc_far",
       "+test=tm_ties",
       "+test=edges",

@@ -365,41 +365,127 @@ The configuration registers (marked config) are read by the core without synchro
 TAP and BIST registers
 ----------------------
 
-The TAP follows IEEE 1149.1: a 16-state controller, a 4-bit instruction register and the data registers below, selected by the instruction. The Capture-IR value is ``0001``. In Test-Logic-Reset the instruction is ``IDCODE``. An instruction not listed selects ``BYPASS``. Data registers shift from ``tap_tdi`` towards ``tap_tdo``, least significant bit first out. The block has no boundary-scan register.
+The TAP is an IEEE 1149.1 controller with the 16 standard states, a 4-bit instruction register and the data registers below, selected by the instruction. The Capture-IR value is ``0001``. Test-Logic-Reset selects ``IDCODE``. An instruction not listed selects ``BYPASS``. Every register shifts from ``tap_tdi`` towards ``tap_tdo``, least significant bit first out. The block has no boundary-scan register.
+
+The TAP differs from IEEE 1149.1 in three ways, which the chip's test description must allow for:
+
+- ``tap_tdo`` is launched on the rising edge of ``tck``, not the falling edge (see :doc:`integration`).
+- The instruction register and ``BIST_CTRL`` take their new values at the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a period after the falling edge inside those states that the standard gives.
+- The manufacturer field of ``IDCODE`` is 0, which is no JEDEC code.
+
+Instructions
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - IR
      - Instruction
-     - Register
-     - Bits
-     - Capture and update
-   * - 0001
+     - Data register
+     - Length
+     - Access
+   * - ``0001``
      - ``IDCODE``
      - ``IDCODE``
      - 32
-     - captures 0x10A7_0001 (version 1, part 0x0A70, bit 0 set)
-   * - 1000
+     - read only
+   * - ``1000``
      - ``BIST_CTRL``
      - ``BIST_CTRL``
      - 13
-     - captures its own value; Update-DR loads [0] ``RUN`` and [12:1] ``MASK`` (one bit a macro)
-   * - 1001
+     - read and write
+   * - ``1001``
      - ``BIST_STATUS``
      - ``BIST_STATUS``
      - 15
-     - captures [0] ``DONE``, [1] ``BUSY``, [2] ``PASS``, [14:3] ``FAIL`` (one bit a macro); read only
-   * - 1010
+     - read only
+   * - ``1010``
      - ``BIST_ADDR``
      - ``BIST_ADDR``
      - 96
-     - captures the first failing address of each macro, 8 bits each, macro 0 in bits 7:0; read only
-   * - 1111
+     - read only
+   * - ``1111`` and every other code
      - ``BYPASS``
      - ``BYPASS``
      - 1
      - captures 0
+
+A read-only register ignores what is shifted in. ``BIST_CTRL`` captures its own value, so a shift reads the old value while it loads the new one, and an Update-DR without a shift loads the captured value back.
+
+Data registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 14 44
+
+   * - Register
+     - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - ``IDCODE``
+     - 31:28
+     - version
+     - 1
+     - constant
+   * -
+     - 27:12
+     - part
+     - 0x0A70
+     - constant
+   * -
+     - 11:1
+     - manufacturer
+     - 0
+     - constant
+   * -
+     - 0
+     -
+     - 1
+     - constant, as IEEE 1149.1 requires
+   * - ``BIST_CTRL``
+     - 0
+     - ``RUN``
+     - 0
+     - a rise from 0 to 1 requests a run, and 0 aborts one and clears the results
+   * -
+     - 12:1
+     - ``MASK``
+     - 0
+     - bit m set tests macro m; sampled when the run is requested
+   * - ``BIST_STATUS``
+     - 0
+     - ``DONE``
+     - 0
+     - the run has ended and the results are valid
+   * -
+     - 1
+     - ``BUSY``
+     - 0
+     - a run is requested or in progress, including the wait for the core to become idle
+   * -
+     - 2
+     - ``PASS``
+     - 0
+     - with ``DONE``: no tested macro failed
+   * -
+     - 14:3
+     - ``FAIL``
+     - 0
+     - with ``DONE``: bit m set if macro m was tested and failed
+   * - ``BIST_ADDR``
+     - 8m+7:8m
+     - ``ADDR`` of macro m
+     - 0
+     - with ``DONE``: the address of macro m's first failing read, 0 for a macro that passed or was not tested
+   * - ``BYPASS``
+     - 0
+     -
+     - 0
+     - captures 0
+
+``trst_n`` and Test-Logic-Reset clear ``BIST_CTRL`` and select ``IDCODE``. The ``BIST_STATUS`` and ``BIST_ADDR`` fields are those of the ``clk`` domain, cleared by ``rst_n``. ``DONE`` and ``BUSY`` reach ``tck`` through two-flop synchronizers, so a capture shows them two ``tck`` edges late. ``PASS``, ``FAIL`` and ``BIST_ADDR`` are captured as 0 until the synchronized ``DONE`` is 1, and hold from then until ``RUN`` is cleared. While a run is in progress they therefore read 0, even after a macro has failed.
 
 Macro numbers, which index ``MASK``, ``FAIL`` and ``BIST_ADDR``:
 
@@ -411,29 +497,125 @@ Macro numbers, which index ``MASK``, ``FAIL`` and ``BIST_ADDR``:
      - Size
      - Use
    * - 0 to 3
-     - ``fakeram_256x64``
+     - ``u_reference_store.u_bank_a0`` to ``u_bank_a3``
      - 256x64
-     - reference group A (windows 0 and 2), word n mod 4 = macro
+     - reference group A (windows 0 and 2), word n in macro n mod 4
    * - 4 to 7
-     - ``fakeram_256x64``
+     - ``u_reference_store.u_bank_b0`` to ``u_bank_b3``
      - 256x64
      - reference group B (windows 1 and 3)
    * - 8, 9
-     - ``fakeram7_64x256``
+     - ``u_accumulator.u_bank0``, ``u_bank1``
      - 64x256
      - accumulation banks 0 and 1
    * - 10
-     - ``fakeram7_128x64``
+     - ``u_template_match.u_template_ram``
      - 128x64
      - templates
    * - 11
-     - ``fakeram7_128x64``
+     - ``u_obmc_blender.u_boundary_ram``
      - 128x64
      - neighbor-vector boundary predictions
 
-A BIST run starts when ``RUN`` changes from 0 to 1 with the core idle and out of reset. ``MASK`` is sampled when the run is requested, so a later write of ``MASK`` with ``RUN`` still 1 has no effect until ``RUN`` is cleared and set again. It runs March C- over every macro whose ``MASK`` bit is set, all in parallel at the ``clk`` rate, first with a solid background and then with a checkerboard, about 5,200 ``clk`` cycles in all. ``BUSY`` is 1 from the request until ``DONE``, including the wait for the core to become idle. At the end ``DONE`` is set, ``PASS`` is 1 if no tested macro failed, each ``FAIL`` bit is set for a tested macro that failed, and ``BIST_ADDR`` holds the address of its first failing read. ``DONE`` and the results hold until ``RUN`` is cleared, which clears them. The address field of a macro that passed reads 0. The macros' contents are lost, templates held in the block among them, so start a run only with no template outstanding. From the request to ``DONE``, ``cmd_ready`` is low once any command already begun is complete, and ``tpl_ready`` is low while the March test runs.
+March test
+~~~~~~~~~~
 
-To run the test: load ``BIST_CTRL`` with ``MASK`` set and ``RUN`` 0, then with ``RUN`` 1, poll ``BIST_STATUS`` until ``DONE`` is 1, read ``BIST_STATUS`` and ``BIST_ADDR``, and load ``BIST_CTRL`` with ``RUN`` 0.
+A run tests every macro whose ``MASK`` bit is set, all in parallel at the ``clk`` rate, with March C- over addresses 0 to 255. A 64x256 macro takes part at addresses 0 to 63 and a 128x64 macro at 0 to 127, and sits idle in the other cycles of each element. Each operation takes one cycle. The test runs first with a solid background, in which every bit of a word is the element's data bit, and then with a checkerboard, in which the odd bits of an even address and the even bits of an odd address take the inverted data bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Addresses
+     - Operations
+     - Cycles
+   * - 0
+     - 0 to 255
+     - write 0
+     - 256
+   * - 1
+     - 0 to 255
+     - read 0, write 1
+     - 512
+   * - 2
+     - 0 to 255
+     - read 1, write 0
+     - 512
+   * - 3
+     - 255 to 0
+     - read 0, write 1
+     - 512
+   * - 4
+     - 255 to 0
+     - read 1, write 0
+     - 512
+   * - 5
+     - 0 to 255
+     - read 0
+     - 256
+   * - one background
+     -
+     -
+     - 2,560
+
+A read that differs from the expected word in any bit fails its macro. Operation i of a background (counted from 0) is issued in the i-th cycle of the March test, so a bit that always reads 1 fails first in element 1, at operation 256 + 2a for address a, and a bit that always reads 0 fails first in element 2, at operation 768 + 2a.
+
+With the core idle, ``DONE`` rises in the ``clk`` domain 5,133 ``clk`` cycles (4.67 us) after the ``tck`` edge that sets ``RUN``, give or take one cycle of synchronizer phase: 7 cycles to synchronize ``RUN`` and let the core's last transfers land, 5,120 cycles of operations, 5 cycles for the last compares and 1 for the result register. ``tpl_ready`` is low for 5,126 of them, while the macros are under test. With the core busy, the run first waits until the core is idle.
+
+Running the test
+~~~~~~~~~~~~~~~~
+
+Start a run only with no template outstanding, because the macros' contents are lost, the templates held in the block among them. A tester runs the test through the TAP as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Step
+     - Scan
+     - Effect
+   * - 1
+     - IR ``1000``, DR ``{MASK, 0}``
+     - selects ``BIST_CTRL`` and sets the mask with ``RUN`` 0
+   * - 2
+     - DR ``{MASK, 1}``
+     - requests the run at the rising edge that leaves Update-DR
+   * - 3
+     - IR ``1001``, then DR of 15 bits, repeated
+     - polls ``BIST_STATUS`` until ``DONE`` is 1; each poll takes about 20 ``tck`` periods, so a run with the core idle ends within about 12 polls at 50 MHz
+   * - 4
+     - (the capture that shows ``DONE``)
+     - ``PASS`` and ``FAIL`` of that capture are the result
+   * - 5
+     - IR ``1010``, DR of 96 bits
+     - reads the first failing address of each macro, macro 0 first out
+   * - 6
+     - IR ``1000``, DR ``{MASK, 0}``
+     - clears ``RUN``, which clears ``DONE``, ``BUSY``, the results and the addresses
+
+``BUSY`` is 1 from the request until ``DONE``. From the request to ``DONE``, ``cmd_ready`` is low once any command already begun is complete, and ``tpl_ready`` is low while the March test runs. ``DONE`` and the results hold until ``RUN`` is cleared.
+
+During a run
+~~~~~~~~~~~~
+
+A run is requested only by a rise of ``RUN``, seen in ``clk`` through a synchronizer while the core is out of reset. The outcome of each event during a run, counted in ``clk`` edges from the ``tck`` edge that updates ``BIST_CTRL``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Outcome
+   * - ``MASK`` loaded with ``RUN`` kept at 1
+     - no effect on the run in progress or waiting, which keeps the mask taken at the rise of ``RUN``; the new mask applies from the next rise
+   * - ``RUN`` cleared while the run waits for the core or while the March test runs
+     - the run stops at the third edge, where ``BUSY`` falls and ``tpl_ready`` may rise again, and the macros return to the core with undefined contents; ``DONE``, ``PASS``, ``FAIL`` and ``BIST_ADDR`` read 0
+   * - ``trst_n``, or Test-Logic-Reset reached through ``tap_tms``
+     - as ``RUN`` cleared, since ``BIST_CTRL`` is cleared
+   * - ``rst_n`` low during the run
+     - the run stops when the internal reset acts (see `Resets`_); ``BUSY``, ``DONE`` and the results read 0 from then on, and with ``RUN`` kept at 1 no run starts after the release, so ``DONE`` stays 0 until ``RUN`` is cleared and set again; the core accepts commands after the release as after any core reset
+   * - ``RUN`` cleared after ``DONE``
+     - ``DONE``, ``PASS``, ``FAIL`` and ``BIST_ADDR`` read 0 in every capture from the third ``tck`` edge after the update on
 
 Resets
 ------
@@ -487,10 +669,8 @@ Order where requests meet
      - ``apb_pslverr``, read data 0
    * - TAP ``RUN`` while the core is busy
      - the run waits until the core is idle; ``cmd_ready`` is low from the moment the run is requested
-   * - TAP ``RUN`` cleared during a run, or ``trst_n``
-     - the run is aborted within four ``clk`` cycles; the macros return to functional use with undefined contents
-   * - core reset during a BIST run
-     - the run is aborted; ``DONE`` stays 0 until ``RUN`` is cleared and set again
+   * - TAP ``RUN`` cleared during a run, ``trst_n``, or a core reset during a run
+     - the run is aborted, with the outcomes given in `During a run`_
    * - window fill and reads of the same reference group
      - reads for interpolation come first, then reads for template matching, then fill writes; the order changes timing only
    * - back-to-back commands

@@ -192,7 +192,7 @@ The early clock of the macros (see `Hold at the macros`_) adds about 30 ps to th
 Reference windows
 ~~~~~~~~~~~~~~~~~
 
-A window holds 512 words of 64 bits, each word four 10-bit samples in 16-bit lanes. Word n of a window is in macro n mod 4 of its group, and four consecutive words come from four macros in one cycle. A segment of ``COLUMNS + 7`` samples (11 at four columns) that starts in lane 3 ends in lane 13, which keeps any segment within one read. Windows 0 and 2 share group A (macros 0 to 3), and windows 1 and 3 share group B (macros 4 to 7). Hypothesis k always uses window k, so matching of hypothesis k + 1 reads the other group while hypothesis k is interpolated.
+A window holds 512 words of 64 bits, each word four 10-bit samples in 16-bit lanes. Word n of a window is in macro n mod 4 of its group, and four consecutive words come from four macros in one cycle. A segment of ``COLUMNS + 7`` samples (11 at four columns) that starts in lane 3 ends in lane 13, which keeps any segment within one read. Windows 0 and 2 share group A (macros 0 to 3), and windows 1 and 3 share group B (macros 4 to 7). Hypothesis k always uses window k, so matching of hypothesis k + 1 reads the other group while hypothesis k is interpolated. A refinement reads its search area in exactly 36 reads, each a segment of one window row. The above template's 4 rows, moved by dy from -2 to 2, cover 8 rows, and each needs 16 + 4 = 20 samples, which take two reads of 12. The left template's 16 rows cover 20, and each needs the 8 samples of one read.
 
 A luma region must cover the interpolation of any refined vector, from 3 + 2 = 5 samples before the integer position to 15 + 4 + 2 = 21 after it, and the template search, from 4 + 2 = 6 before to 15 + 2 = 17 after. That is 28 samples in each direction. Its left edge is rounded down to a multiple of four, which adds up to 3 samples, and 31 samples fit in 8 words. A chroma region covers one chroma sample of refinement and the 4-tap filter, from 2 before to 10 after, which is 13 samples, or 16 with the rounding.
 

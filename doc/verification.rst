@@ -1,7 +1,7 @@
 Verification
 ============
 
-The prediction is checked bit for bit against a reference model, and the ports and registers against :doc:`interface`. The self-checking testbench ``tb/inter_pred_tb.sv`` is written from the specification, independently of the RTL. It drives the block from case sets that the model generates, and an AXI responder (``tb/axi_memory.sv``) serves the reference reads from a memory image and stops the run on any breach of the AXI read rules. The results of every run are kept in ``runs/`` and summarized in the README, not here.
+The prediction is checked bit for bit against a reference model, and the ports and registers against :doc:`interface`. The self-checking testbench ``tb/inter_pred_tb.sv`` is written from the specification, independently of the RTL. It drives the block from case sets that the model generates, and an AXI responder (``tb/axi_memory.sv``) serves the reference reads from a memory image and stops the run on any breach of the AXI read rules. The macro models in ``tb/models/`` serve the RTL and both netlists alike. They can hold cells at a fixed value, and the 256x64 model reports its pins to the testbench. The results of every run are kept in ``runs/`` and summarized in the README, not here.
 
 Reference model
 ---------------
@@ -71,7 +71,9 @@ Each folder of ``tests/cases/`` holds one case set, and ``tests/cases/README.rst
 Testbench runs
 --------------
 
-The testbench has twelve runs, the most that sign-off allows, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. Together they must finish within 40 seconds.
+The testbench has twelve runs, the most that sign-off allows, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. Together they must finish within 40 seconds. The cases that need faulty macros therefore share one run, and the masks of its successive March tests pick one, several or none of the faulty macros.
+
+A macro model holds cells at a fixed value when you give it four plusargs, each a comma-separated list with one entry a fault: ``+fault_macro`` names the instance, matched against whole segments of the model's path (``u_bank_a3``, ``u_bank1``, ``u_template_ram``), and ``+fault_addr``, ``+fault_bit`` and ``+fault_value`` give the word, the bit and the value that every read of that bit returns. Several faults may name one macro. Without the plusargs the models behave as the plain macros. The 256x64 model also copies its pins at each clock edge into the package ``fakeram_256x64_pins``, from which the testbench counts accesses without reaching into the design.
 
 .. list-table::
    :header-rows: 1
@@ -90,11 +92,11 @@ The testbench has twelve runs, the most that sign-off allows, and each ends with
    * - ``+test=reset_apb``
      - An APB reset in the access phase of a read while CUs run. The registers return to their reset values, ``cmd_ready`` stays low while ``CTRL.ENABLE`` is 0, the accepted CUs complete, and an access in the first cycle after release completes.
    * - ``+test=reset_tap``
-     - A TAP reset in the middle of a BYPASS shift and another during a BIST run, while CUs run. IDCODE is selected after each, the BIST run is aborted, ``BIST_CTRL`` is clear, and the CUs go on.
-   * - ``+test=trst_stopped``
-     - ``trst_n`` pulsed and released with ``tck`` stopped. TMS 0, 1, 1, 0, 0 from the first edge must reach Shift-IR and capture ``0001``. A second reset with BYPASS loaded must select IDCODE. Then BYPASS is loaded with Pause-IR in the middle of the shift, an Update-IR straight from Capture-IR must select IDCODE, IDCODE is read in two halves around Pause-DR, and an Update-DR straight from Capture-DR must leave ``BIST_CTRL`` as it was. One CU follows.
+     - First ``trst_n`` is pulsed and released with ``tck`` stopped. TMS 0, 1, 1, 0, 0 from the first edge must reach Shift-IR and capture ``0001``. A second reset with BYPASS loaded must select IDCODE. Then BYPASS is loaded with Pause-IR in the middle of the shift, an Update-IR straight from Capture-IR must select IDCODE, IDCODE is read in two halves around Pause-DR, and an Update-DR straight from Capture-DR must leave ``BIST_CTRL`` as it was. Then, while CUs run, come a TAP reset in the middle of a BYPASS shift and another during a BIST run. IDCODE is selected after each, the BIST run is aborted, ``BIST_CTRL`` is clear, and the CUs go on.
    * - ``+test=bist``
      - The March test on all twelve macros through the TAP. ``BIST_CTRL`` captures its own value, ``BUSY`` is seen, ``DONE`` does not come before 5,120 cycles, ``PASS`` is set with no ``FAIL`` bit, ``BIST_ADDR`` reads 0 and clearing ``RUN`` clears ``DONE``. The first request comes while a CU is still fetching its windows, and the run must wait for it; a second request comes behind the next CU. A third request waits behind a CU whose prediction is held back, and clearing ``RUN`` there must leave ``DONE`` and ``BUSY`` at 0 and the CU intact. With the core idle, a whole run is timed by ``tpl_ready``, and the next run is aborted by ``trst_n`` six cycles before that end. The remaining CUs of the ``obmc_far`` set follow.
+   * - ``+test=bist_faults`` with ``+fault_macro=u_bank_a3,u_bank_b1,u_bank1,u_boundary_ram``, ``+fault_addr=200,255,63,100``, ``+fault_bit=5,63,255,0``, ``+fault_value=0,1,0,0``
+     - March tests through the TAP with four faulty macros (3, 5, 9 and 11), between CUs of the ``obmc_far`` set. In each, ``PASS`` and ``FAIL`` must read 0 until ``DONE``, and then ``FAIL`` must name exactly the failing tested macros and ``BIST_ADDR`` give each one's faulty address. The masks test macro 3 alone of the four, then none of them (``PASS`` set). Then ``MASK`` is loaded with ``RUN`` kept at 1, about 400 cycles into the March test and before either fault is reached, to test macro 3 instead of macro 5, and the result must follow the first mask. Next, ``RUN`` is cleared 1,500 cycles into a run, after every fault has been found: ``tpl_ready`` must rise within four ``clk`` cycles, every field must read 0 and a CU must run. Next, the core is reset 1,500 cycles into a run: every field must read 0, a CU must run with ``RUN`` kept at 1, and ``DONE`` must still be 0 past the end of the aborted run. Last, ``RUN`` is cleared and set again with every macro tested, ``BIST_ADDR`` is read as 0 while the run goes on, and the result names all four faulty macros.
    * - ``+test=obmc_far``
      - The ``obmc_far`` set, with neighbor vectors 10 to 60 samples from the CU's own, and left-boundary sums on and just below a rounding step.
    * - ``+test=tm_ties``
@@ -104,7 +106,7 @@ The testbench has twelve runs, the most that sign-off allows, and each ends with
    * - ``+test=apb``
      - Reset values, each read-write register with ones and a pattern, ignored address bits, ``apb_pslverr`` on unlisted addresses, read-only registers and configuration writes while enabled, ``STATUS.BUSY`` during a CU, ``STATUS.AXI_ERROR`` after a SLVERR response and its clearing by a core reset.
 
-These checks run in each cycle of all twelve runs:
+These checks run in each cycle of the runs:
 
 - each prediction beat equals the model's, and no beat is lost, repeated or changed before ``pred_ready``
 - ``wb_out`` equals ``wb_in`` of two ``clk`` edges earlier
@@ -113,6 +115,7 @@ These checks run in each cycle of all twelve runs:
 - ``tap_tdo`` changes only at a rising edge of ``tck`` and is low outside Shift-IR and Shift-DR
 - ``cmd_ready`` is low during a BIST run and while ``CTRL.ENABLE`` is 0
 - AXI requests and responses keep to the read channel's rules
+- in the runs without a BIST run or a core reset in mid-traffic (``workload``, ``random``, ``reset_apb``, ``obmc_far``, ``tm_ties``, ``edges`` and ``apb``), the reference macros' pins obey two bounds. Each window row gets exactly as many word writes in one fill as its region's pitch (8 for luma, 4 or 2 for chroma and the neighbor areas, 7 for the luma top area), and no write falls outside a region. Each window is read by each CU that uses it at most as often as its pass, its refinement and its neighbor area need: 92 + 44 reads a pass at four columns, 36 a refinement (see :doc:`specification`), and 44, 23, 20 and 22 for the luma top, luma left, chroma top and chroma left areas. These counts are taken from the models of macros 0 to 7, so the bounds hold the netlists too.
 - the run stops with ``BENCH FAIL`` after 20,000 cycles without a transfer or after 100,000 cycles in all
 
 Figures
@@ -134,6 +137,12 @@ Sign-off reads lines of the form ``FIGURE name value``. The workload run prints 
      - the mean interval between the last prediction beats of back-to-back CUs whose windows are fetched over AXI
 
 The goal ``cu_cycles_times_columns`` (``bench_cu_cycles * bench_columns``) must not exceed 3200. ``stream_cycles`` is reported against the 849 cycles of 8K60 and is not held to it.
+
+With the testbench as it stands the workload run gives ``cu_cycles`` 671, ``columns`` 4 and ``stream_cycles`` 1,409, made with:
+
+.. code-block:: sh
+
+   signoff run signoff/inter_pred.toml -j 2 --only lock,design,bench --out build/helper_bench/v2
 
 Mutants, coverage and netlists
 ------------------------------
@@ -186,18 +195,41 @@ The block is flat, with one level, so there is no hierarchy to time flat and no 
 Gaps
 ----
 
-The testbench injects no fault into a macro, so it checks the ``FAIL`` bits and ``BIST_ADDR`` only with their fault-free values and by mutants. The gate-level BIST simulation's fault case reads one failing macro and address, and no run reads several failing macros at once. ``rtl/memory_bist.sv`` lines 249 and 250, which record a first failing address, are therefore not covered by the testbench. No run resets the core during a BIST run, clears ``RUN`` while the March test itself runs, or changes ``MASK`` while ``RUN`` stays 1. The ``trst_n`` abort at the end of a run in ``+test=bist`` reaches the abort of the last compares, but its results at the ports are the same as those of a run that completes and is cleared at once, so no check tells the two apart. The workload's picture is 96x64 samples, and several of its CUs touch the border and need fewer read beats than a CU inside a large picture. Its ``stream_cycles`` is therefore lower than such a stream would give.
+Faults are injected only by holding single cells of the macro models at a fixed value on read, so coupling and address-decoder faults are not modelled, and macros 0 to 2, 4, 6 to 8 and 10 never fail in the testbench (macro 6 fails in the gate-level BIST simulation's fault case). The bounds on macro accesses are checked only in the runs without a BIST run or a core reset, because a March test and a refill after a reset break the tie between read phases and CUs. The ``trst_n`` abort at the end of a run in ``+test=bist`` reaches the abort of the last compares, but its results at the ports are the same as those of a run that completes and is cleared at once, so no check tells the two apart. The workload's picture is 96x64 samples, and several of its CUs touch the border and need fewer read beats than a CU inside a large picture. Its ``stream_cycles`` is therefore lower than such a stream would give.
 
-Three differences between the TAP as built and what the documents or IEEE 1149.1 lead you to expect were found while the gate-level BIST testbench was written. None is seen at the ports in any run, and the frozen RTL keeps them:
+Two differences between the TAP as built and IEEE 1149.1, beside the rising-edge ``tap_tdo``, were found while the gate-level BIST testbench was written. :doc:`interface` states them, no run checks them, and the frozen RTL keeps them:
 
 - The instruction register and ``BIST_CTRL`` take their new values at the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a period after the falling edge inside those states that IEEE 1149.1 gives.
 - The manufacturer field of ``IDCODE`` (0x10A7_0001) is 0, which is no JEDEC code.
-- :doc:`interface` does not say what ``PASS``, ``FAIL`` and ``BIST_ADDR`` read before ``DONE``. The RTL reads them as 0.
 
 Mutant survivors
 ----------------
 
-The mutant check of commit 4a4ef9e catches 26 of 30 mutants over all modules and 17 of 20 in control logic. Each survivor was applied by hand and every output compared, cycle by cycle, with the clean RTL over all twelve runs.
+The mutant check of the testbench as it stands, made with the command below, catches 28 of 30 mutants over all modules and 18 of 20 in control logic. The RTL is unchanged since commit 4a4ef9e, so the draw is the same as then, when 26 and 17 were caught.
+
+.. code-block:: sh
+
+   signoff run signoff/inter_pred.toml -j 2 --only mutants --out build/helper_bench/mutants
+
+Three survivors of that commit are now caught. Sign-off names the first run that fails, and the run named second fails too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+     - How
+   * - ``u_memory_bist`` mask sampled at any time
+     - ``+test=bist_faults``
+     - ``MASK`` swaps two faulty macros with ``RUN`` kept at 1, so the run reports the macro of the new mask instead of the one sampled at the rise of ``RUN``
+   * - ``u_template_match.reads_done`` stuck at 0
+     - ``+test=obmc_far``, and every run with the access bounds
+     - two reads over the 36 of a refinement, for example 197 reads of window 1 against a bound of 195
+   * - ``u_window_fetch.write_last_beat[0]`` stuck at 1
+     - ``+test=obmc_far``, and every run with the access bounds
+     - the extra write of a row that starts half way into a beat lands in the next row, which gets 9 word writes instead of 8, or beyond the last region
+
+The other four survivors are those of commit 4a4ef9e. Each was then applied by hand and every output compared, cycle by cycle, with the clean RTL over the runs of that time, and no new run or bound changes an output that they touch. The first and third add reads of the accumulation and boundary macros, which the access bounds do not count.
 
 .. list-table::
    :header-rows: 1
@@ -210,14 +242,8 @@ The mutant check of commit 4a4ef9e catches 26 of 30 mutants over all modules and
      - ``tm_cu`` and ``tm_hyp`` are held from ``tm_start`` to ``tm_done``, so the reload takes the same values. No output changes.
    * - ``u_sequencer.left_read`` parity term stuck at 1
      - The extra boundary read on an odd chroma row fetches the word of the even row before it and meets no write. No output changes.
-   * - ``u_memory_bist`` mask sampled at any time
-     - The mask gates only the ``FAIL`` bits, and the macro models never fail, so no mask change shows. A fault-injecting macro model would catch it.
    * - ``u_window_fetch.row_height_last`` bit 1 stuck at 1
      - Picture heights are multiples of 16, so height less one always has bit 1 set. No legal configuration changes.
-   * - ``u_template_match.reads_done`` stuck at 0
-     - About two extra matching reads per refinement; ``stream_cycles`` grows from 1,409 to 1,411 and no data changes.
-   * - ``u_window_fetch.write_last_beat[0]`` stuck at 1
-     - One extra padding write per odd window row, to a word rewritten later or never read; ``stream_cycles`` grows from 1,409 to 1,580. No bound that the design meets would catch it.
 
 Coverage
 --------
@@ -226,7 +252,7 @@ Sign-off measures the line and branch coverage of the RTL over the twelve runs t
 
 .. code-block:: sh
 
-   signoff run signoff/inter_pred.toml -j 4 --only coverage --out build/coverage_work/run4
+   signoff run signoff/inter_pred.toml -j 2 --only coverage --out build/helper_bench/coverage
 
 .. list-table::
    :header-rows: 1
@@ -236,15 +262,15 @@ Sign-off measures the line and branch coverage of the RTL over the twelve runs t
      - Figure
      - Required
    * - lines
-     - 1,670 of 1,672
-     - 99.88%
+     - 1,672 of 1,672
+     - 100%
      - 90%
    * - branches
-     - 720 of 721
-     - 99.86%
+     - 721 of 721
+     - 100%
      - 90%
 
-Sign-off leaves out 31 points in constant functions and in code that the parameters switch off. The one branch not reached records the first failing address of a macro in ``memory_bist`` (``if (new_fail[m])``, with the line below it). A faulty macro reaches it, so it is not excluded, but no macro model fails (see Gaps).
+Sign-off leaves out 31 points in constant functions and in code that the parameters switch off. The branch that records the first failing address of a macro in ``memory_bist`` (``if (new_fail[m])``, with the line below it) is reached by ``+test=bist_faults``, whose faulty macro models fail.
 
 An exclusion is written as a ``[[coverage.exclude]]`` table in ``signoff/inter_pred.toml`` with its reason, and must match a point that is not reached. There is one:
 
