@@ -149,3 +149,4 @@ clean:
 -include flow/bist.mk
 -include flow/backend.mk
 -include flow/stream.mk
+-include flow/views.mk

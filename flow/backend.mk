@@ -111,24 +111,6 @@ clock-report: $(LAYOUT)/final.spef
 signoff: $(LAYOUT)/final.gds $(LAYOUT)/congestion.rpt
 	bash scripts/signoff.sh
 
-# Write the hand-off views: GDS, LEF, netlist, parasitics, and a Liberty view and constraints for
-# every mode, one corner a session
-VIEWS ?= build/views
-export VIEWS
-.PHONY: views
-views: $(LAYOUT)/final.gds $(LAYOUT)/final.spef
-	@mkdir -p $(VIEWS)
-	cp $(LAYOUT)/final.gds $(LAYOUT)/final.v $(LAYOUT)/final.spef $(LAYOUT)/final.def $(VIEWS)/
-	cp $(LAYOUT)/stitch_chains.tsv $(VIEWS)/scan_chains.tsv
-	echo 'read_db $(LAYOUT)/final.odb; write_abstract_lef -bloat_occupied_layers $(VIEWS)/inter_pred.lef' \
-	  > $(VIEWS)/lef.tcl
-	$(PNR_CMD) $(VIEWS)/lef.tcl > $(VIEWS)/lef.log 2>&1
-	@for mode in $(REPAIR_MODES); do for corner in $(TIMING_CORNERS); do \
-	  MODE=$$mode CORNER=$$corner $(PNR_CMD) flow/views.tcl > $(VIEWS)/$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
-	done; done
-	@ls $(VIEWS)
-
 # Draw the routed layout and the congestion map
 .PHONY: pictures-routed
 pictures-routed: $(LAYOUT)/final.def

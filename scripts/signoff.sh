@@ -58,6 +58,15 @@ check shift make shift-sim SHIFT_NETLIST=$LAYOUT/final.v
 check bist make bist-sim BIST_NETLIST=$LAYOUT/final.v
 check reset make reset-sim RESET_NETLIST=$LAYOUT/final.v
 
+# Write the hand-off views and hold them to the routed layout
+check views make views
+check views_timing make check-views-timing
+check views_timing_fault make check-views-timing-fault
+check views_lef make check-views-lef
+check views_lef_fault make check-views-lef-fault
+check views_scan make check-views-scan
+check views_scan_fault make check-views-scan-fault
+
 # Run the sign-off command on every mode, after the project's own checks
 echo "Running the sign-off command, log in $OUT/signoff.log"
 signoff run signoff/inter_pred.toml -j 4 --record > $OUT/signoff.log 2>&1
