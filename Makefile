@@ -28,6 +28,7 @@ export CELL_AREA := 8738
 export NORTH_BAND := 20
 export EDGE_CLEARANCE := 14
 export CHANNEL_WIDTH := 12
+export ACCUMULATION_CHANNEL := 20
 export MACRO_HALO := 2
 export TAP_DISTANCE := 25
 export SIGNAL_LAYERS := M2-M7
@@ -50,7 +51,7 @@ export TIMING_MODES := func capture bist
 # Sum each stage's inputs
 # A stage runs again when the content of its scripts, inputs or settings changes, whatever the dates.
 FLOORPLAN_SETTINGS := DESIGN UTILIZATION ASPECT_RATIO CELL_AREA NORTH_BAND EDGE_CLEARANCE \
-  CHANNEL_WIDTH MACRO_HALO TAP_DISTANCE SIGNAL_LAYERS WRITEBACK SCAN_ENABLE SCAN_EXEMPT TAP_INSTANCE
+  CHANNEL_WIDTH ACCUMULATION_CHANNEL MACRO_HALO TAP_DISTANCE SIGNAL_LAYERS WRITEBACK SCAN_ENABLE SCAN_EXEMPT TAP_INSTANCE
 PLACE_SETTINGS := PLACE_THREADS PLACE_DENSITY BAND_DENSITY TIMING_MODES
 FLOORPLAN_INPUTS := $(NETLIST) $(CONSTRAINTS)/*.sdc flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl \
   flow/scan_swap.tcl
@@ -105,6 +106,14 @@ check-floorplan-fault: $(LAYOUT)/place.def
 	fi
 	@grep -q 'banks a0 and a1 do not face' build/ci/turned_macro.log || { cat build/ci/turned_macro.log; exit 1; }
 	@echo "The floorplan check fails on the turned macro, as it must"
+	sed -E 's/(u_reference_store\.u_bank_a0\.wd_q\\\[0\\\]\$$_DFF_P_ [^(]*\( )[0-9]+ [0-9]+/\110000 10000/' $< \
+	  > build/ci/moved_register.def
+	@if cmp -s $< build/ci/moved_register.def; then echo "no bank register to move"; exit 1; fi
+	@if python3 scripts/check_floorplan.py build/ci/moved_register.def --unstitched > build/ci/moved_register.log 2>&1; then \
+	  echo "the floorplan check passed a bank register away from its channel"; exit 1; \
+	fi
+	@grep -q 'is not in the channel of bank a0' build/ci/moved_register.log || { cat build/ci/moved_register.log; exit 1; }
+	@echo "The floorplan check fails on a bank register away from its channel, as it must"
 
 # Check that no control output is unknown after reset, in four states with tck stopped
 # The netlist's LVT and SLVT cells are simulated by the RVT models of the same function. A copy

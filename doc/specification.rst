@@ -439,14 +439,14 @@ The row alone cannot carry 512 bits. With the band's M4 and M6, after the same l
 Write-back link
 ~~~~~~~~~~~~~~~
 
-The first register stage stands in a fenced column at the west end of the row (WB1) and the second at the east end (WB2). The link between them is about 200 um of M6, about 36 fF. The kit's slow-corner table gives an SDFHx1 about 530 ps of rising slew into this load, against the limit of 320 ps (design review R9). Each bit is therefore driven by a strong buffer inside the fence and, where the slew needs it, by one repeater in the north band, because no buffer can stand over the macros. The link is one cycle of 909 ps.
+The first register stage stands in a fenced column at the west end of the row (WB1) and the second at the east end (WB2). The link between them is about 200 um of M6, about 36 fF. The kit's slow-corner table gives an SDFHx1 about 530 ps of rising slew into this load, against the limit of 320 ps (design review R9). Each bit is therefore driven by an INVx4 inside the fence and repeated by a BUFx4 in the channel of pair a2 and a3 and again in that of pair b0 and b1, at the bit's own height, because no buffer can stand over the macros. The pieces are at most about 70 um long and run straight over the macros on M6. Repeaters left to the placer's repair gathered in the middle of the band, where the two groups meet, and crowded the window fill's wires there (design review R8). The link is one cycle of 909 ps.
 
 The WB1 fence holds 512 SDFHx1 (0.36 um2 each) and 512 strong buffers (0.26 um2 for a BUFx12f), about 320 um2, and WB2 holds less. A column beside the macros needs to be at least 14 um wide for its rows to get taps, which gives 14 x 42 = 588 um2 and a density of about 55%. Four facing pairs of reference macros take 4 x (2 x 16.72 + 12) = 182 um, and with the two fences 210 um of the 225 um core width.
 
 Hold at the macros
 ~~~~~~~~~~~~~~~~~~
 
-The macros need 50 ps of hold at every corner, and the hold uncertainty adds 8 ps. An SDFHx1 gives about 36 ps from clock to output at FF into a light load, and a register that feeds a macro pin directly is about 22 ps short. With 1,266 macro inputs, fixing that with delay cells would cost 2,500 to 6,300 cells (design review R10). The macros' clock pins are therefore clocked about 30 ps ahead of the register leaves, which gives 36 + 30 = 66 ps against 58 ps before any wire delay. The read path gains the same 30 ps. The path into the macro inputs loses it and keeps 909 - 27 - 30 - 55 = 797 ps for the register's clock to output and the channel wire, with the derated setup of 55 ps. These figures rest on the macros' typical-only view and are estimates. Note that the margin is about 8 ps, or about 3 ps if the 10% derate is applied to the macros' hold check as well.
+The macros need 50 ps of hold at every corner, and the hold uncertainty adds 8 ps. An SDFHx1 gives about 36 ps from clock to output at FF into a light load, and a register that feeds a macro pin directly is about 22 ps short. With 1,266 macro inputs, fixing that with delay cells would cost 2,500 to 6,300 cells (design review R10). The macros' clock pins are therefore clocked about 30 ps ahead of their own input registers, at SS and by the same share of the insertion delay at FF, which gives 36 + 30 = 66 ps against 58 ps before any wire delay. The read path gains the same 30 ps. The path into the macro inputs loses it and keeps 909 - 27 - 30 - 55 = 797 ps for the register's clock to output and the channel wire, with the derated setup of 55 ps. These figures rest on the macros' typical-only view and are estimates. Note that the margin is about 8 ps, or about 3 ps if the 10% derate is applied to the macros' hold check as well.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -533,9 +533,9 @@ Floorplan
     +--------------------------------------------------------------+
     south: APB, TAP, scan, clocks and resets (west half)
 
-The reference macros stand in a row 20 um below the north edge, in facing pairs (``>`` marks the pin edge) with a 12 um channel between the macros of a pair for their input registers and BIST select. Group A is the west half of the row and group B the east half, and both read ports sit under the middle of the row. The band between the north edge and the row holds the AXI port registers and the window fill logic, which reach the macro pins through the channels.
+The reference macros stand in a row 20 um below the north edge, in facing pairs (``>`` marks the pin edge) with a 12 um channel between the macros of a pair for their input registers and BIST select. Each register that drives a bank pin, with its output inverter, is placed in the bank's half of the channel level with that pin before global placement and held there, and the channel is otherwise kept free of logic during global placement. Group A is the west half of the row and group B the east half, and both read ports sit under the middle of the row. The band between the north edge and the row holds the AXI port registers and the window fill logic, which reach the macro pins through the channels.
 
-The accumulation macros stand as a facing pair on the south edge at the east, with the accumulator around their channel. The template macro stands at the west beside ``template_match``, and the boundary macro at the east beside ``obmc_blender``. Every macro is flush with a core edge or at least 14 um from it, so that no row beside it is too short for a tap. Note that the 12 um channels are also rows shorter than 14 um beside a macro, so their taps must be checked in the first placed design.
+The accumulation macros stand as a facing pair on the south edge at the east, with a 20 um channel between them that is open to the placer, so that the accumulator's registers stand between the pins of both banks. With a 12 um channel kept free of logic, the read and write data of both banks crossed the west bank on M6 to reach the accumulator, and the global route overflowed along that bank's pin edge. The template macro stands at the west beside ``template_match``, and the boundary macro at the east beside ``obmc_blender``. Every macro is flush with a core edge or at least 14 um from it, so that no row beside it is too short for a tap. Note that the 12 um channels are also rows shorter than 14 um beside a macro, so their taps must be checked in the first placed design.
 
 The write-back stages stand in the fenced columns WB1 and WB2 at the two ends of the row, and the bus runs between them as described in `Write-back bus`_.
 

@@ -107,6 +107,22 @@ clock-report: $(LAYOUT)/final.spef
 	  | grep -E '^(clk|pclk|tck|  u_|CLOCK)'
 	@grep -q '^CLOCK PASS' $(LAYOUT)/clock_$(CORNER).log
 
+# Check the global route for overflow over the whole die
+.PHONY: check-congestion check-congestion-fault
+check-congestion: $(LAYOUT)/congestion.rpt $(LAYOUT)/final.def
+	python3 scripts/check_congestion.py $(LAYOUT)/congestion.rpt $(LAYOUT)/final.def
+
+# See the congestion check fail on a route without M6 and M7
+check-congestion-fault: $(LAYOUT)/cts.odb $(LAYOUT)/final.def
+	$(PNR_CMD) flow/congestion_fault.tcl > $(LAYOUT)/congestion_fault.log 2>&1
+	@if python3 scripts/check_congestion.py $(LAYOUT)/congestion_fault.rpt $(LAYOUT)/final.def \
+	    > $(LAYOUT)/congestion_fault.out 2>&1; then \
+	  echo "the congestion check passed a route without M6 and M7"; exit 1; \
+	fi
+	@grep -q '^CONGESTION FAIL' $(LAYOUT)/congestion_fault.out || { tail -5 $(LAYOUT)/congestion_fault.out; exit 1; }
+	@grep '^CONGESTION FAIL' $(LAYOUT)/congestion_fault.out
+	@echo "The congestion check fails on a route without M6 and M7, as it must"
+
 # Rebuild the layout and run the whole sign-off and the project's own checks on it
 signoff: $(LAYOUT)/final.gds $(LAYOUT)/congestion.rpt
 	bash scripts/signoff.sh

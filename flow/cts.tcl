@@ -8,6 +8,28 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set start [clock seconds]
 
+# Keep the write-back links as placed
+# Each runs from an INVx4 in the first fence through a repeater in two channels.
+set links 0
+foreach inst [[[$block findRegion WB1] getGroups] getInsts] {
+  if {[[$inst getMaster] getName] ne "INVx4_ASAP7_75t_R"} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  while {$net ne ""} {
+    $net setDoNotTouch 1
+    incr links
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match wb_link_* [[$iterm getInst] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+}
+puts "Kept $links pieces of the write-back links from repair"
+
 # Estimate clock wires on M5
 # The platform prices clock wires at 51 ohm/um, but the tree is routed on M5, which has 19.
 set_wire_rc -clock -layer M5

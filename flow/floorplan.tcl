@@ -128,12 +128,14 @@ foreach {west east} {a0 a1 a2 a3 b0 b1 b2 b3} {
 }
 
 # Place the accumulation pair
+# Its channel is left open to the placer, so that the accumulator's registers stand between the pins of
+# both banks and only the blend's inputs and outputs leave the channel.
 lassign [macro_size [find_instance fakeram7_64x256 u_accumulator/u_bank0/u_macro]] accumulation_width accumulation_height
-set x [expr {$x1 - 2 * $accumulation_width - $channel}]
+set accumulation_channel $::env(ACCUMULATION_CHANNEL)
+set x [expr {$x1 - 2 * $accumulation_width - $accumulation_channel}]
 put_macro [find_instance fakeram7_64x256 u_accumulator/u_bank0/u_macro] $x $y0 MY
-set x [expr {$x + $accumulation_width}]
-lappend channels [list $x $y0 [expr {$x + $channel}] [expr {$y0 + $accumulation_height}]]
-put_macro [find_instance fakeram7_64x256 u_accumulator/u_bank1/u_macro] [expr {$x + $channel}] $y0 R0
+set x [expr {$x + $accumulation_width + $accumulation_channel}]
+put_macro [find_instance fakeram7_64x256 u_accumulator/u_bank1/u_macro] $x $y0 R0
 
 # Place the template and boundary macros
 # Each faces the core, so that its pins point away from the edge. The boundary macro stands just above
@@ -225,6 +227,14 @@ foreach stage {first_stage second_stage} {
     error "found [llength $inverters] output inverters of the write-back $stage, expected $bits"
   }
   lappend $stage {*}$inverters
+  set ${stage}_inverters $inverters
+}
+
+# Drive each link across the row from a stronger inverter
+# The placement script keeps the links from repair.
+set link_driver [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
+foreach inverter $first_stage_inverters {
+  $inverter swapMaster $link_driver
 }
 
 # Fence the stages at the ends of the row

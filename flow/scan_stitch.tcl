@@ -10,6 +10,17 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set start [clock seconds]
 
+# Free the nets kept from repair
+# The write-back links are kept unbuffered, but stitching moves the second stage's scan inputs off them.
+# They are kept again before the links are repaired.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept_nets $net
+  }
+}
+
 # Find a net's driver
 proc net_driver {net} {
   foreach bterm [$net getBTerms] {
@@ -427,7 +438,24 @@ foreach name [dict keys $ties] {
 puts "Removed $removed tie cells"
 puts "Stitching done after [expr {[clock seconds] - $start}] s"
 
+# Buffer each scan input at its pin
+# A scan input's net runs to the first flop of its chain, which can stand far from the pin. A buffer at
+# the pin gives the port one known load, as the other inputs have.
+set scan_buffers {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set location [list [expr {[$pin xMin] / double($dbu)}] [expr {[$pin yMin] / double($dbu) + 3.0}]]
+  lappend scan_buffers [insert_buffer -net [get_nets [[$port getNet] getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+    -location $location -buffer_name scan_in_buffer_$chain -net_name scan_in_$chain]
+}
+set_dont_touch $scan_buffers
+puts "Buffered [llength $scan_buffers] scan inputs at their pins"
+
 # Repair the new links
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
 estimate_parasitics -placement
 repair_design
 puts "Repair done after [expr {[clock seconds] - $start}] s"

@@ -1,56 +1,92 @@
 #!/usr/bin/env python3
-"""Count global-route overflow in the write-back bus's band"""
+"""Count global-route overflow over the whole die"""
 
 import argparse
 import re
 import sys
 
 
+# Name the area that a gcell lies in
+def area_of(x, y, macros, band_bottom):
+    for name, (x0, y0, x1, y1) in macros.items():
+        if x0 <= x <= x1 and y0 <= y <= y1:
+            return f"over {name}"
+    if y >= band_bottom:
+        return "north band"
+    return "core"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="congestion report of the global router")
-    parser.add_argument("layout", help="DEF of the same layout, for the reference macro row")
-    parser.add_argument("--macro", default="fakeram_256x64", help="master of the reference row's macros")
+    parser.add_argument("layout", help="DEF of the same layout, for the macros and the north band")
+    parser.add_argument("--row-macro", default="fakeram_256x64", help="master of the reference row's macros")
     arguments = parser.parse_args()
 
-    # Find the bottom of the reference row
-    # The bus runs over the row and through the band above it, so both count.
+    # Find the macros and the band above the reference row
     print(f"Reading {arguments.layout}")
     with open(arguments.layout) as layout:
         text = layout.read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.MULTILINE).group(1))
-    die = [int(value) / units for value in re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text,
-                                                     re.MULTILINE).groups()]
-    rows = [int(y) / units for y in re.findall(
-        rf"^\s*- \S+ {arguments.macro} \+ (?:FIXED|PLACED) \( \d+ (\d+) \)", text, re.MULTILINE)]
-    if len(rows) != 8:
-        print(f"FAIL the check could not run: found {len(rows)} {arguments.macro} macros, expected 8")
+    macros = {}
+    row_tops = []
+    placed = re.findall(r"^\s*- (\S+) (fakeram\w+) \+ (?:FIXED|PLACED) \( (\d+) (\d+) \) (\w+)", text, re.MULTILINE)
+    for name, master, x, y, orient in placed:
+        macros[name] = (master, int(x) / units, int(y) / units, orient)
+    if len(macros) != 12:
+        print(f"FAIL the check could not run: found {len(macros)} macros, expected 12")
         return 2
-    band_bottom = min(rows)
-    print(f"Band from y = {band_bottom:.2f} um to the north edge at {die[3]:.2f} um")
+    boxes = {}
+    for name, (master, x, y, orient) in macros.items():
+        width, height = MACRO_SIZES[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[name.replace(".u_macro", "")] = (x, y, x + width, y + height)
+        if master == arguments.row_macro:
+            row_tops.append(y + height)
+    if len(row_tops) != 8:
+        print(f"FAIL the check could not run: found {len(row_tops)} {arguments.row_macro} macros, expected 8")
+        return 2
+    band_bottom = max(row_tops)
 
-    # Sort the overflowing gcells
+    # Read the overflowing gcell edges
     print(f"Reading {arguments.report}")
     with open(arguments.report) as report:
-        entries = re.findall(r"violation type: (\w+) congestion.*?comment: capacity:(\d+) usage:(\d+) "
-                             r"congestion:(\d+)\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)",
-                             report.read(), re.DOTALL)
-    inside = []
-    outside = 0
-    for kind, capacity, usage, overflow, x0, y0, x1, y1 in entries:
-        if float(y1) > band_bottom:
-            inside.append((int(overflow), kind, float(x0), float(y0), int(usage), int(capacity)))
-        else:
-            outside += int(overflow)
-    total = sum(entry[0] for entry in inside)
-    print(f"{len(entries)} gcell edges over capacity: {total} tracks in the band, {outside} elsewhere")
-    for overflow, kind, x, y, usage, capacity in sorted(inside, reverse=True)[:10]:
-        print(f"     {kind.lower()} at ({x:.1f}, {y:.1f}) um: {usage} of {capacity} tracks")
-    if inside:
-        print(f"CONGESTION FAIL {total} tracks over capacity in the band")
+        content = report.read()
+    blocks = content.count("violation type:")
+    entries = re.findall(r"violation type: (\w+) congestion\s*srcs:([^\n]*)\s*comment: capacity:(\d+) usage:(\d+) "
+                         r"congestion:(\d+)\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", content)
+    if len(entries) != blocks:
+        print(f"FAIL the check could not run: parsed {len(entries)} of {blocks} entries")
+        return 2
+
+    # Sum the overflow by area
+    areas = {}
+    total = 0
+    for kind, sources, capacity, usage, overflow, x0, y0, x1, y1 in entries:
+        x, y = (float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2
+        area = area_of(x, y, boxes, band_bottom)
+        areas.setdefault(area, []).append((int(overflow), kind.lower(), float(x0), float(y0), int(usage),
+                                           int(capacity), len(sources.split())))
+        total += int(overflow)
+    print(f"{len(entries)} gcell edges over the adjusted capacity, {total} tracks in all")
+    for area, spots in sorted(areas.items(), key=lambda item: -sum(spot[0] for spot in item[1])):
+        print(f"  {area}: {len(spots)} edges, {sum(spot[0] for spot in spots)} tracks")
+        for overflow, kind, x, y, usage, capacity, nets in sorted(spots, reverse=True)[:5]:
+            print(f"     {kind} at ({x:.2f}, {y:.2f}) um: {usage} of {capacity} tracks, {nets} nets")
+    if entries:
+        print(f"CONGESTION FAIL {total} tracks over capacity on {len(entries)} gcell edges")
         return 1
-    print("CONGESTION PASS no overflow in the band")
+    print("CONGESTION PASS no gcell edge over capacity on the whole die")
     return 0
+
+
+# Macro outlines in microns, as their abstracts give them
+MACRO_SIZES = {
+    "fakeram_256x64": (16.72, 42.0),
+    "fakeram7_64x256": (33.25, 46.8),
+    "fakeram7_128x64": (16.72, 21.6),
+}
 
 
 if __name__ == "__main__":

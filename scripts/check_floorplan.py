@@ -217,6 +217,7 @@ class Checker:
         self.halo = float(setting("MACRO_HALO"))
         self.clearance = float(setting("EDGE_CLEARANCE"))
         self.channel = float(setting("CHANNEL_WIDTH"))
+        self.accumulation_channel = float(setting("ACCUMULATION_CHANNEL"))
         self.band = float(setting("NORTH_BAND"))
         self.pin_nets = defaultdict(dict)
         self.port_nets = {}
@@ -385,7 +386,7 @@ class Checker:
             problems.append("the accumulation pair is not in the east half")
         if self.pin_side(bank0) != "east" or self.pin_side(bank1) != "west" or box1[0] < box0[2]:
             problems.append("the accumulation banks do not face each other")
-        elif abs(box1[0] - box0[2] - self.channel) > 1e-3:
+        elif abs(box1[0] - box0[2] - self.accumulation_channel) > 1e-3:
             problems.append(f"the accumulation channel is {box1[0] - box0[2]:.3f} um")
         template = self.box(self.macro("u_template_match/u_template_ram/u_macro"))
         boundary = self.box(self.macro("u_obmc_blender/u_boundary_ram/u_macro"))
@@ -423,7 +424,6 @@ class Checker:
         problems = []
         pairs = [(f"u_reference_store/u_bank_{west}/u_macro", f"u_reference_store/u_bank_{east}/u_macro")
                  for west, east in REFERENCE_PAIRS]
-        pairs.append(("u_accumulator/u_bank0/u_macro", "u_accumulator/u_bank1/u_macro"))
         for west, east in pairs:
             west_box, east_box = self.box(self.macro(west)), self.box(self.macro(east))
             channel = (west_box[2], max(west_box[1], east_box[1]), east_box[0], min(west_box[3], east_box[3]))
@@ -432,7 +432,33 @@ class Checker:
                           for soft, box in self.layout.blockages)
             if not covered:
                 problems.append(f"no soft blockage covers the channel between {west} and {east}")
-        self.report("channel blockages", problems, f"{len(pairs)} channels under soft blockages")
+        self.report("channel blockages", problems, f"{len(pairs)} reference channels under soft blockages")
+
+        # Check that each reference bank's registers stand in its channel
+        # Legalization may push a few past their half of the channel or past its end, so the bound is
+        # the whole channel and its height with one channel width above and below.
+        problems = []
+        count = 0
+        for west, east in REFERENCE_PAIRS:
+            for bank in (west, east):
+                macro = self.macro(f"u_reference_store/u_bank_{bank}/u_macro")
+                box = self.box(macro)
+                if self.pin_side(macro) == "east":
+                    column = (box[2], box[2] + self.channel)
+                else:
+                    column = (box[0] - self.channel, box[0])
+                for name, component in self.layout.components.items():
+                    if not under_path(name, f"u_reference_store/u_bank_{bank}") or \
+                       not re.search(r"_q(\[\d+\])?\$_DFF", unescape(name)) or component["x"] is None:
+                        continue
+                    count += 1
+                    cell = self.box(name)
+                    if cell[0] < column[0] - 1e-6 or cell[2] > column[1] + 1e-6 or \
+                       cell[1] < box[1] - self.channel or cell[3] > box[3] + self.channel:
+                        problems.append(f"{unescape(name)} at ({cell[0]:.2f}, {cell[1]:.2f}) is not in the channel of bank {bank}")
+        if count == 0:
+            problems.append("no reference bank register found")
+        self.report("bank registers", problems, f"{count} registers in their banks' channels, {len(problems)} away")
 
         # Check the write-back fences
         problems = []

@@ -44,8 +44,9 @@ check floorplan_cts make check-floorplan-cts
 # See the committed bump points match the floorplan
 check bumps bash -c "python3 scripts/bumps.py $LAYOUT/floorplan.def $OUT/bumps.toml && cmp $OUT/bumps.toml signoff/bumps.toml"
 
-# See no global-route overflow where the write-back bus runs
-check congestion python3 scripts/check_congestion.py $LAYOUT/congestion.rpt $LAYOUT/final.def
+# See no global-route overflow on the whole die, and the check fail on a route that overflows
+check congestion make check-congestion
+check congestion_fault make check-congestion-fault
 
 # Measure skew and insertion delay at the port registers, one corner a session
 check clock_slow make clock-report CORNER=slow
