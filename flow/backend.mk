@@ -107,6 +107,14 @@ clock-report: $(LAYOUT)/final.spef
 	  | grep -E '^(clk|pclk|tck|  u_|CLOCK)'
 	@grep -q '^CLOCK PASS' $(LAYOUT)/clock_$(CORNER).log
 
+# Count the hold buffers of the routed layout by the class of end that each protects
+.PHONY: hold-account
+hold-account: $(LAYOUT)/route.odb
+	@mkdir -p $(LAYOUT)/hold
+	HOLD_ACCOUNT_STAGE=route HOLD_ACCOUNT_OUTPUT=$(LAYOUT)/hold/route $(PNR_CMD) flow/hold_account.tcl \
+	  > $(LAYOUT)/hold/route.log 2>&1 || { tail -20 $(LAYOUT)/hold/route.log; exit 1; }
+	python3 scripts/hold_account.py $(LAYOUT)/hold/route.tsv --paths $(LAYOUT)/hold/route.json
+
 # Check the global route for overflow over the whole die
 .PHONY: check-congestion check-congestion-fault
 check-congestion: $(LAYOUT)/congestion.rpt $(LAYOUT)/final.def

@@ -129,14 +129,220 @@ proc driver_of {net} {
   return ""
 }
 
+# Find the clock input of a tree cell
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# Tell whether a net lies under a tree cell
+proc lies_under {net inst} {
+  for {set level 0} {$level < 50} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {$cell eq $inst} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|ICG)} [[$cell getMaster] getName]]} {
+      return 0
+    }
+    set net [[clock_input $cell] getNet]
+  }
+  return 0
+}
+
+# Find the clock pins of the registers by name
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_pins [string map {\\ {}} [get_full_name [get_property $pin instance]]] $pin
+}
+
+# Read a pin's clock arrival at one corner
+proc corner_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene func_$corner -digits 3 $pin}
+  regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late
+  return $late
+}
+
+# Measure a group of clock sinks
+# Returns the mean and earliest arrival at each corner, and the worst slew.
+proc sink_arrivals {pins} {
+  set found {}
+  foreach corner {slow fast} {
+    set times [lmap pin $pins {corner_arrival $pin $corner}]
+    lappend found [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times]
+  }
+  lappend found [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+  return $found
+}
+
+# Judge a tree cell's place
+# Targets and floors are given for the slow corner and, where the fast one counts too, for that. A miss
+# at the fast corner is scaled by the ratio of the corners' delays. A sink earlier than the floor or an
+# edge slower than the tree's aim costs far more than a miss of the target, so that a pairing that
+# breaks either is kept only where every pairing does.
+proc hang_gap {pins targets floors distance} {
+  lassign [sink_arrivals $pins] slow_mean slow_earliest fast_mean fast_earliest slew
+  lassign $targets slow_target fast_target
+  lassign $floors slow_floor fast_floor
+  set gap [expr {abs($slow_mean - $slow_target) + 0.05 * $distance}]
+  set penalty [expr {max(0.0, $slow_floor - $slow_earliest) + max(0.0, $slew - $::env(CTS_MAX_SLEW))}]
+  if {$fast_target ne ""} {
+    set gap [expr {$gap + abs($fast_mean - $fast_target) * $slow_target / $fast_target}]
+    set penalty [expr {$penalty + max(0.0, $fast_floor - $fast_earliest)}]
+  }
+  return [expr {$gap + 1000.0 * $penalty}]
+}
+
+# Hang a tree cell where its sinks meet a target
+# The tree's levels lie about 50 ps apart, so the cell's size takes up the rest: every pairing of a
+# nearby tree net and a size is ranked by its expected arrival, and the best few are measured. A cell
+# that hangs on the tree already keeps its place unless a pairing measures better.
+proc hang {inst sizes pins targets {floors {-1e30 -1e30}}} {
+  global dbu tree_nets
+  set reach 120.0
+  set tries 8
+  set input [clock_input $inst]
+  set input_pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+  lassign [$inst getLocation] x y
+
+  # Find the tree nets within reach
+  set nearest ""
+  set nearest_distance 1e30
+  set reachable {}
+  foreach net $tree_nets {
+    set driver [driver_of $net]
+    if {$driver eq "" || [lies_under $net $inst]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    if {$distance <= $reach} {
+      set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      dict set reachable $net [list [expr {[arrival $driver_pin] + 0.25 * $distance}] $distance]
+    }
+    if {$distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  if {![dict size $reachable]} {
+    error "no tree net within $reach um of [$inst getName]"
+  }
+
+  # Start from the present place, or from the nearest net
+  set home [$input getNet]
+  set home_master [$inst getMaster]
+  if {$home eq "NULL"} {
+    set home $nearest
+    $input connect $home
+  }
+  set best [list $home $home_master]
+  set home_distance 0.0
+  if {[dict exists $reachable $home]} {
+    set home_distance [lindex [dict get $reachable $home] 1]
+  }
+  estimate_parasitics -placement
+  set best_gap [hang_gap $pins $targets $floors $home_distance]
+
+  # Measure each size on the present net
+  # A size whose edge at the sinks is slower than the tree's aim is left out.
+  set delays {}
+  foreach size $sizes {
+    $inst swapMaster $size
+    estimate_parasitics -placement
+    lassign [sink_arrivals $pins] mean earliest fast_mean fast_earliest slew
+    if {$slew <= $::env(CTS_MAX_SLEW)} {
+      dict set delays $size [expr {$mean - [arrival $input_pin]}]
+    }
+  }
+
+  # Rank each pairing by its expected arrival
+  # A far net costs a little, for its longer wire.
+  set ranked {}
+  dict for {net found} $reachable {
+    lassign $found net_arrival distance
+    dict for {size delay} $delays {
+      lappend ranked [list [expr {abs($net_arrival + $delay - [lindex $targets 0]) + 0.05 * $distance}] $net $size]
+    }
+  }
+
+  # Keep the pairing that measures best
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
+    lassign $candidate guess net size
+    $inst swapMaster $size
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set gap [hang_gap $pins $targets $floors [lindex [dict get $reachable $net] 1]]
+    if {$gap < $best_gap} {
+      set best [list $net $size]
+      set best_gap $gap
+    }
+  }
+  lassign $best net size
+  $inst swapMaster $size
+  $input disconnect
+  $input connect $net
+  estimate_parasitics -placement
+  return $best
+}
+
+# Measure the leaves' mean at one corner
+proc corner_mean {corner} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+    if {![get_property [get_property $pin instance] is_macro]} {
+      set total [expr {$total + [corner_arrival $pin $corner]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+# Find each macro's input registers
+# They drive its pins directly or through an inverter or a mux.
+proc input_registers {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [$driver getInst]
+    if {[regexp {^(S?DF|DL)} [[$cell getMaster] getName]]} {
+      dict set found $cell 1
+      continue
+    }
+    foreach input [$cell getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL" || [set source [driver_of [$input getNet]]] eq ""} {
+        continue
+      }
+      if {[regexp {^(S?DF|DL)} [[[$source getInst] getMaster] getName]]} {
+        dict set found [$source getInst] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 # Hang each macro on the register tree
-# Each macro gets a buffer of its own beside its clock pin. The tree's levels lie about 50 ps apart,
-# so the buffer's size takes up the rest: every pairing of a nearby tree net and a size is ranked by
-# its expected arrival, and the best few are measured.
-set target [expr {$core_mean - $::env(MACRO_CLOCK_LEAD)}]
+# Each macro gets a buffer of its own beside its clock pin, and its clock is aimed MACRO_CLOCK_LEAD
+# ahead of the mean arrival at its own input registers, and as large a share of the fast corner's
+# insertion delay there.
 set sizes [lmap size {4 6f 8 12f} {[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L}]
-set reach 120.0
-set tries 8
+set fast_mean [corner_mean fast]
+set macro_targets {}
+set macro_buffers {}
 foreach inst [dict keys $macro_clocks] {
   set pin [$inst findITerm clk]
   set pin_box [$pin getBBox]
@@ -149,6 +355,17 @@ foreach inst [dict keys $macro_clocks] {
     set x [expr {[$macro_box xMax] + round(($::env(MACRO_HALO) + 0.5) * $dbu)}]
   }
 
+  # Aim at the input registers' mean
+  set registers [input_registers $inst]
+  if {![llength $registers]} {
+    error "no input registers found at [$inst getName]"
+  }
+  set pins [lmap register $registers {dict get $register_pins [string map {\\ {}} [$register getName]]}]
+  lassign [sink_arrivals $pins] registers_mean registers_earliest registers_fast_mean
+  set targets [list [expr {$registers_mean - $::env(MACRO_CLOCK_LEAD)}] \
+    [expr {$registers_fast_mean - $::env(MACRO_CLOCK_LEAD) * $fast_mean / $core_mean}]]
+  dict set macro_targets $inst [list [llength $registers] $registers_mean $registers_fast_mean]
+
   # Place the buffer at the pin
   set name [string map {. _} [$inst getName]]_clock
   # The buffer and its net take different names, since a name that stands for both is ambiguous in SPEF.
@@ -159,85 +376,30 @@ foreach inst [dict keys $macro_clocks] {
   $buffer_net setSigType CLOCK
   [$buffer findITerm Y] connect $buffer_net
   $pin connect $buffer_net
-  set input [$buffer findITerm A]
-  set input_pin [get_pins ${name}_buffer/A]
-  set output_pin [get_pins ${name}_buffer/Y]
-  set sta_pin [get_pins [$inst getName]/clk]
-
-  # Find the tree nets within reach
-  set nearest ""
-  set nearest_distance 1e30
-  set reachable {}
-  foreach net $tree_nets {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $pin_y)) / double($dbu)}]
-    if {$distance <= $reach} {
-      set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-      dict set reachable $net [list [expr {[arrival $driver_pin] + 0.25 * $distance}] $distance]
-    }
-    if {$distance < $nearest_distance} {
-      set nearest $net
-      set nearest_distance $distance
-    }
-  }
-
-  # Measure each size on the nearest net
-  # A size whose edge at the pin is slower than the tree's aim is left out.
-  $input connect $nearest
-  set delays {}
-  foreach size $sizes {
-    $buffer swapMaster $size
-    estimate_parasitics -placement
-    if {[get_property $sta_pin slew_max_rise] <= $::env(CTS_MAX_SLEW)} {
-      dict set delays $size [expr {[arrival $sta_pin] - [arrival $input_pin]}]
-    }
-  }
-  $input disconnect
-
-  # Rank each pairing by its expected arrival
-  set ranked {}
-  # A far net costs a little, for its longer wire.
-  dict for {net found} $reachable {
-    lassign $found net_arrival distance
-    dict for {size delay} $delays {
-      lappend ranked [list [expr {abs($net_arrival + $delay - $target) + 0.05 * $distance}] $net $size]
-    }
-  }
-  if {![llength $ranked]} {
-    error "no tree net within $reach um of [$inst getName]"
-  }
 
   # Keep the pairing that measures best
-  set best {}
-  set best_gap 1e30
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
-    lassign $candidate guess net size
-    $buffer swapMaster $size
-    $input connect $net
-    estimate_parasitics -placement
-    set gap [expr {abs([arrival $sta_pin] - $target) + 0.05 * [lindex [dict get $reachable $net] 1]}]
-    if {$gap < $best_gap} {
-      set best [list $net $size]
-      set best_gap $gap
-    }
-    $input disconnect
-  }
-  lassign $best net size
-  $buffer swapMaster $size
-  $input connect $net
+  hang $buffer $sizes [list [get_pins [$inst getName]/clk]] $targets
+  dict set macro_buffers $inst [list $buffer $targets]
+}
+
+# Settle the macro buffers
+# Macros that share a tree net load it for each other, so each buffer is hung once more.
+dict for {inst found} $macro_buffers {
+  lassign $found buffer targets
+  lassign [hang $buffer $sizes [list [get_pins [$inst getName]/clk]] $targets] net size
   puts [format "  %-45s from %s through %s" [$inst getName] [$net getName] [$size getName]]
 }
 
 # Check the macros' lead
 estimate_parasitics -placement
+set core_mean [mean_arrival clk]
 foreach inst [dict keys $macro_clocks] {
   set pin [get_pins [$inst getName]/clk]
-  puts [format "  %-45s clock %.1f ps, %.1f ps ahead of the leaves, slew %.1f ps" [$inst getName] \
-    [arrival $pin] [expr {$core_mean - [arrival $pin]}] [get_property $pin slew_max_rise]]
+  lassign [dict get $macro_targets $inst] count registers_mean registers_fast_mean
+  puts [format "  %-45s clock %.1f ps, %.1f ps (fast %.1f ps) ahead of its %d input registers, %.1f ps ahead of the leaves, slew %.1f ps" \
+    [$inst getName] [arrival $pin] [expr {$registers_mean - [arrival $pin]}] \
+    [expr {$registers_fast_mean - [corner_arrival $pin fast]}] $count \
+    [expr {$core_mean - [arrival $pin]}] [get_property $pin slew_max_rise]]
 }
 report_clock_skew -digits 1
 

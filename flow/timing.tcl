@@ -24,10 +24,10 @@ if {$stage eq "cts"} {
 # Report the checks of this corner
 puts "Timing of $mode at the $corner corner after $stage, propagated clocks, $source"
 if {$corner eq "slow"} {
-  report_checks -path_delay max -group_path_count 3 -format end -digits 1
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
   report_checks -path_delay max -sort_by_slack -group_path_count 1 -digits 1 -fields {slew cap fanout}
 } else {
-  report_checks -path_delay min -group_path_count 3 -format end -digits 1
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
   report_checks -path_delay min -sort_by_slack -group_path_count 1 -digits 1 -fields {slew cap fanout}
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
