@@ -1,7 +1,7 @@
 # Hand-off views and their checks
 
 .PHONY: views check-views check-views-timing check-views-lef check-views-scan \
-  check-views-timing-fault check-views-lef-fault check-views-scan-fault
+  check-views-timing-fault check-views-load-fault check-views-lef-fault check-views-scan-fault
 
 VIEWS ?= build/views
 VIEW_THREADS ?= 3
@@ -90,6 +90,25 @@ check-views-timing-fault:
 	@grep -q '^  cmd_data\[5\] setup slack' $(VIEW_CHECKS)/fault.log || { cat $(VIEW_CHECKS)/fault.log; exit 1; }
 	@grep '^  cmd_data\[5\] setup slack' $(VIEW_CHECKS)/fault.log
 	@echo "The timing check fails on the view without the setup arc of cmd_data[5], as it must"
+
+# See the timing check fail on a view with half as much again of capacitance on trst_n
+# The check takes the chip's driver delay into trst_n out of its setup slack, so a wrong load must still fail.
+check-views-load-fault:
+	@mkdir -p $(VIEW_CHECKS)
+	python3 scripts/timing_views.py top $(VIEWS)/$(DESIGN).v $(VIEW_CHECKS)/top.v --design $(DESIGN)
+	python3 scripts/timing_views.py load $(VIEWS)/$(DESIGN)_func_fast.lib $(VIEW_CHECKS)/load_func_fast.lib \
+	  --pin trst_n --factor 1.5
+	printf '%s\n' "$(VIEW_CHECKS)/flat_load flow/views_flat.tcl MODE=func CORNER=fast \
+	  PORT_REPORT=$(VIEW_CHECKS)/flat_load.tsv" "$(VIEW_CHECKS)/top_load flow/views_top.tcl MODE=func CORNER=fast \
+	  VIEW_LIBERTY=$(VIEW_CHECKS)/load_func_fast.lib VIEW_TOP=$(VIEW_CHECKS)/top.v \
+	  PORT_REPORT=$(VIEW_CHECKS)/top_load.tsv" | $(view_sessions)
+	@if python3 scripts/timing_views.py compare $(VIEW_CHECKS)/flat_load.tsv $(VIEW_CHECKS)/top_load.tsv \
+	    --label "func fast with trst_n loaded" --show 100000 > $(VIEW_CHECKS)/load.log; then \
+	  cat $(VIEW_CHECKS)/load.log; echo "the timing check passed a view with a wrong pin capacitance"; exit 1; \
+	fi
+	@grep -q '^  trst_n hold slack' $(VIEW_CHECKS)/load.log || { cat $(VIEW_CHECKS)/load.log; exit 1; }
+	@grep '^  trst_n ' $(VIEW_CHECKS)/load.log
+	@echo "The timing check fails on the view with trst_n loaded half as much again, as it must"
 
 # Hold the LEF to the routed DEF and the bump landings
 check-views-lef:

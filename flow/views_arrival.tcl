@@ -32,6 +32,9 @@ close $record
 # The layout's own timing gives back the pessimism on the tree that the launching register shares
 # with the reference register. That register differs from port to port, so each output gets the
 # credit of its own worst setup and hold path, as a size. Crossings ignore latency and carry none.
+# The view's arc holds the latest or earliest arrival of any register, which need not be the worst
+# path's once its credit is taken, so the credit also takes back the worst path's distance from it.
+source [file dirname [info script]]/views_ports.tcl
 set record [open $views/work/${mode}_$corner.credit w]
 puts $record "port\tsetup_ps\thold_ps"
 foreach port [lsort [lmap port [all_outputs] {get_full_name $port}]] {
@@ -43,7 +46,13 @@ foreach port [lsort [lmap port [all_outputs] {get_full_name $port}]] {
         set worst $path
       }
     }
-    lappend credits [expr {$worst eq "" ? 0.0 : abs([sta::time_sta_ui [$worst check_crpr]])}]
+    if {$worst eq ""} {
+      lappend credits 0.0
+      continue
+    }
+    set arrival [sta::time_sta_ui [$worst data_arrival_time]]
+    set extreme [clock_arrival $port [get_name [get_property $worst startpoint_clock]] $side]
+    lappend credits [expr {abs([sta::time_sta_ui [$worst check_crpr]]) + abs($extreme - $arrival)}]
   }
   puts $record [format "%s\t%.3f\t%.3f" $port {*}$credits]
 }

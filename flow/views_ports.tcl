@@ -3,10 +3,12 @@
 # Write each port's worst setup and hold path as slack and arc
 # A boundary pin is the port itself in the flat design and the view's pin in the small top. An input's
 # arc runs from its boundary pin to the check, less the capture edge, and an output's from the launch
-# edge to its boundary pin. The clock tree is in the design when flat, and in the view's arcs in the top.
+# edge to its boundary pin, at the latest arrival for setup and the earliest for hold. The clock tree is
+# in the design when flat, and in the view's arcs in the top. An input's arrival at its boundary pin is
+# kept as well, so that the chip's driver delay can be told apart from the view's arc.
 proc report_port_timing {file boundary tree} {
   set record [open $file w]
-  puts $record "port\tside\tslack_ps\tarc_ps"
+  puts $record "port\tside\tslack_ps\tarc_ps\tboundary_ps"
   foreach port [lsort [lmap port [all_inputs -no_clocks] {get_full_name $port}]] {
     port_paths $record $port input [find_timing_paths_per_side -from [get_ports $port]] $boundary $tree
   }
@@ -50,11 +52,35 @@ proc crossing_arc {path label arc tree} {
   return [expr {$label eq "max_delay" ? $arc - $latency : $arc + $latency}]
 }
 
+# Find the latest or earliest arrival of one clock at a pin
+# A view's clock to output arc holds the latest and earliest arrival over every launching register,
+# while the worst path is chosen after its common-path credit and can start at another register.
+proc clock_arrival {pin_name clock side} {
+  set pin [get_ports -quiet $pin_name]
+  if {$pin eq ""} {
+    set pin [get_pins $pin_name]
+  }
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  set found {}
+  foreach {match early_rise late_rise early_fall late_fall} \
+    [regexp -all -inline "\\($clock \[\\^v\]\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text] {
+    foreach value [expr {$side eq "max" ? [list $late_rise $late_fall] : [list $early_rise $early_fall]}] {
+      if {[string is double -strict $value]} {
+        lappend found $value
+      }
+    }
+  }
+  if {$found eq ""} {
+    error "no arrival of $clock at $pin_name"
+  }
+  return [expr {$side eq "max" ? [tcl::mathfunc::max {*}$found] : [tcl::mathfunc::min {*}$found]}]
+}
+
 proc port_paths {record port direction paths boundary tree} {
   set pin_name [string map [list %s $port] $boundary]
   dict for {label path} $paths {
     if {$path eq ""} {
-      puts $record "$port\t$label\t-\t-"
+      puts $record "$port\t$label\t-\t-\t-"
       continue
     }
     set pin_arrival ""
@@ -65,14 +91,20 @@ proc port_paths {record port direction paths boundary tree} {
     }
     set slack [sta::time_sta_ui [$path slack]]
     if {$pin_arrival eq ""} {
-      puts $record [format "%s\t%s\t%.2f\t-" $port $label $slack]
+      puts $record [format "%s\t%s\t%.2f\t-\t-" $port $label $slack]
       continue
     }
     set arrival [sta::time_sta_ui [$path data_arrival_time]]
     set edge [sta::time_sta_ui [$path target_clk_time]]
     set required [expr {[sta::time_sta_ui [$path data_required_time]] - $edge}]
-    if {$direction eq "output"} {
+    set boundary_arrival [format %.2f $pin_arrival]
+    if {$direction eq "output" && $label in {setup hold}} {
+      set clock [get_name [get_property $path startpoint_clock]]
+      set arc [clock_arrival $pin_name $clock [dict get {setup max hold min} $label]]
+      set boundary_arrival -
+    } elseif {$direction eq "output"} {
       set arc $pin_arrival
+      set boundary_arrival -
     } elseif {$label in {setup max_delay}} {
       set arc [expr {($arrival - $pin_arrival) - $required}]
     } else {
@@ -81,6 +113,6 @@ proc port_paths {record port direction paths boundary tree} {
     if {$label in {max_delay min_delay}} {
       set arc [crossing_arc $path $label $arc $tree]
     }
-    puts $record [format "%s\t%s\t%.2f\t%.2f" $port $label $slack $arc]
+    puts $record [format "%s\t%s\t%.2f\t%.2f\t%s" $port $label $slack $arc $boundary_arrival]
   }
 }

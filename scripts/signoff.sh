@@ -63,6 +63,7 @@ check reset make reset-sim RESET_NETLIST=$LAYOUT/final.v
 check views make views
 check views_timing make check-views-timing
 check views_timing_fault make check-views-timing-fault
+check views_load_fault make check-views-load-fault
 check views_lef make check-views-lef
 check views_lef_fault make check-views-lef-fault
 check views_scan make check-views-scan

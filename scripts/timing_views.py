@@ -104,7 +104,8 @@ def write_sdc(arguments):
     lines += ["# Common-path credit of each output, in ps",
               "# The block's own timing gives back the pessimism on the tree that an output's launching register",
               "# shares with the register above. The chip cannot, and the shared part differs from port to port,",
-              "# so each output's budget carries its own setup and hold credit at each corner.",
+              "# so each output's budget carries its own setup and hold credit at each corner. The credit also",
+              "# holds how far the block's worst path arrives from the latest or earliest arrival in the view.",
               "set output_credit {"]
     for port in outputs:
         entries = " ".join(f"{corner} {{{credits[corner][port][0]:.2f} {credits[corner][port][1]:.2f}}}"
@@ -221,6 +222,28 @@ def cut_arc(arguments):
     return 0
 
 
+def scale_load(arguments):
+    # Scale the capacitance of one pin of a view
+    text = Path(arguments.liberty).read_text()
+    pin = re.search(rf'^\s*pin\("{re.escape(arguments.pin)}"\)\s*\{{', text, re.M)
+    if pin is None:
+        raise ViewError(f"{arguments.liberty} has no pin {arguments.pin}")
+    depth, index = 1, pin.end()
+    while depth:
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        index += 1
+    def scale(match):
+        values = ", ".join(f"{float(value) * arguments.factor:.6f}" for value in match.group(2).split(","))
+        return f"{match.group(1)}{values}{match.group(3)}"
+    body, count = re.subn(r"^(\s*(?:rise_|fall_)?capacitance(?:_range)? *[:(] *)([\d., ]+?)( *\)?;)$", scale,
+                          text[pin.end():index], flags=re.M)
+    if not count:
+        raise ViewError(f"pin {arguments.pin} has no capacitance")
+    Path(arguments.output).write_text(text[:pin.end()] + body + text[index:])
+    print(f"Wrote {arguments.output}: {count} capacitances of {arguments.pin} scaled by {arguments.factor:g}")
+    return 0
+
+
 def read_ports(path):
     with open(path) as handle:
         rows = list(csv.DictReader(handle, delimiter="\t"))
@@ -234,6 +257,29 @@ def read_ports(path):
 # at the chip, and only its arc, taken flat with the latency folded in as the view does, is compared.
 CROSSINGS = ("max_delay", "min_delay")
 
+# A Liberty input pin is one lumped capacitance. Where a port's net runs to many pins inside the block with
+# no port buffer, the wire's resistance shields the chip's driver from part of that capacitance when flat,
+# and the driver reaches the view's pin later than it reaches the port. Such a setup or recovery check is
+# then pessimistic in the view by that driver delay alone. It is stated and its slack is compared less the
+# driver delay, as long as its arc agrees and the port's hold slack agrees too. The same delay makes a hold
+# check optimistic, so a hold difference stays a miss, and it also catches a wrong pin capacitance.
+DRIVER_SIDES = ("setup",)
+
+
+def lumped_driver(flat, top, flat_hold, top_hold, limit):
+    # Give the driver's extra delay into the view's pin, where it alone explains a pessimistic slack
+    values = [flat["slack_ps"], top["slack_ps"], flat["arc_ps"], top["arc_ps"],
+              flat.get("boundary_ps", "-"), top.get("boundary_ps", "-"), flat_hold["slack_ps"], top_hold["slack_ps"]]
+    if "-" in values:
+        return None
+    flat_slack, top_slack, flat_arc, top_arc, flat_boundary, top_boundary, flat_hold, top_hold = map(float, values)
+    driver = top_boundary - flat_boundary
+    if driver <= 0 or top_slack >= flat_slack or abs(top_arc - flat_arc) > limit or abs(top_hold - flat_hold) > limit:
+        return None
+    if abs((top_slack + driver) - flat_slack) > limit:
+        return None
+    return driver
+
 
 def compare(arguments):
     flat = read_ports(arguments.flat)
@@ -246,6 +292,7 @@ def compare(arguments):
     misses = []
     worst = {"slack": (0.0, ""), "arc": (0.0, "")}
     crossings = []
+    drivers = []
     timed = 0
     for key in sorted(flat, key=lambda key: (natural(key[0]), key[1])):
         port, side = key
@@ -263,6 +310,13 @@ def compare(arguments):
             difference = float(right) - float(left)
             if abs(difference) > abs(worst[column][0]):
                 worst[column] = (difference, f"{port} {side}")
+            driver = None
+            if column == "slack" and side in DRIVER_SIDES and (port, "hold") in flat:
+                driver = lumped_driver(flat[key], top[key], flat[(port, "hold")], top[(port, "hold")], limit)
+            if abs(difference) > limit and driver is not None:
+                drivers.append(f"{port} {side} slack: {float(left):.2f} flat, {float(right):.2f} from the view "
+                               f"({difference:+.2f} ps), of which {driver:+.2f} ps is the driver's delay")
+                continue
             if abs(difference) > limit:
                 misses.append(f"{port} {side} {column}: {float(left):.2f} flat, {float(right):.2f} from the view "
                               f"({difference:+.2f} ps)")
@@ -274,6 +328,12 @@ def compare(arguments):
     if crossings:
         print(f"  {len(crossings)} crossing checks under set_max_delay -ignore_clock_latency compared by arc alone, "
               f"because the view's check arcs carry the capture clock latency: {' '.join(crossings)}")
+    if drivers:
+        noun = "check" if len(drivers) == 1 else "checks"
+        print(f"  {len(drivers)} {noun} pessimistic by the chip's driver into a lumped pin capacitance, compared less "
+              f"the driver's delay, because a Liberty pin cannot hold the shielding of the block's wire:")
+        for driver in drivers:
+            print(f"    {driver}")
     for miss in misses[:arguments.show]:
         print(f"  {miss}")
     if len(misses) > arguments.show:
@@ -302,6 +362,12 @@ def main():
     command.add_argument("--pin", required=True)
     command.add_argument("--type", required=True, help="timing_type of the arc, such as setup_rising")
     command.set_defaults(run=cut_arc)
+    command = commands_.add_parser("load", help="write a copy of a view with one pin's capacitance scaled")
+    command.add_argument("liberty")
+    command.add_argument("output")
+    command.add_argument("--pin", required=True)
+    command.add_argument("--factor", type=float, required=True)
+    command.set_defaults(run=scale_load)
     command = commands_.add_parser("compare", help="compare port timing of the flat layout and the view")
     command.add_argument("flat")
     command.add_argument("top")
