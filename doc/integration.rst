@@ -1,89 +1,474 @@
 Integration
 ===========
 
-The decoder chip carries six copies of ``inter_pred``, each a flat hard block of 236.52 x 157.68 um (core 230.04 x 153.36 um) with its own twelve SRAM macros, three clocks and power grid up to M9. The outline was fixed at RTL freeze from the area measured after the clock tree, and the hand-off LEF gives it. The block is one level with no partitions, so it needs no flat timing across a hierarchy of its own. The ports and registers are specified in :doc:`interface`, and the floorplan and clocking in :doc:`specification`.
+The decoder chip carries six copies of ``inter_pred``. Each copy is a flat hard block of 236.52 x 157.68 um (core 230.04 x 153.36 um, 1.5:1) with its own twelve SRAM macros, three clocks, scan chains, memory BIST, TAP and power grid up to M9. The outline was fixed at RTL freeze and will not change. Pin positions, timing, power and drop figures below come from the routed layout, which may still change slightly before release, so each figure names the run it comes from (see `Sources of the figures`_). Figures that rest on the fakeram macros' typical-only timing and power views are marked as estimates.
 
-Placement and pins
-------------------
+The ports and registers are specified in :doc:`interface`, and the floorplan and clocking in :doc:`specification`.
 
-Place each copy so that its neighbors face the edges that carry their ports. Commands, templates and ``wb_in`` enter on the west edge, next to the vector-derivation block and the loop filter. The prediction and ``wb_out`` leave on the east edge. The AXI read master is on the north edge, towards the fabric. APB, TAP, scan ports, clocks and resets are in the west half of the south edge.
+Outline and pins
+----------------
 
-The block uses all nine metal layers, with signals on M1 to M7 and power on M8 and M9, and the chip can route no wire over it. The loop filter's write-back crosses it through the feed-through described below.
+The block uses every metal layer, with signals on M2 to M7 and power on M8 and M9, so you can route nothing over it. The chip's wires reach the block only at its pins. Place each copy so that its neighbors face the edges that carry their ports:
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 12 38
 
-``clk`` (1.1 GHz), ``pclk`` (200 MHz) and ``tck`` (50 MHz) are asynchronous to one another. ``clk`` and ``pclk`` must run while their resets are low. In scan shift all three run at 100 MHz in phase.
+   * - Edge
+     - Ports
+     - Layer
+     - Span (um from the die's lower-left corner)
+   * - West
+     - ``cmd_*``, ``tpl_*``
+     - M4
+     - y 0.8 to 91.5
+   * - West
+     - ``wb_in[511:0]``
+     - M4, M6
+     - y 91.6 to 155.4
+   * - East
+     - ``pred_*``
+     - M4
+     - y 81.4 to 90.2
+   * - East
+     - ``wb_out[511:0]``
+     - M4, M6
+     - y 91.6 to 155.4
+   * - North
+     - ``axi_*``
+     - M5
+     - x 27.5 to 209.1
+   * - South
+     - ``apb_*``, ``tap_*``, ``scan_*``, ``test_mode``, clocks and resets
+     - M5
+     - x 0.8 to 117.0 (the west half)
 
-``rst_n`` and ``presetn`` are sampled inside the block, and they are timed as inputs with half their clock's period (455 ps for ``rst_n``). Drive each from its own clock domain, and release it synchronously to that clock. Hold each low for at least four cycles of its clock. The block's sequence around a reset, edge by edge, is in the Resets section of :doc:`interface`.
-
-``rst_n`` is also the ARESETn of the block's AXI port. You must reset the fabric's port with the same ``rst_n``, so that no read response from before a core reset reaches the block after it. Note that ``axi_arvalid`` falls within two ``clk`` edges of ``rst_n`` falling, not at once. The fabric's port must therefore ignore the block while it is itself in reset, as an AXI slave in reset does.
-
-``trst_n`` clears the TAP asynchronously and may be asserted with ``tck`` stopped. Hold it low in scan shift and capture, and hold ``test_mode`` and ``scan_en`` low in functional operation and during BIST.
-
-TAP
----
-
-``tap_tdo`` is launched on the rising edge of ``tck``, and the block uses up to half the ``tck`` period to deliver it (10 ns at 50 MHz). Because a TAP chain normally changes TDO on the falling edge, the chip's TAP linking must retime it (design review R3). Capture ``tap_tdo`` on the next rising edge of ``tck``, which leaves you the other half of the period for the path. A capture on the falling edge leaves no time within the block's budget. A rising-edge capture stage adds one bit to every instruction and data register as seen from the chip's TDO, and the chip's test description must count it.
-
-``tap_tdo`` is driven low outside Shift-IR and Shift-DR, and it is never high impedance. The block has no boundary-scan register. All six copies return the same IDCODE (0x10A7_0001), and the TAP linking tells them apart by their position.
+The hand-off LEF gives every pin exactly (see `Hand-off views`_).
 
 Write-back feed-through
 -----------------------
 
-``wb_out`` equals ``wb_in`` of two ``clk`` edges earlier, in every cycle. Both register stages are clocked by ``clk`` and have no reset. Data passes through a core reset, a BIST run and APB or TAP activity. Keep ``clk`` running while the loop filter writes back, because a stopped clock stops the bus. In scan shift and capture the 1,024 stage flops are part of the scan chains. ``wb_out`` then carries scan data and must not be taken as write-back data.
+The loop filter's 512-bit write-back to the frame-buffer controller crosses the block from west to east. ``wb_out`` equals ``wb_in`` of two ``clk`` edges earlier, in every cycle. The two register stages are clocked by ``clk``, have no reset, and pass data through a core reset, a BIST run and APB or TAP activity. Keep ``clk`` running while the loop filter writes back, because a stopped clock stops the bus.
 
-The input and output budgets are 455 ps each. The ``wb_in`` pins spread over the upper 62 um of the west edge, and the ``wb_out`` pins over the same 62 um of the east edge, on M4 and M6, beside the reference macro row and the band above it. Align the loop filter's and the frame-buffer controller's wires with them.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-Every copy has the feed-through. If the chip routes the bus through several copies in a line, each copy adds two cycles. Tie ``wb_in`` of a copy that carries no bus to a constant, so that its stages do not toggle.
+   * - Item
+     - Value
+   * - Width
+     - 512 bits
+   * - Pins
+     - ``wb_in[i]`` and ``wb_out[i]`` stand at the same height and on the same layer, even bits on M4 and odd bits on M6, one pair of bits every 0.25 um over y 91.6 to 155.4 um
+   * - First stage
+     - fence WB1 at the west end of the reference macro row, x 3.24 to 25.38 um, y 91.50 to 155.52 um
+   * - Second stage
+     - fence WB2 at the east end, x 211.14 to 233.28 um, same height
+   * - Budget
+     - 455 ps outside the block at ``wb_in`` and at ``wb_out`` (input and output delay), in ``func``, ``capture`` and ``bist``
+   * - Latency
+     - exactly two ``clk`` cycles
+
+Because each bit enters and leaves at the same height, the bus runs straight across the block, and the loop filter's and the frame-buffer controller's wires should be aligned with the pins. If the chip routes the bus through several copies in a line, each copy adds two cycles. Tie ``wb_in`` of a copy that carries no bus to a constant, so that its stages do not toggle.
+
+In scan shift and capture the 1,024 stage flops are part of the scan chains, and ``wb_out`` then carries scan data. The frame-buffer controller must not take it as write-back data.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 18 40
+
+   * - Clock
+     - Frequency
+     - Insertion delay, SS (mean)
+     - Insertion delay, FF (mean)
+     - Logic it serves
+   * - ``clk``
+     - 1.1 GHz (909 ps)
+     - 222.1 ps
+     - 132.2 ps
+     - datapath, window fetch, BIST, write-back stages
+   * - ``pclk``
+     - 200 MHz (5 ns)
+     - 244.7 ps
+     - 130.9 ps
+     - APB registers
+   * - ``tck``
+     - 50 MHz (20 ns)
+     - 239.2 ps
+     - 124.8 ps
+     - TAP and its data registers
+
+Source: clock report on the routed layout of the sign-off run of commit 086b7e9.
+
+The three clocks are asynchronous to one another in ``func``, ``capture`` and ``bist``, and every signal between them passes a synchronizer inside the block. The port budgets count from the mean arrival of each clock at the block's registers. Drive each clock port earlier than the neighbors' register clocks by the insertion delay above, so that the block's registers are clocked with the registers of its neighbors, or time the chip with the hand-off Liberty views, which carry the insertion delay in their arcs.
+
+In scan shift the three clock ports are driven by one tester clock, in phase, at up to 100 MHz. Inside the block the slow clocks are delayed to meet the core clock's mean, so that the three trees end within about 23 ps of each other at SS. The block's shift timing takes the three ports in phase, so drive them with as little skew as the chip's test clock tree allows, and time shift at the chip with the ``shift`` views. In at-speed capture each clock runs at its functional frequency.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 38 40
+
+   * - Reset
+     - Clock
+     - How the block takes it
+     - What you must provide
+   * - ``rst_n``
+     - ``clk``
+     - sampled by a three-flop synchronizer, which closes the handshake outputs from the third edge and resets the core at the fourth
+     - ``clk`` running, low for at least four ``clk`` cycles, released synchronously to ``clk`` (input budget 454.5 ps)
+   * - ``presetn``
+     - ``pclk``
+     - sampled by a three-flop synchronizer on ``pclk``, which closes ``apb_pready`` from the second edge
+     - ``pclk`` running, low for at least four ``pclk`` cycles, released synchronously to ``pclk`` (input budget 2.5 ns)
+   * - ``trst_n``
+     - ``tck``
+     - clears the TAP state, the instruction register and ``BIST_CTRL`` at once, with no synchronizer, so that the first ``tck`` edge after release counts
+     - may be asserted with ``tck`` stopped, and its release must meet recovery and removal against ``tck`` (input budget 10 ns)
+
+While ``test_mode`` is high, ``rst_n`` and ``presetn`` bypass their synchronizers so that scan controls them. ``rst_n`` is also the ARESETn of the block's AXI port. You must reset the fabric's port with the same ``rst_n``, so that no read response from before a core reset reaches the block after it, and the fabric's port must ignore the block while it is itself in reset. The edge-by-edge sequence of each reset is in the Resets section of :doc:`interface`.
+
+At power-up, in this order:
+
+#. Hold ``trst_n`` low, with ``tck`` running or stopped. This keeps ``BIST_CTRL.RUN`` clear, so no March test can start.
+#. Hold ``test_mode`` and ``scan_en`` low.
+#. Start ``clk`` and ``pclk`` and hold ``rst_n`` and ``presetn`` low for at least four cycles of each.
+#. Release ``rst_n`` (with the fabric's port) and ``presetn``, each synchronously to its clock. The handshake outputs may rise at the fourth edge at which the reset is seen high.
+#. Program the configuration over APB and then set ``CTRL.ENABLE``.
+
+``trst_n`` can stay low in functional operation until the chip's test controller takes the TAP.
+
+Port budgets
+------------
+
+Each budget is the input or output delay outside the block, counted from the mean clock arrival at the block's registers. The minimum delay is 0 on every port. Sign-off times each port driven by a BUFx4 (RVT) and loading 10 fF. In sign-off every port meets its budget in every mode at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 10 15 15
+
+   * - Interface
+     - Ports
+     - Clock
+     - ``func``, ``capture``, ``bist``
+     - ``shift``
+   * - Commands
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+     - ``clk``
+     - 360 ps
+     - 5 ns
+   * - Templates
+     - ``tpl_valid``, ``tpl_ready``, ``tpl_data``
+     - ``clk``
+     - 410 ps
+     - 5 ns
+   * - Prediction
+     - ``pred_valid``, ``pred_ready``, ``pred_data``
+     - ``clk``
+     - 410 ps
+     - 5 ns
+   * - Write-back
+     - ``wb_in``, ``wb_out``
+     - ``clk``
+     - 455 ps
+     - 5 ns
+   * - AXI read master
+     - ``axi_*``
+     - ``clk``
+     - 500 ps
+     - 5 ns
+   * - Core reset
+     - ``rst_n``
+     - ``clk``
+     - 454.5 ps
+     - 5 ns
+   * - Scan
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 454.5 ps
+     - 5 ns
+   * - APB
+     - ``apb_*``, ``presetn``
+     - ``pclk``
+     - 2.5 ns
+     - 5 ns
+   * - TAP
+     - ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``trst_n``
+     - ``tck``
+     - 10 ns
+     - 5 ns
+
+Outside ``shift`` the scan ports carry no test data, and only their shift budgets matter to the tester.
+
+Every port goes through a register placed at its edge. Those registers are clocked close to their clock's mean arrival, within the tree's skew bound of 30 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - From the mean, SS
+     - From the mean, FF
+   * - ``clk``
+     - 1,382
+     - -21.0 to +21.3 ps
+     - -13.0 to +11.6 ps
+   * - ``pclk``
+     - 526
+     - -2.0 to +1.9 ps
+     - -2.3 to +1.7 ps
+   * - ``tck``
+     - 29
+     - -0.4 to +0.4 ps
+     - -0.4 to +0.3 ps
+
+Source: clock report (``make clock-report``) on the routed layout of the sign-off run of commit 086b7e9.
 
 Power
 -----
 
-Each copy is fed from VDD and VSS bumps over it. Each rail's bumps lie on a 50 um pitch in x and y, the two rails are offset by half a pitch, and each bump lands 16 um on M9. Place the chip's bumps on this grid over each copy. The block's drop limit (2.4% at the workload's power) assumes that every bump feeds the block's M9 straps directly. Any drop in a chip grid between the bumps and the block adds to it and is not covered.
+Bumps
+~~~~~
 
-A copy draws about 81 mW (59.6 mW of it in the macros) at the sustained workload at the TT corner, by the sign-off power analysis of the routed layout, so the six together draw about 0.49 W. These figures are estimates that rest on the macros' typical-only views.
+Each copy is fed from VDD and VSS bumps that land directly on its M9 straps. The straps run north to south over the whole core, three 1.6 um straps of one rail under each 16 um bump landing. VDD columns and VSS columns alternate every 25 um, so each rail's bumps lie on a 50 um pitch in x and y, and the two rails are offset by half a pitch:
 
-Six copies
-----------
+.. list-table::
+   :header-rows: 1
 
-For 8K60 all six copies work in parallel, each on one 16x16 CU every 849 cycles, and the chip must hand out CUs so that each copy's command queue stays fed. A run of CUs with four hypotheses and OBMC on both sides can keep a copy's read data channel busy nearly every cycle (Window fill in :doc:`specification`). The fabric should then give each copy one 128-bit beat a cycle, 17.6 GB/s, which is about 106 GB/s at peak for the six. If ``COLUMNS`` is set to 2, a worst-case CU takes 1354 cycles, and six copies no longer reach 8K60.
+   * - Rail
+     - Bumps a copy
+     - Bump centres, x (um)
+     - Bump centres, y (um)
+   * - VDD
+     - 15
+     - 18.26, 68.26, 118.26, 168.26, 218.26
+     - 16.34, 66.34, 116.34
+   * - VSS
+     - 12
+     - 43.26, 93.26, 143.26, 193.26
+     - 41.34, 91.34, 141.34
 
-Each copy has its own AXI port, APB slave, TAP, scan ports and resets.
+Coordinates are from the die's lower-left corner, and the sign-off drop analysis is fed at points on the straps under these bumps. Place each copy so that the chip's bump array puts a VDD bump on every VDD position and a VSS bump on every VSS position. Along x this fixes each copy's position to the 50 um bump pitch, because a column carries one rail only. Along y the straps connect a bump anywhere on its column, but the drop figures below hold for the rows given.
+
+Static drop
+~~~~~~~~~~~
+
+The limit is 3% per rail at 1.25 times the sustained-workload power, and the chip's package, bump and grid drops add to the block's own. The block's own drop, from the sign-off run of commit 086b7e9 at the workload's power of 81.05 mW (TT), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - At 81.05 mW
+     - At 1.25 times (101.3 mW)
+     - Left to the chip of the 3%
+   * - VDD
+     - 1.31% (9.14 mV)
+     - 1.63%
+     - 1.37% (9.6 mV)
+   * - VSS
+     - 1.80% (12.6 mV)
+     - 2.24%
+     - 0.76% (5.3 mV)
+
+These are estimates, because the macro power rests on the typical-only views. At 101.3 mW a copy draws about 145 mA at 0.7 V. The chip's path from the package to one copy's 12 VSS bumps must therefore stay under about 36 mOhm in all, and to its 15 VDD bumps under about 66 mOhm.
+
+Power by mode
+~~~~~~~~~~~~~
+
+The figures below were measured on the routed layout of commit e33d5ad, whose layout scripts are those of the sign-off run of 086b7e9. One router session a mode read the routed database and its SPEF, the TT Liberty of the standard cells as the back-end setup reads it, the macros' typical views, and the mode's constraints. It set the activity of every input and every register output as stated, held the resets, ``test_mode`` and ``scan_en`` steady, and ran ``report_power`` at TT (0.7 V). As the sign-off power check does, the table then adds the requirements' macro allowance of 2.0 mW for each 256x64 and 64x256 macro and 1.2 mW for each 128x64 macro (22.4 mW in all at 1.1 GHz), scaled to 100 MHz in ``shift``. Static drop is scaled from the sign-off figure of 1.80% (VSS) at 81.05 mW, and was not analyzed in each mode. Every figure here is an estimate, because about two thirds of the functional power rests on the macros' typical-only views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 12 10 10 10 10
+
+   * - Mode
+     - Clocks and activity (toggles a cycle of the fastest clock)
+     - Measured (mW)
+     - of it macros (mW)
+     - Allowance (mW)
+     - Total (mW)
+     - Drop, VSS
+   * - ``func``
+     - 1.1 GHz, inputs and registers 0.1
+     - 69.8
+     - 37.4
+     - 22.4
+     - 92.2
+     - 2.0%
+   * - ``func``
+     - sign-off's figure with the workload's own activity (086b7e9)
+     - 58.7
+     - 37.2
+     - 22.4
+     - 81.1
+     - 1.80%
+   * - ``shift``
+     - all three at 100 MHz, inputs and registers 0.5
+     - 15.4
+     - 5.0
+     - 2.0
+     - 17.4
+     - 0.4%
+   * - ``capture``
+     - at speed, inputs and registers 0.5 (random fill)
+     - 152.8
+     - 39.0
+     - 22.4
+     - 175.2
+     - 3.9%
+   * - ``capture``
+     - at speed, inputs and registers 0.2
+     - 90.5
+     - 37.8
+     - 22.4
+     - 112.9
+     - 2.5%
+   * - ``bist``
+     - 1.1 GHz, BIST and macro input registers 0.5, other registers 0.02, inputs 0
+     - 60.9
+     - 39.0
+     - 22.4
+     - 83.3
+     - 1.8%
+
+The six copies draw about 0.49 W at the workload and about 0.55 W at the ``func`` activity of 0.1. At-speed capture with random fill would draw about twice the functional power and exceed the drop limit on its own, if it lasted. A capture lasts only the few ``clk`` cycles of a pattern, and its dynamic drop was not analyzed. Fill the don't-care bits of capture patterns with a low-toggle fill. At an activity of 0.2 a capture draws about 113 mW and the block's own drop is about 2.5%, which leaves 0.5% of the 3% to the chip.
+
+Reference reads
+---------------
+
+For 8K60 each copy must finish one 16x16 CU every 849 cycles. A stream of four-hypothesis CUs with OBMC on both sides fetches 796 read beats of 16 bytes a CU, and needs this bandwidth from the fabric:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - One copy
+     - Six copies
+   * - A CU every 849 cycles (8K60)
+     - 16.5 GB/s
+     - 99 GB/s
+   * - A CU every 1,409 cycles, as the block runs now
+     - 9.9 GB/s
+     - 60 GB/s
+   * - Read data channel's limit, one beat a cycle
+     - 17.6 GB/s
+     - 106 GB/s
+
+Source: ``make stream-account`` at commit 146cc56 (:doc:`specification`, Fill of a CU stream). The block does not yet reach 849 cycles a CU, so six copies do not yet reach 8K60. The second row is derived from the first.
+
+A CU's 284 bursts average 2.8 beats, and the block keeps at most 16 bursts outstanding, about 45 beats in flight. It can therefore take one beat a cycle only while the fabric's read latency stays under about 45 ``clk`` cycles (41 ns). A longer latency L would need about L / 2.8 bursts in flight, which the block does not issue. Every burst is INCR with ID 0, at most eight beats, and does not cross a 4 KB boundary. ``axi_rready`` falls while the fill's three-beat queue is full, because the reference store takes one fill write a cycle. That holds the read data channel for about 334 cycles a CU, so the fabric must accept back-pressure on R.
+
+TAP
+---
+
+Each copy has its own TAP, and the block has no boundary-scan register. ``tap_tdo`` is driven low outside Shift-IR and Shift-DR and is never high impedance, so the chip's TAP linking must select it with a multiplexer, not a shared wire. The TAP differs from IEEE 1149.1 in three ways, which the RTL keeps because it is frozen:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Difference
+     - What it means at the ports
+   * - ``tap_tdo`` is launched on the rising edge of ``tck``, not the falling edge, so that it meets the half-period budget (10 ns at 50 MHz)
+     - ``tap_tdo`` changes just after each rising edge. Capture it on the next rising edge, because a falling-edge capture leaves no time within the block's budget. The chip's TAP linking must retime it, and the rising-edge stage adds one bit to the length of every instruction and data register as seen from the chip's TDO, which the chip's test description must count.
+   * - The instruction register and ``BIST_CTRL`` take their new values at the rising edge of ``tck`` that leaves Update-IR or Update-DR, not at the falling edge inside those states
+     - A new instruction or ``BIST_CTRL`` value acts half a ``tck`` period later than the standard gives. It is in place before the next Capture-DR, so an ordinary sequence sees no difference. Do not stop ``tck`` in Update-IR or Update-DR, because the update needs the rising edge that leaves the state.
+   * - The manufacturer field of ``IDCODE`` (bits 11:1) is 0, which is no JEDEC code
+     - Every copy returns 0x10A7_0001 (version 1, part 0x0A70). The chip must set the manufacturer code in its own IDCODE or supply it in its test description, and must tell the six copies apart by their position in the TAP linking.
+
+The BIST and TAP register map and the procedure of a March run are in :doc:`interface`. A run takes about 5,200 ``clk`` cycles (4.7 us), with ``clk`` at 1.1 GHz, ``test_mode`` and ``scan_en`` low and the core idle.
+
+Scan test
+---------
+
+Every flop is a scan flop except those of the reset synchronizers and the TAP flops that ``trst_n`` clears. The macros are not scanned and have no bypass, so pattern generation must treat their outputs as unknown. They are tested by the memory BIST.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Chains
+     - 16, ``scan_in[k]`` to ``scan_out[k]``
+   * - Lengths
+     - 14 chains of 750 flops and 2 of 749
+   * - Lockup latches
+     - 2 DLLx1, one at each change of clock domain, clocked by the launching domain
+   * - Polarity
+     - the kit's scan flop has only an inverted output, so a chain with an odd number of flops unloads its pattern inverted
+   * - Clock gates
+     - ICGx1, enabled by ``scan_en``
+   * - Load time
+     - 750 shifts, 7.5 us at 100 MHz
+
+Source: sign-off run of commit 086b7e9. The scan definition gives each chain's order, its domains and its latches.
+
+A pattern runs in this order:
+
+#. Hold ``test_mode`` high and ``trst_n`` low for the whole test, so that the resets bypass their synchronizers and the TAP's unscanned flops stay cleared. Hold ``rst_n`` and ``presetn`` high, except in patterns that test the reset paths. Those pulse them at the shift rate, because the reset paths are timed in ``shift`` and never at speed.
+#. Raise ``scan_en`` and shift with ``clk``, ``pclk`` and ``tck`` driven together from the tester clock at up to 100 MHz. Change ``scan_in`` and sample ``scan_out`` in the low phase of the clock (5 ns budget on each side).
+#. Lower ``scan_en`` and allow one shift period before the first capture edge, because ``scan_en`` is timed at the shift clock only.
+#. Pulse the capture clock. Paths between the clock domains are not timed for hold in ``capture``, so pulse one clock a capture, or mask the flops that take data from another domain.
+#. Raise ``scan_en`` and unload while the next pattern loads.
+
+The shift simulation of the routed netlist passes through all 16 chains (sign-off run of commit 086b7e9).
 
 Hand-off views
 --------------
 
+``make views`` writes the hand-off views into ``build/views`` from the routed database. It reads the layout as it lies and never rebuilds it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 55 20
+   :widths: 28 72
 
    * - View
      - Content
-     - State
-   * - GDS
-     - layout of the block, merged with the kit's cells (the macros are empty, as the kit ships them)
-     - ``build/views/final.gds``
-   * - LEF
-     - outline, pins and obstructions
-     - ``build/views/inter_pred.lef``
-   * - Liberty
-     - timing model for each mode (``func``, ``shift``, ``capture``, ``bist``) at SS and FF, each written in a session of its own, with the ports' driving cells taken off
-     - ``build/views/inter_pred_MODE_CORNER.lib``
-   * - Netlist
-     - routed netlist with scan chains, without taps, fill and decap cells
-     - ``build/views/final.v``
-   * - SPEF
-     - parasitics extracted from the routed layout with the kit's one set of rules, which serves both corners
-     - ``build/views/final.spef``
-   * - SDC
-     - constraints for each mode, as the routed layout is timed
-     - ``build/views/inter_pred_MODE.sdc``
-   * - Scan definition
-     - the 16 chains, each flop's position, master, clock domain and place, and the lockup latches
-     - ``build/views/scan_chains.tsv``
+   * - ``inter_pred.gds``
+     - the routed layout merged with the kit's standard cells. The fakeram cells ``fakeram_256x64``, ``fakeram7_64x256`` and ``fakeram7_128x64`` are empty references, and the chip's GDS must supply their layouts.
+   * - ``inter_pred.lef``
+     - abstract with the outline, every signal pin, obstructions over all layers in use, and the VDD and VSS pins on the M9 straps under the bump landings
+   * - ``inter_pred.v``
+     - routed netlist with the scan chains, without taps, fill and decap cells, for timing and simulation
+   * - ``inter_pred_supplies.v``
+     - routed netlist with every cell and its supply connections, for the chip's LVS
+   * - ``inter_pred_<corner>.spef``
+     - parasitics of the routed layout for each RC corner (slow, typical, fast). The kit has one set of extraction rules, so the three hold the same values.
+   * - ``inter_pred_<mode>_<corner>.lib``
+     - timing model of each mode (``func``, ``shift``, ``capture``, ``bist``) at SS and FF, written one corner a session from the mode's constraints with the driving cells taken off, so that the chip's own drivers time the ports. Arcs through the macros rest on their typical-only views and are estimates.
+   * - ``inter_pred_<mode>.sdc``
+     - constraints of the block's ports for each mode: clocks, case values and port budgets, counted from the block's clock ports
+   * - ``inter_pred.scandef``
+     - the 16 chains in shift order, with their lockup latches
    * - BIST and TAP register map
-     - instructions, data registers and macro numbers
-     - specified in :doc:`interface`
+     - in :doc:`interface`
 
-``make views`` writes them from the routed database of ``make final``. The Liberty views have not been checked against the layout's own timing, and the chip has not read them yet.
+Sources of the figures
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figures
+     - Run
+   * - Outline, pin spans, fences, bump positions
+     - routed layout of the sign-off run of commit 086b7e9 (the layout of e33d5ad is the same)
+   * - Port budgets
+     - constraints by mode and the locked limits
+   * - Insertion delay and skew at the port registers
+     - clock report on the layout of 086b7e9, SS and FF
+   * - Workload power and static drop
+     - sign-off run of commit 086b7e9 (run record RTL freeze and the first whole sign-off), estimates
+   * - Power by mode
+     - router sessions on the routed layout of commit e33d5ad at TT, estimates
+   * - Read bandwidth
+     - ``make stream-account`` at commit 146cc56
+   * - Scan chains, shift and BIST simulations
+     - sign-off run of commit 086b7e9
