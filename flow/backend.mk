@@ -115,6 +115,20 @@ hold-account: $(LAYOUT)/route.odb
 	  > $(LAYOUT)/hold/route.log 2>&1 || { tail -20 $(LAYOUT)/hold/route.log; exit 1; }
 	python3 scripts/hold_account.py $(LAYOUT)/hold/route.tsv --paths $(LAYOUT)/hold/route.json
 
+# Estimate the power of each mode at TT from stated activities
+# The activity is per period of the mode's fastest clock. BIST raises its own registers and the macros'
+# input registers and leaves the rest nearly still.
+.PHONY: power-modes
+power-modes: $(LAYOUT)/final.odb $(LAYOUT)/final.spef
+	@mkdir -p $(LAYOUT)/power
+	MODE=func INPUT_ACTIVITY=0.1 REGISTER_ACTIVITY=0.1 $(PNR_CMD) flow/mode_power.tcl > $(LAYOUT)/power/func.log 2>&1
+	MODE=shift INPUT_ACTIVITY=0.5 REGISTER_ACTIVITY=0.5 $(PNR_CMD) flow/mode_power.tcl > $(LAYOUT)/power/shift.log 2>&1
+	MODE=capture INPUT_ACTIVITY=0.5 REGISTER_ACTIVITY=0.5 $(PNR_CMD) flow/mode_power.tcl > $(LAYOUT)/power/capture.log 2>&1
+	MODE=capture INPUT_ACTIVITY=0.2 REGISTER_ACTIVITY=0.2 $(PNR_CMD) flow/mode_power.tcl > $(LAYOUT)/power/capture_low.log 2>&1
+	MODE=bist INPUT_ACTIVITY=0 REGISTER_ACTIVITY=0.02 BIST_ACTIVITY=0.5 $(PNR_CMD) flow/mode_power.tcl \
+	  > $(LAYOUT)/power/bist.log 2>&1
+	@grep -H -E '^Total' $(LAYOUT)/power/*.log
+
 # Check the global route for overflow over the whole die
 .PHONY: check-congestion check-congestion-fault
 check-congestion: $(LAYOUT)/congestion.rpt $(LAYOUT)/final.def
