@@ -7,11 +7,15 @@ set start [clock seconds]
 
 # Buffer the ports that meet logic
 # A port that drives or is driven by gates directly has no known cell at the boundary, so each gets a
-# buffer of its own. Ports that meet a repeater or a register already have one, and the clock ports are
-# left to the tree.
+# buffer of its own. Ports that meet a repeater or a register's data pin already have one, and the clock
+# ports are left to the tree. A port that reaches a register's asynchronous set or clear directly gets one
+# too, since trst_n's removal check at FF had only 4 ps without it.
 set block [ord::get_db_block]
 proc meets_logic {iterm} {
   set master [[$iterm getInst] getMaster]
+  if {[[$iterm getMTerm] getName] in {SETN RESETN}} {
+    return 1
+  }
   return [expr {![regexp {^(BUF|INV|HB[0-9]|SDF|DFF|TAPCELL)} [$master getName]] && ![$master isBlock]}]
 }
 set port_buffers {}
