@@ -91,9 +91,9 @@ check-views-timing-fault:
 	@grep '^  cmd_data\[5\] setup slack' $(VIEW_CHECKS)/fault.log
 	@echo "The timing check fails on the view without the setup arc of cmd_data[5], as it must"
 
-# See the timing check fail on a view with half as much again of capacitance on trst_n
-# The check takes the chip's driver delay into trst_n out of its setup slack, so a wrong load must still fail.
-# The pin has one of the largest input capacitances of the view, so that the chip's driver feels the change.
+# See the timing check fail on a view with three times the capacitance on one input pin
+# The check may take the chip's driver delay into a pin out of its setup slack, so a wrong load must still
+# fail. The pin has one of the largest input capacitances of the view, so that the driver feels the change.
 LOAD_FAULT_PIN := cmd_valid
 check-views-load-fault:
 	@mkdir -p $(VIEW_CHECKS)
