@@ -60,25 +60,25 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - medium
      - The row stands 20 um below the north edge, and the bus also uses that band's M4 and M6. The ``wb_in`` and ``wb_out`` pins spread over the 62 um beside the row and the band.
      - global route overflow in the north band (layout run), with its congestion map in the run record
-     - open: 1 of the 22 gcell edges over the global router's adjusted capacity lies in the band, 1 track over (8 nets on 7 tracks over macro a3, one of them a write-back bit), so the check fails in the sign-off run of 086b7e9. Detailed routing is clean, and the congestion map is in the run records. Listed in ``signoff/pending``
+     - open: the congestion check now covers the whole die. At 086b7e9, 22 gcell edges were over the global router's adjusted capacity, 21 of them along accumulation bank 0, whose data crossed the bank to an accumulator kept out of the 12 um channel. A 20 um accumulation channel open to the placer, the reference banks' registers held beside their pins, and the write-back links repeated in two channels at their own height leave 1 edge 1 track over at the pin edge of bank a2 in the closing run of c8e2fde (run record "Closure: global route, hold repair and worst paths"). Detailed routing is clean. Listed in ``signoff/pending``
    * - R9. The unbuffered write-back link breaks the slew limit
      - An SDFHx1 driving the 200 um link (about 36 fF) gives more than 500 ps of slew on all 512 bits against the 320 ps limit, and repair cannot place buffers over the macros.
      - medium
-     - Each bit is driven by a strong buffer in the fence, with one repeater in the north band where the slew needs it.
+     - Each bit is driven by an INVx4 in the fence and repeated by a BUFx4 in the channels of pairs a2/a3 and b0/b1, at its own height.
      - sign-off electrical check of the write-back nets
-     - met: electrical passes in the sign-off run of 086b7e9. The output inverters stand in the fences, and repair adds the repeaters
+     - met: electrical passes in the closing run of c8e2fde. An unbuffered link from an INVx4 reached 460 ps of slew at SS, so the repeaters stay
    * - R10. Hold at the macro inputs costs thousands of unbudgeted buffers
      - The macros need 50 ps of hold at every corner, about 20 ps more than a flop's clock to output at FF. Fixing 1,266 macro inputs with delay cells takes 2,500 to 6,300 cells, and scan hold about 2,000 more, none of them in the size estimate.
      - medium
-     - The macros' clock pins are clocked about 30 ps ahead of the register leaves. The size estimate carries a line for hold and clock buffers, and the core is sized from the area after the clock tree.
-     - sign-off hold slack at FF in every mode, and the hold-buffer count in the run record
-     - met: hold passes at FF in every mode in the sign-off run of 086b7e9, with the macros clocked 21 to 40 ps ahead of the mean leaf and 4,497 hold buffers (3,269 after the tree, 1,228 after global routing)
+     - The macros' clock pins are clocked about 30 ps ahead of their own input registers. The size estimate carries a line for hold and clock buffers, and the core is sized from the area after the clock tree.
+     - sign-off hold slack at FF in every mode, and the hold-buffer account in the run record
+     - met: hold passes at FF in every mode in the closing run of c8e2fde, with 3,554 hold cells (241 um2, HB delay cells) against 4,497 buffers (399 um2) at 086b7e9, counted by class with ``make hold-account``
    * - R11. The 8K60 margin ignored window fill
      - A stream of four-hypothesis CUs needs several hundred AXI beats of fill a CU through the same single-port macros, while interpolation and matching keep both groups busy in passes 0 to 2. The 6% margin at 849 cycles does not hold without a fill schedule.
      - medium
      - Matching reads each search row once (about 36 reads a hypothesis), the specification gives the fill order, and the 800 cycles stay counted from resident windows.
      - ``+test=workload`` (``FIGURE stream_cycles``), reported against 849, and ``make stream-account``, which sorts each cycle of the stream into its cause
-     - missed: 1,409 cycles a CU against 849 (bench at 086b7e9), a figure that the specification reports and the block is not held to. ``make stream-account`` at 146cc56 gives the same 1,409 and finds that only 22% of the fill overlaps the CU before, because no window is free until cycle 247 and the store's one write a cycle paces the rest (Fill of a CU stream in :doc:`specification`). Listed in ``signoff/pending``
+     - missed: 1,409 cycles a CU against 849 (bench at 086b7e9), a figure that the specification reports and the block is not held to. ``make stream-account`` at 146cc56 gives the same 1,409 and finds that only 22% of the fill overlaps the CU before, because no window is free until cycle 247 and the store's one write a cycle paces the rest (Fill of a CU stream in :doc:`specification`). The block's own target, 800 cycles from resident windows, is met
    * - R12. Two boundary-macro reads in one cycle at the corner
      - In the last pass, luma rows 0 to 3 of strip 0 need a top and a left neighbor word from the single-port boundary macro in the same cycle, and so do the chroma corners.
      - low

@@ -87,21 +87,21 @@ Clocks
      - Logic it serves
    * - ``clk``
      - 1.1 GHz (909 ps)
-     - 222.1 ps
-     - 132.2 ps
+     - 227.4 ps
+     - 133.6 ps
      - datapath, window fetch, BIST, write-back stages
    * - ``pclk``
      - 200 MHz (5 ns)
-     - 244.7 ps
-     - 130.9 ps
+     - 248.8 ps
+     - 133.1 ps
      - APB registers
    * - ``tck``
      - 50 MHz (20 ns)
-     - 239.2 ps
-     - 124.8 ps
+     - 227.0 ps
+     - 118.5 ps
      - TAP and its data registers
 
-Source: clock report on the routed layout of the sign-off run of commit 086b7e9.
+Source: clock report on the routed layout of the closing sign-off run of commit c8e2fde.
 
 The three clocks are asynchronous to one another in ``func``, ``capture`` and ``bist``, and every signal between them passes a synchronizer inside the block. The port budgets count from the mean arrival of each clock at the block's registers. Drive each clock port earlier than the neighbors' register clocks by the insertion delay above, so that the block's registers are clocked with the registers of its neighbors, or time the chip with the hand-off Liberty views, which carry the insertion delay in their arcs.
 
@@ -215,19 +215,19 @@ Every port goes through a register placed at its edge. Those registers are clock
      - From the mean, SS
      - From the mean, FF
    * - ``clk``
-     - 1,382
-     - -21.0 to +21.3 ps
-     - -13.0 to +11.6 ps
+     - 1,381
+     - -10.3 to +20.3 ps
+     - -6.9 to +14.4 ps
    * - ``pclk``
      - 526
-     - -2.0 to +1.9 ps
-     - -2.3 to +1.7 ps
+     - -2.6 to +1.6 ps
+     - -2.6 to +1.8 ps
    * - ``tck``
      - 29
-     - -0.4 to +0.4 ps
-     - -0.4 to +0.3 ps
+     - -3.4 to +1.6 ps
+     - -2.3 to +1.2 ps
 
-Source: clock report (``make clock-report``) on the routed layout of the sign-off run of commit 086b7e9.
+Source: clock report (``make clock-report``) on the routed layout of the closing sign-off run of commit c8e2fde.
 
 Power
 -----
@@ -258,30 +258,30 @@ Coordinates are from the die's lower-left corner, and the sign-off drop analysis
 Static drop
 ~~~~~~~~~~~
 
-The limit is 3% per rail at 1.25 times the sustained-workload power, and the chip's package, bump and grid drops add to the block's own. The block's own drop, from the sign-off run of commit 086b7e9 at the workload's power of 81.05 mW (TT), is:
+The limit is 3% per rail at 1.25 times the sustained-workload power, and the chip's package, bump and grid drops add to the block's own. The block's own drop, from the closing sign-off run of commit c8e2fde at the workload's power of 79.7 mW (TT), is:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - At 81.05 mW
-     - At 1.25 times (101.3 mW)
+     - At 79.7 mW
+     - At 1.25 times (99.6 mW)
      - Left to the chip of the 3%
    * - VDD
-     - 1.31% (9.14 mV)
-     - 1.63%
-     - 1.37% (9.6 mV)
+     - 1.33% (9.29 mV)
+     - 1.66%
+     - 1.34% (9.4 mV)
    * - VSS
-     - 1.80% (12.6 mV)
+     - 1.79% (12.5 mV)
      - 2.24%
      - 0.76% (5.3 mV)
 
-These are estimates, because the macro power rests on the typical-only views. At 101.3 mW a copy draws about 145 mA at 0.7 V. The chip's path from the package to one copy's 12 VSS bumps must therefore stay under about 36 mOhm in all, and to its 15 VDD bumps under about 66 mOhm.
+These are estimates, because the macro power rests on the typical-only views. At 99.6 mW a copy draws about 142 mA at 0.7 V. The chip's path from the package to one copy's 12 VSS bumps must therefore stay under about 36 mOhm in all, and to its 15 VDD bumps under about 66 mOhm.
 
 Power by mode
 ~~~~~~~~~~~~~
 
-The figures below were measured on the routed layout of commit e33d5ad, whose layout scripts are those of the sign-off run of 086b7e9. One router session a mode read the routed database and its SPEF, the TT Liberty of the standard cells as the back-end setup reads it, the macros' typical views, and the mode's constraints. It set the activity of every input and every register output as stated, held the resets, ``test_mode`` and ``scan_en`` steady, and ran ``report_power`` at TT (0.7 V). As the sign-off power check does, the table then adds the requirements' macro allowance of 2.0 mW for each 256x64 and 64x256 macro and 1.2 mW for each 128x64 macro (22.4 mW in all at 1.1 GHz), scaled to 100 MHz in ``shift``. Static drop is scaled from the sign-off figure of 1.80% (VSS) at 81.05 mW, and was not analyzed in each mode. Every figure here is an estimate, because about two thirds of the functional power rests on the macros' typical-only views.
+The figures below were measured on the routed layout of the closing sign-off run of commit c8e2fde with ``make power-modes``. One router session a mode read the routed database and its SPEF, the TT Liberty of the standard cells as the back-end setup reads it, the macros' typical views, and the mode's constraints. It set the activity of every input and every register output as stated, held the resets, ``test_mode`` and ``scan_en`` steady, and ran ``report_power`` at TT (0.7 V). As the sign-off power check does, the table then adds the requirements' macro allowance of 2.0 mW for each 256x64 and 64x256 macro and 1.2 mW for each 128x64 macro (22.4 mW in all at 1.1 GHz), scaled to 100 MHz in ``shift``. Static drop is scaled from the sign-off figure of 1.79% (VSS) at 79.7 mW, and was not analyzed in each mode. Every figure here is an estimate, because about two thirds of the functional power rests on the macros' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -296,48 +296,48 @@ The figures below were measured on the routed layout of commit e33d5ad, whose la
      - Drop, VSS
    * - ``func``
      - 1.1 GHz, inputs and registers 0.1
-     - 69.8
-     - 37.4
+     - 69.3
+     - 37.3
      - 22.4
-     - 92.2
-     - 2.0%
+     - 91.7
+     - 2.1%
    * - ``func``
-     - sign-off's figure with the workload's own activity (086b7e9)
-     - 58.7
+     - sign-off's figure with the workload's own activity (c8e2fde)
+     - 57.3
      - 37.2
      - 22.4
-     - 81.1
-     - 1.80%
+     - 79.7
+     - 1.79%
    * - ``shift``
      - all three at 100 MHz, inputs and registers 0.5
-     - 15.4
-     - 5.0
+     - 15.3
+     - 4.9
      - 2.0
-     - 17.4
+     - 17.3
      - 0.4%
    * - ``capture``
      - at speed, inputs and registers 0.5 (random fill)
-     - 152.8
-     - 39.0
+     - 150.8
+     - 38.4
      - 22.4
-     - 175.2
+     - 173.2
      - 3.9%
    * - ``capture``
      - at speed, inputs and registers 0.2
-     - 90.5
-     - 37.8
+     - 89.7
+     - 37.6
      - 22.4
-     - 112.9
+     - 112.1
      - 2.5%
    * - ``bist``
      - 1.1 GHz, BIST and macro input registers 0.5, other registers 0.02, inputs 0
-     - 60.9
-     - 39.0
+     - 60.1
+     - 38.4
      - 22.4
-     - 83.3
-     - 1.8%
+     - 82.5
+     - 1.9%
 
-The six copies draw about 0.49 W at the workload and about 0.55 W at the ``func`` activity of 0.1. At-speed capture with random fill would draw about twice the functional power and exceed the drop limit on its own, if it lasted. A capture lasts only the few ``clk`` cycles of a pattern, and its dynamic drop was not analyzed. Fill the don't-care bits of capture patterns with a low-toggle fill. At an activity of 0.2 a capture draws about 113 mW and the block's own drop is about 2.5%, which leaves 0.5% of the 3% to the chip.
+The six copies draw about 0.48 W at the workload and about 0.55 W at the ``func`` activity of 0.1. At-speed capture with random fill would draw about twice the functional power and exceed the drop limit on its own, if it lasted. A capture lasts only the few ``clk`` cycles of a pattern, and its dynamic drop was not analyzed. Fill the don't-care bits of capture patterns with a low-toggle fill. At an activity of 0.2 a capture draws about 112 mW and the block's own drop is about 2.5%, which leaves 0.5% of the 3% to the chip.
 
 Reference reads
 ---------------
@@ -407,7 +407,7 @@ Every flop is a scan flop except those of the reset synchronizers and the TAP fl
    * - Load time
      - 750 shifts, 7.5 us at 100 MHz
 
-Source: sign-off run of commit 086b7e9. The scan definition gives each chain's order, its domains and its latches.
+Source: closing sign-off run of commit c8e2fde. The scan definition gives each chain's order, its domains and its latches.
 
 A pattern runs in this order:
 
@@ -417,7 +417,7 @@ A pattern runs in this order:
 #. Pulse the capture clock. Paths between the clock domains are not timed for hold in ``capture``, so pulse one clock a capture, or mask the flops that take data from another domain.
 #. Raise ``scan_en`` and unload while the next pattern loads.
 
-The shift simulation of the routed netlist passes through all 16 chains (sign-off run of commit 086b7e9).
+The shift simulation of the routed netlist passes through all 16 chains (closing sign-off run of commit c8e2fde).
 
 Hand-off views
 --------------
@@ -459,16 +459,16 @@ Sources of the figures
    * - Figures
      - Run
    * - Outline, pin spans, fences, bump positions
-     - routed layout of the sign-off run of commit 086b7e9 (the layout of e33d5ad is the same)
+     - routed layout of the closing sign-off run of commit c8e2fde
    * - Port budgets
      - constraints by mode and the locked limits
    * - Insertion delay and skew at the port registers
-     - clock report on the layout of 086b7e9, SS and FF
+     - clock report on the layout of c8e2fde, SS and FF
    * - Workload power and static drop
-     - sign-off run of commit 086b7e9 (run record RTL freeze and the first whole sign-off), estimates
+     - closing sign-off run of commit c8e2fde (run record "Closure: global route, hold repair and worst paths"), estimates
    * - Power by mode
-     - router sessions on the routed layout of commit e33d5ad at TT, estimates
+     - ``make power-modes`` on the routed layout of commit c8e2fde at TT, estimates
    * - Read bandwidth
      - ``make stream-account`` at commit 146cc56
    * - Scan chains, shift and BIST simulations
-     - sign-off run of commit 086b7e9
+     - closing sign-off run of commit c8e2fde

@@ -142,7 +142,7 @@ With the testbench as it stands the workload run gives ``cu_cycles`` 671, ``colu
 
 .. code-block:: sh
 
-   signoff run signoff/inter_pred.toml -j 2 --only lock,design,bench --out build/helper_bench/v2
+   signoff run signoff/inter_pred.toml -j 2 --only lock,design,bench --out build/bench_work/v2
 
 Mutants, coverage and netlists
 ------------------------------
@@ -212,7 +212,7 @@ The mutant check of the testbench as it stands, made with the command below, cat
 
 .. code-block:: sh
 
-   signoff run signoff/inter_pred.toml -j 2 --only mutants --out build/helper_bench/mutants
+   signoff run signoff/inter_pred.toml -j 2 --only mutants --out build/bench_work/mutants
 
 Three survivors of that commit are now caught. Sign-off names the first run that fails, and the run named second fails too:
 
@@ -255,7 +255,7 @@ Sign-off measures the line and branch coverage of the RTL over the twelve runs t
 
 .. code-block:: sh
 
-   signoff run signoff/inter_pred.toml -j 2 --only coverage --out build/helper_bench/coverage
+   signoff run signoff/inter_pred.toml -j 2 --only coverage --out build/bench_work/coverage
 
 .. list-table::
    :header-rows: 1

@@ -105,3 +105,12 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 22 tracks, 1 in the band
      - 0 router violations, DRC pass
      - 8,857 um2 routed, 52.3%
+   * - :doc:`05_closure`
+     - c8e2fde
+     - whole sign-off from a clean clone and an empty build folder
+     - +33.4 / +33.4 / +33.4
+     - 0
+     - +6.9 (FF, every mode)
+     - 1 gcell edge on the whole die (22 at 086b7e9)
+     - 0 router violations, DRC pass
+     - 8,633 um2 routed, 51.6%; 3,554 hold cells

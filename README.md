@@ -2,54 +2,57 @@
 
 `inter_pred` is the multi-hypothesis inter-prediction unit of an 8K60 video decoder. It takes coding-unit commands and reconstructed templates, fetches reference windows over an AXI4 read master, refines extra hypotheses by template matching, interpolates each hypothesis with an 8-tap separable filter, blends the hypotheses in sequence, applies overlapped-block blending at the top and left boundaries, and returns 10-bit luma and chroma prediction. It also carries the loop filter's 512-bit write-back across the chip in two register stages. The block is flat, in ASAP7 at 1.1 GHz, with twelve SRAM macros, full scan, March memory BIST and an IEEE 1149.1 TAP. Six copies sit on the chip.
 
-<img src="runs/images/final.png" width="420" alt="Routed layout: reference macro row at the north, accumulation pair at the south-east">
+<img src="runs/images/closure_final.png" width="420" alt="Routed layout: reference macro row at the north, accumulation pair at the south-east">
 
-The design is **not signed off**. The RTL is frozen and the full-size layout is routed to GDS. The sign-off command gives SIGNOFF PASS on the routed layout of commit 086b7e9, but one of the project's own checks, the global route of the north band, misses by one track (see Open).
+The design is **not signed off**. The RTL is frozen and the full-size layout is routed to GDS. The sign-off command gives SIGNOFF PASS on the routed layout of commit c8e2fde, and the hand-off views are written and checked, but three of the project's own checks miss (see Open): one gcell edge of the global route is one track over, the utilization after the clock tree is 0.5 points under its target, and one port of the Liberty views reads 3.7 ps off flat timing.
 
 ## Targets
 
-Figures come from the whole sign-off run of commit 086b7e9 (`make signoff` from an empty build folder, [run record](runs/04_rtl_freeze.rst)) unless a row says otherwise. Slack is sign-off's, with extracted parasitics and 5% derates. Every figure that rests on the fakeram macros' typical-only timing and power views is an estimate.
+Figures come from the closing sign-off run of commit c8e2fde (`make signoff` from a clean clone with an empty build folder, [run record](runs/05_closure.rst)) unless a row says otherwise. Slack is sign-off's, with extracted parasitics and 5% derates. Every figure that rests on the fakeram macros' typical-only timing and power views is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 909 ps in func, capture, bist | WNS +35.2 ps in all three, TNS 0 | sign-off `slack` |
-| Hold at FF (and SS, TT) | no violation, every mode | +7.2 ps at FF, +12.1 ps at SS (worst mode) | sign-off `slack` |
+| Core clock, setup at SS | 909 ps in func, capture, bist | WNS +33.4 ps in all three, TNS 0 | sign-off `slack` |
+| Hold at FF (and SS, TT) | no violation, every mode; +5 ps at FF | +6.9 ps at FF, +21.2 ps at SS, +13.2 ps at TT (every mode) | sign-off `slack` |
 | APB and TCK | 200 MHz and 50 MHz, asynchronous | met; every crossing has a listed scheme | sign-off `slack`, `crossings` |
-| Scan shift | 100 MHz | setup +4.0 ns, hold met | sign-off `slack` |
+| Scan shift | 100 MHz | setup +3.96 ns, hold met | sign-off `slack` |
 | Throughput of a 16x16 CU | cu_cycles x columns at most 3,200 | 671 x 4 = 2,684 | sign-off `goals` |
-| 8K60 stream | 849 cycles a CU with window fill | 1,409, missed | bench `+test=workload` |
-| Cells | about 50,000 (ceiling 100,000) | 46,852 synthesized, 55,753 routed with 4,497 hold buffers | sign-off `size`, `placement` |
-| SLVT share | at most 35% of cells | 6.9% of the routed cells | `scripts/slvt_share.py` |
-| Utilization | 52%, fixed at RTL freeze | 52.0% after the clock tree, 52.3% routed | `make check-floorplan-cts`, sign-off |
-| Outline | 1.5:1 | die 236.52 x 157.68 um, core 230.04 x 153.36 um | frozen at RTL freeze |
+| 8K60 stream (reported, not a target) | 849 cycles a CU with window fill | 1,409. Only 22% of the fill overlaps the CU before, because no window is free before cycle 247 and one fill write a cycle paces the rest | bench `+test=workload`; `make stream-account` at 146cc56 |
+| Cells | about 50,000 (ceiling 100,000) | 46,852 synthesized, 54,261 routed with 3,554 hold cells (241 um2) | sign-off `size`, `placement`; `make hold-account` |
+| SLVT share | at most 35% of cells | 7.4% of the routed cells | `scripts/slvt_share.py` |
+| Utilization | 52%, fixed at RTL freeze | 51.5% after the clock tree (own check's band 51.5 to 52.5%, missed), 51.6% routed | `make check-floorplan-cts`, sign-off `placement` |
+| Outline | 1.5:1, die 37,290 to 37,300 um2 | die 236.52 x 157.68 um (37,294 um2), core 230.04 x 153.36 um | sign-off `goals` |
 | Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no router violation | sign-off `routing` |
-| Global route of the north band | no overflow (design review R8) | 1 track over in one gcell, missed | `scripts/check_congestion.py` |
-| Static IR drop | under 2.4% at workload power (3% at 1.25 times) | 1.31% on VDD, 1.80% on VSS (12.6 mV) | sign-off `ir`, estimate |
-| Power at the sustained workload | no limit; the grid is planned for 90 to 100 mW | 81.1 mW at TT, 59.6 mW of it in the macros | sign-off `power`, estimate |
+| Global route | no overflow on the whole die (design review R8) | 1 gcell edge 1 track over at the pin edge of bank a2 (22 at 086b7e9), missed | `make check-congestion` |
+| Static IR drop | under 2.4% at workload power (3% at 1.25 times) | 1.33% on VDD, 1.79% on VSS (12.5 mV) | sign-off `ir`, estimate |
+| Power at the sustained workload | no limit; the grid is planned for 90 to 100 mW | 79.7 mW at TT, 59.6 mW of it in the macros | sign-off `power`, estimate |
 | Scan | 16 chains within one flop, lockup latches | 14 chains of 750 and 2 of 749 flops, 2 DLLx1 lockup latches; shift simulation of the routed netlist passes | `make check-floorplan-routed`, `make shift-sim` |
 | Memory BIST | March on all twelve macros through the TAP, passing on the routed netlist | passes on the routed netlist | `make bist-sim` |
-| Clock skew at port registers | within the tree's 30 ps skew bound | -21.0 to +21.3 ps from the mean (clk, SS); insertion 222 ps | `make clock-report` |
+| Clock skew at port registers | within the tree's 30 ps skew bound | -10.3 to +20.3 ps from the mean (clk, SS); insertion 227 ps | `make clock-report` |
+| Hand-off views | Liberty within 3 ps of flat timing at every port; LEF and SCANDEF true to the layout | LEF and SCANDEF pass; Liberty within 3 ps at every port but `pred_ready` setup at SS (3.7 ps), missed | `make check-views` |
 | DRC, LVS | no class of error beyond a stock block's | pass | sign-off `drc`, `lvs` |
-| Coverage | 90% of lines and branches | 99.88% and 99.86% | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% and 100% (one reasoned exclusion) | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
 
 ## What is closed and what is open
 
 Closed at this commit:
 
-- The specification, the interface and register maps, and the design review table (`doc/`).
+- The specification, the interface with the full TAP and BIST register map, the integration notes and the design review table (`doc/`).
 - The bit-exact reference model and its generated cases (`model/`, `tests/cases/`).
-- Every unit and all twelve macros in the RTL at full size, with `COLUMNS` set to 4. The RTL is frozen; coverage runs in CI.
-- The self-checking testbench: all twelve runs pass on the RTL and on the synthesized and routed netlists.
-- The full layout flow: synthesis, floorplan, power grid to M9, scan swap, placement, scan stitching in placement order, clock trees with the macros hung ahead of the register leaves, repair at SS and FF in all four modes, global and detailed routing, fill, final views and the GDS merge.
-- The whole sign-off run on the routed layout (SIGNOFF PASS from the command, 28 checks), and the project's own checks: SLVT share, floorplan and chains, skew at the port registers, and the shift, BIST and four-state reset simulations of the routed netlist. Each own check is seen to fail on a bad input.
+- Every unit and all twelve macros in the RTL at full size, with `COLUMNS` set to 4. The RTL is frozen.
+- The self-checking testbench: twelve runs, among them a BIST run with stuck bits in four macros, a March test cut by `RUN` and by a core reset, and a mask change mid-run, with bounds on the matching reads and the fill writes. All pass on the RTL and on the synthesized and routed netlists.
+- The full layout flow: synthesis, floorplan, power grid to M9, scan swap, placement with the reference banks' registers held at their pins and the write-back links repeated in two channels, scan stitching, clock trees with each macro hung ahead of its own input registers, hold repair with delay cells, global and detailed routing, fill, final views and the GDS merge.
+- The hand-off views (`make views`) and their checks: Liberty against flat timing of the ports, LEF against the DEF, SCANDEF against a shift of the routed netlist.
+- The stream figure is accounted for (`make stream-account`): it is reported against 849, not held to it, and the specification says what the chip would have to give for 849.
 
-Open (each stands in `signoff/pending`):
+Open:
 
-- `band_congestion`: the global route leaves one gcell edge in the north band 1 track over the router's adjusted capacity (8 nets on 7 tracks over macro a3, one of them a write-back link bit). Detailed routing ends with no violations. Three fixes took the band from about 260 tracks over to this one (design review R8, [run record](runs/03_clock_tree_and_routing.rst)).
-- `stream_cycles`: a stream of CUs whose windows are all fetched over AXI takes 1,409 cycles a CU against 849, because a full four-hypothesis CU with both boundary areas needs 788 to 1,059 AXI beats (design review R11). The 800 cycles from resident windows are met.
+- Global route (`band_congestion` in `signoff/pending`): one gcell edge is one track over the router's adjusted capacity at the pin edge of reference bank a2, where 8 nets share the 7 M6 tracks over the macro. Detailed routing ends with no violations. Three fixes at their causes took the die from 22 such edges to one or two, which move between runs ([run record](runs/05_closure.rst)).
+- Utilization after the clock tree is 51.5%, just under the own check's band of 51.5 to 52.5%, because the delay cells that now repair hold are smaller than the buffers they replaced. The outline is frozen, and the routed layout reads 51.6%.
+- The Liberty views time every port within 3 ps of flat timing except `pred_ready` setup at SS, where the timing model's own table reads 3.6 to 4.9 ps pessimistic even at its grid points (3.7 ps on the slack).
 
-Not done yet: the hand-off timing views are written by `make views` but not checked against the layout, and no ECO has been asked for.
+Noticed and left alone: the scan chains are stitched in placement order before the clock tree, so no link lies under one leaf buffer and 953 hold cells sit on scan links; re-stitching by leaf cluster is the next change. The survivors table in `doc/verification.rst` lists the four mutants that no run catches, each with its reason.
 
 ## Using the repository
 
@@ -63,9 +66,9 @@ The whole sign-off, outside CI, is:
 
     make signoff
 
-It rebuilds the layout from the committed files (about 7 minutes on 8 cores), runs the project's own checks on it and then `signoff run signoff/inter_pred.toml --record` (about 45 minutes), and prints one line for each check. Only SIGNOFF PASS from the command, with every own check passing, signs the design off.
+It rebuilds the layout from the committed files (about 10 minutes on 8 cores), runs the project's own checks on it, writes the hand-off views into `build/views` and checks them, and then runs `signoff run signoff/inter_pred.toml --record` (about 45 minutes). It prints one line for each check. Only SIGNOFF PASS from the command, with every own check passing, signs the design off.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make stitch`, `make cts`, `make route`, `make final`, `make timing-final`, `make clock-report`, `make shift-sim`, `make bist-sim`, `make reset-sim`, `make views`, `make pictures`, `make pictures-routed`, `make early`, `make equiv-placed`. Each layout stage saves a database and a DEF under `build/layout/` and runs again when the content of its inputs changes.
+Other targets: `make synth`, `make floorplan`, `make place`, `make stitch`, `make cts`, `make route`, `make final`, `make views`, `make check-views`, `make timing-final`, `make clock-report`, `make check-congestion`, `make hold-account`, `make power-modes`, `make stream-account`, `make shift-sim`, `make bist-sim`, `make reset-sim`, `make pictures`, `make pictures-routed`, `make early`, `make equiv-placed`. Each layout stage saves a database and a DEF under `build/layout/` and runs again when the content of its inputs changes.
 
 ## Tools
 
