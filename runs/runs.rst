@@ -114,3 +114,12 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 1 gcell edge on the whole die (22 at 086b7e9)
      - 0 router violations, DRC pass
      - 8,633 um2 routed, 51.6%; 3,554 hold cells
+   * - :doc:`06_release_1_0`
+     - 80d1168 (v1.0)
+     - whole sign-off from a clean clone and an empty build folder, with the hand-off views
+     - +33.4 / +33.4 / +33.4
+     - 0
+     - +6.9 (FF, every mode)
+     - 1 gcell edge on the whole die
+     - 0 router violations, DRC pass
+     - 8,633 um2 routed, 51.6%; 3,554 hold cells

@@ -6,6 +6,8 @@
 
 The design is **not signed off**. The RTL is frozen and the full-size layout is routed to GDS. The sign-off command gives SIGNOFF PASS on the routed layout of commit c8e2fde, and the hand-off views are written and checked, but three of the project's own checks miss (see Open): one gcell edge of the global route is one track over, the utilization after the clock tree is 0.5 points under its target, and one port of the Liberty views reads 3.7 ps off flat timing.
 
+Release 1.0 is commit 80d1168, tagged `v1.0` ([release record](runs/06_release_1_0.rst)). `make signoff` from a clean clone of it reproduces every figure below.
+
 ## Targets
 
 Figures come from the closing sign-off run of commit c8e2fde (`make signoff` from a clean clone with an empty build folder, [run record](runs/05_closure.rst)) unless a row says otherwise. Slack is sign-off's, with extracted parasitics and 5% derates. Every figure that rests on the fakeram macros' typical-only timing and power views is an estimate.
