@@ -144,6 +144,13 @@ check-congestion-fault: $(LAYOUT)/cts.odb $(LAYOUT)/final.def
 	@grep -q '^CONGESTION FAIL' $(LAYOUT)/congestion_fault.out || { tail -5 $(LAYOUT)/congestion_fault.out; exit 1; }
 	@grep '^CONGESTION FAIL' $(LAYOUT)/congestion_fault.out
 	@echo "The congestion check fails on a route without M6 and M7, as it must"
+	@: > $(LAYOUT)/congestion_empty.rpt
+	@if python3 scripts/check_congestion.py $(LAYOUT)/congestion_empty.rpt $(LAYOUT)/final.def \
+	    > $(LAYOUT)/congestion_empty.out 2>&1; then \
+	  echo "the congestion check passed an empty report"; exit 1; \
+	fi
+	@grep '^FAIL the check could not run' $(LAYOUT)/congestion_empty.out
+	@echo "The congestion check fails on an empty report, as it must"
 
 # Rebuild the layout and run the whole sign-off and the project's own checks on it
 signoff: $(LAYOUT)/final.gds $(LAYOUT)/congestion.rpt

@@ -16,7 +16,17 @@ foreach {layers adjustment} $::env(LAYER_ADJUSTMENTS) {
 set_wire_rc -clock -layer M5
 
 # Route globally
+file delete -force $layout/congestion.rpt
 global_route -congestion_iterations 100 -congestion_report_file $layout/congestion.rpt -verbose
+
+# Say so where the route has no overflow
+# The router writes its report only when some gcell edge is over capacity. The congestion check takes a
+# report without this line or any entry as one that could not be read.
+if {![file exists $layout/congestion.rpt]} {
+  set report [open $layout/congestion.rpt w]
+  puts $report "Global route: no gcell edge over the adjusted capacity"
+  close $report
+}
 puts "Global route done after [expr {[clock seconds] - $start}] s"
 
 # Repair on the global routes

@@ -54,6 +54,9 @@ def main():
     with open(arguments.report) as report:
         content = report.read()
     blocks = content.count("violation type:")
+    if blocks == 0 and content.strip() != NO_OVERFLOW:
+        print(f"FAIL the check could not run: {arguments.report} has no entry and does not say that nothing overflows")
+        return 2
     entries = re.findall(r"violation type: (\w+) congestion\s*srcs:([^\n]*)\s*comment: capacity:(\d+) usage:(\d+) "
                          r"congestion:(\d+)\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", content)
     if len(entries) != blocks:
@@ -79,6 +82,10 @@ def main():
         return 1
     print("CONGESTION PASS no gcell edge over capacity on the whole die")
     return 0
+
+
+# The line that the routing script writes where the router finds no overflow
+NO_OVERFLOW = "Global route: no gcell edge over the adjusted capacity"
 
 
 # Macro outlines in microns, as their abstracts give them
