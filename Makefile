@@ -45,14 +45,16 @@ SCAN_STITCHED := no
 # Placement
 export PLACE_THREADS := 8
 export PLACE_DENSITY := 0.62
-export BAND_DENSITY := 50
+export BAND_DENSITY := 40
+# Write-back links to the micron over the reference row; the rest run below it and over the north band
+export LINKS_OVER_ROW := 7
 export TIMING_MODES := func capture bist
 
 # Sum each stage's inputs
 # A stage runs again when the content of its scripts, inputs or settings changes, whatever the dates.
 FLOORPLAN_SETTINGS := DESIGN UTILIZATION ASPECT_RATIO CELL_AREA NORTH_BAND EDGE_CLEARANCE \
   CHANNEL_WIDTH ACCUMULATION_CHANNEL MACRO_HALO TAP_DISTANCE SIGNAL_LAYERS WRITEBACK SCAN_ENABLE SCAN_EXEMPT TAP_INSTANCE
-PLACE_SETTINGS := PLACE_THREADS PLACE_DENSITY BAND_DENSITY TIMING_MODES
+PLACE_SETTINGS := PLACE_THREADS PLACE_DENSITY BAND_DENSITY LINKS_OVER_ROW TIMING_MODES
 FLOORPLAN_INPUTS := $(NETLIST) $(CONSTRAINTS)/*.sdc flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl \
   flow/scan_swap.tcl
 PLACE_INPUTS := $(LAYOUT)/floorplan.sum $(CONSTRAINTS)/*.sdc flow/setup.tcl flow/place.tcl flow/report.tcl
