@@ -30,11 +30,23 @@ foreach term [$block getBTerms] {
       set logic 1
     }
   }
-  if {$logic} {
-    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
-      -buffer_name [string map {[ _ ] {}} [$term getName]]_port -net_name [string map {[ _ ] {}} [$term getName]]_port]
-    lappend port_buffers $buffer
+  if {!$logic} {
+    continue
   }
+  set name [string map {[ _ ] {}} [$term getName]]_port
+
+  # Drive an output port alone
+  # The block's own loads of an output are kept ahead of its buffer, so that they never see the chip's load
+  # on the port, which a timing view cannot hold. The view is written at its largest output load, and behind
+  # the buffer pred_valid's return into the handshake made pred_ready's setup in the view 4 ps pessimistic.
+  if {[$term getIoType] eq "OUTPUT"} {
+    set buffer [insert_buffer -load_pins [get_ports [$term getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name $name -net_name $name]
+  } else {
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name $name -net_name $name]
+  }
+  lappend port_buffers $buffer
 }
 puts "Buffered [llength $port_buffers] ports that meet logic"
 
