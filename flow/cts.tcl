@@ -54,6 +54,17 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
 puts "Clock tree done after [expr {[clock seconds] - $start}] s"
 
+# Buffer clk at its port
+# The tree's root stands near the middle of the core, about 80 um from the port, and that wire was the
+# port's load. A timing view lumps it into the pin's capacitance, so the chip's driver read it about 2 ps
+# slower into the view than into the wire, and every arc of the view carried the difference. A buffer at
+# the port leaves the pin a short wire, as the delay chains of pclk and tck do.
+set port [$block findBTerm clk]
+lassign [[$port getBBox] ll] x y
+insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_L \
+  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.0}]] \
+  -buffer_name clk_port -net_name clk_port
+
 # Measure a clock's register leaves
 # The mean is taken as the port budgets take it, over edge-triggered registers alone.
 estimate_parasitics -placement
