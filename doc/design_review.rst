@@ -60,19 +60,19 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - medium
      - The row stands 20 um below the north edge, and the bus also uses that band's M4 and M6. The ``wb_in`` and ``wb_out`` pins spread over the 62 um beside the row and the band.
      - global route overflow in the north band (layout run), with its congestion map in the run record
-     - open: the congestion check now covers the whole die. At 086b7e9, 22 gcell edges were over the global router's adjusted capacity, 21 of them along accumulation bank 0, whose data crossed the bank to an accumulator kept out of the 12 um channel. A 20 um accumulation channel open to the placer, the reference banks' registers held beside their pins, and the write-back links repeated in two channels at their own height leave 1 edge 1 track over at the pin edge of bank a2 in the closing run of c8e2fde (run record "Closure: global route, hold repair and worst paths"). Detailed routing is clean. Listed in ``signoff/pending``
+     - met: no gcell edge over the global router's adjusted capacity on the whole die in the closing run of a1ee5b9 (run record "Global route without overflow, and the output ports' buffers"). At 086b7e9 22 edges were over, and at c8e2fde one, at the pin edge of bank a2. The last causes were the bus's lower half bunched at the row's bottom edge and the window fill's wires crossing the macros to the channels. Seven links to the micron now run over the row and the rest below it and over the band, each bank's data gates stand beside its registers, and each channel is fed from the band above it
    * - R9. The unbuffered write-back link breaks the slew limit
      - An SDFHx1 driving the 200 um link (about 36 fF) gives more than 500 ps of slew on all 512 bits against the 320 ps limit, and repair cannot place buffers over the macros.
      - medium
      - Each bit is driven by an INVx4 in the fence and repeated by a BUFx4 in the channels of pairs a2/a3 and b0/b1, at its own height.
      - sign-off electrical check of the write-back nets
-     - met: electrical passes in the closing run of c8e2fde. An unbuffered link from an INVx4 reached 460 ps of slew at SS, so the repeaters stay
+     - met: electrical passes in the closing run of a1ee5b9 (worst slew 275 ps at SS on the whole die). An unbuffered link from an INVx4 reached 460 ps of slew at SS, so the repeaters stay
    * - R10. Hold at the macro inputs costs thousands of unbudgeted buffers
      - The macros need 50 ps of hold at every corner, about 20 ps more than a flop's clock to output at FF. Fixing 1,266 macro inputs with delay cells takes 2,500 to 6,300 cells, and scan hold about 2,000 more, none of them in the size estimate.
      - medium
      - The macros' clock pins are clocked about 30 ps ahead of their own input registers. The size estimate carries a line for hold and clock buffers, and the core is sized from the area after the clock tree.
      - sign-off hold slack at FF in every mode, and the hold-buffer account in the run record
-     - met: hold passes at FF in every mode in the closing run of c8e2fde, with 3,554 hold cells (241 um2, HB delay cells) against 4,497 buffers (399 um2) at 086b7e9, counted by class with ``make hold-account``
+     - met: hold passes at FF in every mode in the closing run of a1ee5b9 (+6.6 ps), with 4,823 hold cells (316 um2, HB delay cells), against 3,554 at c8e2fde and 4,497 buffers (399 um2) at 086b7e9, counted by class with ``make hold-account``. The repair at routing pads ends that already meet the margin (1,974 cells for 89 failing ends), see the run record "Global route without overflow, and the output ports' buffers"
    * - R11. The 8K60 margin ignored window fill
      - A stream of four-hypothesis CUs needs several hundred AXI beats of fill a CU through the same single-port macros, while interpolation and matching keep both groups busy in passes 0 to 2. The 6% margin at 849 cycles does not hold without a fill schedule.
      - medium

@@ -87,25 +87,27 @@ Clocks
      - Logic it serves
    * - ``clk``
      - 1.1 GHz (909 ps)
-     - 227.4 ps
-     - 133.6 ps
+     - 236.4 ps
+     - 145.7 ps
      - datapath, window fetch, BIST, write-back stages
    * - ``pclk``
      - 200 MHz (5 ns)
-     - 248.8 ps
-     - 133.1 ps
+     - 249.0 ps
+     - 132.5 ps
      - APB registers
    * - ``tck``
      - 50 MHz (20 ns)
-     - 227.0 ps
-     - 118.5 ps
+     - 263.0 ps
+     - 139.4 ps
      - TAP and its data registers
 
-Source: clock report on the routed layout of the closing sign-off run of commit c8e2fde.
+Source: clock report on the routed layout of the closing sign-off run of commit a1ee5b9.
+
+Each clock port drives a single buffer beside its pin, a BUFx12f for ``clk`` and the first buffer of the delay chain for ``pclk`` and ``tck``, so that the load on the chip's clock driver is a short wire and one buffer input (2.5 fF on ``clk``, 0.8 fF on the others, as the Liberty views give them).
 
 The three clocks are asynchronous to one another in ``func``, ``capture`` and ``bist``, and every signal between them passes a synchronizer inside the block. The port budgets count from the mean arrival of each clock at the block's registers. Drive each clock port earlier than the neighbors' register clocks by the insertion delay above, so that the block's registers are clocked with the registers of its neighbors, or time the chip with the hand-off Liberty views, which carry the insertion delay in their arcs.
 
-In scan shift the three clock ports are driven by one tester clock, in phase, at up to 100 MHz. Inside the block the slow clocks are delayed to meet the core clock's mean, so that the three trees end within about 23 ps of each other at SS. The block's shift timing takes the three ports in phase, so drive them with as little skew as the chip's test clock tree allows, and time shift at the chip with the ``shift`` views. In at-speed capture each clock runs at its functional frequency.
+In scan shift the three clock ports are driven by one tester clock, in phase, at up to 100 MHz. Inside the block the slow clocks are delayed to meet the core clock's mean, so that the three trees end within about 27 ps of each other at SS. The block's shift timing takes the three ports in phase, so drive them with as little skew as the chip's test clock tree allows, and time shift at the chip with the ``shift`` views. In at-speed capture each clock runs at its functional frequency.
 
 Resets
 ------
@@ -146,7 +148,7 @@ At power-up, in this order:
 Port budgets
 ------------
 
-Each budget is the input or output delay outside the block, counted from the mean clock arrival at the block's registers. The minimum delay is 0 on every port. Sign-off times each port driven by a BUFx4 (RVT) and loading 10 fF. In sign-off every port meets its budget in every mode at SS and FF.
+Each budget is the input or output delay outside the block, counted from the mean clock arrival at the block's registers. The minimum delay is 0 on every port. Sign-off times each port driven by a BUFx4 (RVT) and loading 10 fF. In sign-off every port meets its budget in every mode at SS and FF. Every output that meets logic is driven by a buffer of its own that drives nothing else, so the load that the chip puts on ``pred_valid`` or ``apb_pready`` does not reach the block's own paths that read them.
 
 .. list-table::
    :header-rows: 1
@@ -215,19 +217,19 @@ Every port goes through a register placed at its edge. Those registers are clock
      - From the mean, SS
      - From the mean, FF
    * - ``clk``
-     - 1,381
-     - -10.3 to +20.3 ps
-     - -6.9 to +14.4 ps
+     - 1,380
+     - -9.1 to +8.2 ps
+     - -6.8 to +9.1 ps
    * - ``pclk``
      - 526
-     - -2.6 to +1.6 ps
-     - -2.6 to +1.8 ps
+     - -1.5 to +1.4 ps
+     - -1.8 to +1.1 ps
    * - ``tck``
      - 29
-     - -3.4 to +1.6 ps
-     - -2.3 to +1.2 ps
+     - -0.9 to +0.7 ps
+     - -0.7 to +0.6 ps
 
-Source: clock report (``make clock-report``) on the routed layout of the closing sign-off run of commit c8e2fde.
+Source: clock report (``make clock-report``) on the routed layout of the closing sign-off run of commit a1ee5b9.
 
 Power
 -----
@@ -258,30 +260,30 @@ Coordinates are from the die's lower-left corner, and the sign-off drop analysis
 Static drop
 ~~~~~~~~~~~
 
-The limit is 3% per rail at 1.25 times the sustained-workload power, and the chip's package, bump and grid drops add to the block's own. The block's own drop, from the closing sign-off run of commit c8e2fde at the workload's power of 79.7 mW (TT), is:
+The limit is 3% per rail at 1.25 times the sustained-workload power, and the chip's package, bump and grid drops add to the block's own. The block's own drop, from the closing sign-off run of commit a1ee5b9 at the workload's power of 80.0 mW (TT), is:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - At 79.7 mW
-     - At 1.25 times (99.6 mW)
+     - At 80.0 mW
+     - At 1.25 times (100.0 mW)
      - Left to the chip of the 3%
    * - VDD
-     - 1.33% (9.29 mV)
-     - 1.66%
-     - 1.34% (9.4 mV)
+     - 1.37% (9.6 mV)
+     - 1.71%
+     - 1.29% (9.0 mV)
    * - VSS
-     - 1.79% (12.5 mV)
-     - 2.24%
-     - 0.76% (5.3 mV)
+     - 1.78% (12.5 mV)
+     - 2.23%
+     - 0.77% (5.4 mV)
 
-These are estimates, because the macro power rests on the typical-only views. At 99.6 mW a copy draws about 142 mA at 0.7 V. The chip's path from the package to one copy's 12 VSS bumps must therefore stay under about 36 mOhm in all, and to its 15 VDD bumps under about 66 mOhm.
+These are estimates, because the macro power rests on the typical-only views. At 100.0 mW a copy draws about 143 mA at 0.7 V. The chip's path from the package to one copy's 12 VSS bumps must therefore stay under about 38 mOhm in all, and to its 15 VDD bumps under about 63 mOhm.
 
 Power by mode
 ~~~~~~~~~~~~~
 
-The figures below were measured on the routed layout of the closing sign-off run of commit c8e2fde with ``make power-modes``. One router session a mode read the routed database and its SPEF, the TT Liberty of the standard cells as the back-end setup reads it, the macros' typical views, and the mode's constraints. It set the activity of every input and every register output as stated, held the resets, ``test_mode`` and ``scan_en`` steady, and ran ``report_power`` at TT (0.7 V). As the sign-off power check does, the table then adds the requirements' macro allowance of 2.0 mW for each 256x64 and 64x256 macro and 1.2 mW for each 128x64 macro (22.4 mW in all at 1.1 GHz), scaled to 100 MHz in ``shift``. Static drop is scaled from the sign-off figure of 1.79% (VSS) at 79.7 mW, and was not analyzed in each mode. Every figure here is an estimate, because about two thirds of the functional power rests on the macros' typical-only views.
+The figures below were measured on the routed layout of the closing sign-off run of commit a1ee5b9 with ``make power-modes``. One router session a mode read the routed database and its SPEF, the TT Liberty of the standard cells as the back-end setup reads it, the macros' typical views, and the mode's constraints. It set the activity of every input and every register output as stated, held the resets, ``test_mode`` and ``scan_en`` steady, and ran ``report_power`` at TT (0.7 V). As the sign-off power check does, the table then adds the requirements' macro allowance of 2.0 mW for each 256x64 and 64x256 macro and 1.2 mW for each 128x64 macro (22.4 mW in all at 1.1 GHz), scaled to 100 MHz in ``shift``. Static drop is scaled from the sign-off figure of 1.78% (VSS) at 80.0 mW, and was not analyzed in each mode. Every figure here is an estimate, because about two thirds of the functional power rests on the macros' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -296,48 +298,48 @@ The figures below were measured on the routed layout of the closing sign-off run
      - Drop, VSS
    * - ``func``
      - 1.1 GHz, inputs and registers 0.1
-     - 69.3
+     - 69.9
      - 37.3
      - 22.4
-     - 91.7
+     - 92.3
      - 2.1%
    * - ``func``
-     - sign-off's figure with the workload's own activity (c8e2fde)
-     - 57.3
+     - sign-off's figure with the workload's own activity (a1ee5b9)
+     - 57.6
      - 37.2
      - 22.4
-     - 79.7
-     - 1.79%
+     - 80.0
+     - 1.78%
    * - ``shift``
      - all three at 100 MHz, inputs and registers 0.5
-     - 15.3
+     - 15.4
      - 4.9
      - 2.0
-     - 17.3
+     - 17.4
      - 0.4%
    * - ``capture``
      - at speed, inputs and registers 0.5 (random fill)
-     - 150.8
-     - 38.4
+     - 152.0
+     - 38.3
      - 22.4
-     - 173.2
+     - 174.4
      - 3.9%
    * - ``capture``
      - at speed, inputs and registers 0.2
-     - 89.7
+     - 90.4
      - 37.6
      - 22.4
-     - 112.1
+     - 112.8
      - 2.5%
    * - ``bist``
      - 1.1 GHz, BIST and macro input registers 0.5, other registers 0.02, inputs 0
-     - 60.1
-     - 38.4
+     - 59.4
+     - 38.3
      - 22.4
-     - 82.5
-     - 1.9%
+     - 81.8
+     - 1.8%
 
-The six copies draw about 0.48 W at the workload and about 0.55 W at the ``func`` activity of 0.1. At-speed capture with random fill would draw about twice the functional power and exceed the drop limit on its own, if it lasted. A capture lasts only the few ``clk`` cycles of a pattern, and its dynamic drop was not analyzed. Fill the don't-care bits of capture patterns with a low-toggle fill. At an activity of 0.2 a capture draws about 112 mW and the block's own drop is about 2.5%, which leaves 0.5% of the 3% to the chip.
+The six copies draw about 0.48 W at the workload and about 0.55 W at the ``func`` activity of 0.1. At-speed capture with random fill would draw about twice the functional power and exceed the drop limit on its own, if it lasted. A capture lasts only the few ``clk`` cycles of a pattern, and its dynamic drop was not analyzed. Fill the don't-care bits of capture patterns with a low-toggle fill. At an activity of 0.2 a capture draws about 113 mW and the block's own drop is about 2.5%, which leaves 0.5% of the 3% to the chip.
 
 Reference reads
 ---------------
@@ -407,7 +409,7 @@ Every flop is a scan flop except those of the reset synchronizers and the TAP fl
    * - Load time
      - 750 shifts, 7.5 us at 100 MHz
 
-Source: closing sign-off run of commit c8e2fde. The scan definition gives each chain's order, its domains and its latches.
+Source: closing sign-off run of commit a1ee5b9. The scan definition gives each chain's order, its domains and its latches.
 
 A pattern runs in this order:
 
@@ -417,7 +419,7 @@ A pattern runs in this order:
 #. Pulse the capture clock. Paths between the clock domains are not timed for hold in ``capture``, so pulse one clock a capture, or mask the flops that take data from another domain.
 #. Raise ``scan_en`` and unload while the next pattern loads.
 
-The shift simulation of the routed netlist passes through all 16 chains (closing sign-off run of commit c8e2fde).
+The shift simulation of the routed netlist passes through all 16 chains (closing sign-off run of commit a1ee5b9).
 
 Hand-off views
 --------------
@@ -459,16 +461,16 @@ Sources of the figures
    * - Figures
      - Run
    * - Outline, pin spans, fences, bump positions
-     - routed layout of the closing sign-off run of commit c8e2fde
+     - routed layout of the closing sign-off run of commit a1ee5b9
    * - Port budgets
      - constraints by mode and the locked limits
    * - Insertion delay and skew at the port registers
-     - clock report on the layout of c8e2fde, SS and FF
+     - clock report on the layout of a1ee5b9, SS and FF
    * - Workload power and static drop
-     - closing sign-off run of commit c8e2fde (run record "Closure: global route, hold repair and worst paths"), estimates
+     - closing sign-off run of commit a1ee5b9 (run record "Global route without overflow, and the output ports' buffers"), estimates
    * - Power by mode
-     - ``make power-modes`` on the routed layout of commit c8e2fde at TT, estimates
+     - ``make power-modes`` on the routed layout of commit a1ee5b9 at TT, estimates
    * - Read bandwidth
      - ``make stream-account`` at commit 146cc56
    * - Scan chains, shift and BIST simulations
-     - closing sign-off run of commit c8e2fde
+     - closing sign-off run of commit a1ee5b9

@@ -436,10 +436,12 @@ The write-back bus runs west to east over the reference macro row and through th
 
 The row alone cannot carry 512 bits. With the band's M4 and M6, after the same layer adjustment, about 960 tracks run west to east over the 62 um, and the bus takes about half of them. The band also carries the AXI port registers and the window fill logic, and global route overflow there is watched in each layout run. The pins of ``wb_in`` and ``wb_out`` spread over the same 62 um of the west and east edges, on M4 and M6, which is 121 nm of edge a pin.
 
+The links do not run at their pins' heights. At that spacing, eight to the micron, M6 overflowed at the pin edge of every bank, where the banks' own wires also climb to M6. Seven links to the micron run over the row (294 bits), and the other 218 spread evenly below the row and over the band, about ten to the micron, in the order of their bits so that no two links cross. Each link's driver stands at the east edge of WB1, and its second-stage register at the west edge of WB2, at the link's height.
+
 Write-back link
 ~~~~~~~~~~~~~~~
 
-The first register stage stands in a fenced column at the west end of the row (WB1) and the second at the east end (WB2). The link between them is about 200 um of M6, about 36 fF. The kit's slow-corner table gives an SDFHx1 about 530 ps of rising slew into this load, against the limit of 320 ps (design review R9). Each bit is therefore driven by an INVx4 inside the fence and repeated by a BUFx4 in the channel of pair a2 and a3 and again in that of pair b0 and b1, at the bit's own height, because no buffer can stand over the macros. The pieces are at most about 70 um long and run straight over the macros on M6. Repeaters left to the placer's repair gathered in the middle of the band, where the two groups meet, and crowded the window fill's wires there (design review R8). The link is one cycle of 909 ps.
+The first register stage stands in a fenced column at the west end of the row (WB1) and the second at the east end (WB2). The link between them is about 200 um of M6, about 36 fF. The kit's slow-corner table gives an SDFHx1 about 530 ps of rising slew into this load, against the limit of 320 ps (design review R9). Each bit is therefore driven by an INVx4 inside the fence and repeated by a BUFx4 in the channel of pair a2 and a3 and again in that of pair b0 and b1, at the link's height, because no buffer can stand over the macros. The pieces are at most about 70 um long and run straight over the macros on M6. Repeaters left to the placer's repair gathered in the middle of the band, where the two groups meet, and crowded the window fill's wires there (design review R8). The link is one cycle of 909 ps.
 
 The WB1 fence holds 512 SDFHx1 (0.36 um2 each) and 512 strong buffers (0.26 um2 for a BUFx12f), about 320 um2, and WB2 holds less. A column beside the macros needs to be at least 14 um wide for its rows to get taps, which gives 14 x 42 = 588 um2 and a density of about 55%. Four facing pairs of reference macros take 4 x (2 x 16.72 + 12) = 182 um, and with the two fences 210 um of the 225 um core width.
 
@@ -533,7 +535,7 @@ Floorplan
     +--------------------------------------------------------------+
     south: APB, TAP, scan, clocks and resets (west half)
 
-The reference macros stand in a row 20 um below the north edge, in facing pairs (``>`` marks the pin edge) with a 12 um channel between the macros of a pair for their input registers and BIST select. Each register that drives a bank pin, with its output inverter, is placed in the bank's half of the channel level with that pin before global placement and held there, and the channel is otherwise kept free of logic during global placement. Group A is the west half of the row and group B the east half, and both read ports sit under the middle of the row. The band between the north edge and the row holds the AXI port registers and the window fill logic, which reach the macro pins through the channels.
+The reference macros stand in a row 20 um below the north edge, in facing pairs (``>`` marks the pin edge) with a 12 um channel between the macros of a pair for their input registers and BIST select. Each register that drives a bank pin, with its output inverter and the gate that drives its data input, is placed in the bank's half of the channel level with that pin before global placement and held there, and the channel is otherwise kept free of logic during global placement. Group A is the west half of the row and group B the east half, and both read ports sit under the middle of the row. The band between the north edge and the row holds the AXI port registers and the window fill logic, which reach the macro pins through the channels. Each net from the band to the banks' data gates gets one buffer for each channel that it reaches, in the band above the channel, so that its wire runs along the band and then down the channel instead of across the macros on M6. A channel's buffers are spread over the band's height. Global placement fills the band to 40% at most.
 
 The accumulation macros stand as a facing pair on the south edge at the east, with a 20 um channel between them that is open to the placer, so that the accumulator's registers stand between the pins of both banks. With a 12 um channel kept free of logic, the read and write data of both banks crossed the west bank on M6 to reach the accumulator, and the global route overflowed along that bank's pin edge. The template macro stands at the west beside ``template_match``, and the boundary macro at the east beside ``obmc_blender``. Every macro is flush with a core edge or at least 14 um from it, so that no row beside it is too short for a tap. Note that the 12 um channels are also rows shorter than 14 um beside a macro, so their taps must be checked in the first placed design.
 

@@ -191,7 +191,7 @@ The project's own scripts cover the targets that sign-off does not measure, and 
      - the March test run through the TAP passes on all twelve macros, with IDCODE, BYPASS, the run length and the result registers checked
      - stitched netlist in continuous integration, routed netlist in ``make signoff``
 
-Each is seen to fail on a bad input: the floorplan check on a layout with one reference macro turned round and on one with a bank register moved out of its channel, the congestion check on a route of the layout without M6 and M7, the view checks on a Liberty view with one arc removed, on one with a wrong pin capacitance, on a LEF with one pin moved and on a SCANDEF with two flops swapped, the reset check on a netlist whose TDO register has lost its clear, the shift simulation on a chain cut at flop 300 of chain 5, the BIST simulation on a copy of the 256x64 model with bit 17 of word 0x5a stuck at 1 in macro 6 alone (which must fail with that macro and address only), and the skew check at a bound of 5 ps. The bump check fails on a copy of the points with one point moved (``make check-bumps-fault``). The drop analysis itself found the stale points of the earlier outline on no strap.
+Each is seen to fail on a bad input: the floorplan check on a layout with one reference macro turned round and on one with a bank register moved out of its channel, the congestion check on a route of the layout without M6 and M7 and on an empty report, the view checks on a Liberty view with one arc removed, on one with a wrong pin capacitance, on a LEF with one pin moved and on a SCANDEF with two flops swapped, the reset check on a netlist whose TDO register has lost its clear, the shift simulation on a chain cut at flop 300 of chain 5, the BIST simulation on a copy of the 256x64 model with bit 17 of word 0x5a stuck at 1 in macro 6 alone (which must fail with that macro and address only), and the skew check at a bound of 5 ps. The bump check fails on a copy of the points with one point moved (``make check-bumps-fault``). The drop analysis itself found the stale points of the earlier outline on no strap.
 
 The block is flat, with one level, so there is no hierarchy to time flat. Its own Liberty views are checked against flat timing of the block as above. Two ports are compared in a stated way: ``rst_n`` and ``scan_in[0]`` reach registers of another clock under ``set_max_delay -ignore_clock_latency``, whose latency a view's check arc holds, so their arcs alone are compared, and a recovery check from an unbuffered input can read up to the chip driver's delay into a lumped pin capacitance pessimistic in the view, which the check prints.
 

@@ -123,3 +123,21 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 1 gcell edge on the whole die
      - 0 router violations, DRC pass
      - 8,633 um2 routed, 51.6%; 3,554 hold cells
+   * - :doc:`07_global_route_and_views`
+     - 778d168
+     - layout, own checks and views; stopped before the sign-off command ended
+     - not read
+     - not read
+     - not read
+     - 0 gcell edges
+     - 0 router violations
+     - views 3.46 ps off flat timing at FF
+   * - :doc:`07_global_route_and_views`
+     - a1ee5b9
+     - whole sign-off from a clean clone and an empty build folder, with the hand-off views
+     - +36.1 / +36.1 / +36.1
+     - 0
+     - +6.6 (FF, every mode)
+     - 0 on the whole die
+     - 0 router violations, DRC pass
+     - 8,806 um2 routed, 52.1%; 4,823 hold cells

@@ -2,36 +2,36 @@
 
 `inter_pred` is the multi-hypothesis inter-prediction unit of an 8K60 video decoder. It takes coding-unit commands and reconstructed templates, fetches reference windows over an AXI4 read master, refines extra hypotheses by template matching, interpolates each hypothesis with an 8-tap separable filter, blends the hypotheses in sequence, applies overlapped-block blending at the top and left boundaries, and returns 10-bit luma and chroma prediction. It also carries the loop filter's 512-bit write-back across the chip in two register stages. The block is flat, in ASAP7 at 1.1 GHz, with twelve SRAM macros, full scan, March memory BIST and an IEEE 1149.1 TAP. Six copies sit on the chip.
 
-<img src="runs/images/closure_final.png" width="420" alt="Routed layout: reference macro row at the north, accumulation pair at the south-east">
+<img src="runs/images/route_final.png" width="420" alt="Routed layout: reference macro row at the north, accumulation pair at the south-east">
 
-The design is **not signed off**. The RTL is frozen and the full-size layout is routed to GDS. The sign-off command gives SIGNOFF PASS on the routed layout of commit c8e2fde, and the hand-off views are written and checked, but three of the project's own checks miss (see Open): one gcell edge of the global route is one track over, the utilization after the clock tree is 0.5 points under its target, and one port of the Liberty views reads 3.7 ps off flat timing.
+The design is **signed off** at commit a1ee5b9: `make signoff` from a clean clone with an empty build folder gives SIGNOFF PASS from the sign-off command, with the locked limits compared, and every one of the project's own checks passes, among them a global route with no overflow anywhere on the die and hand-off views within 3 ps of flat timing at every port. The RTL is frozen and the full-size layout is routed to GDS.
 
-Release 1.0 is commit 80d1168, tagged `v1.0` ([release record](runs/06_release_1_0.rst)). `make signoff` from a clean clone of it reproduces every figure below.
+Release 1.0 is commit 80d1168, tagged `v1.0` ([release record](runs/06_release_1_0.rst)). It left three own checks open, which the layout of a1ee5b9 closes.
 
 ## Targets
 
-Figures come from the closing sign-off run of commit c8e2fde (`make signoff` from a clean clone with an empty build folder, [run record](runs/05_closure.rst)) unless a row says otherwise. Slack is sign-off's, with extracted parasitics and 5% derates. Every figure that rests on the fakeram macros' typical-only timing and power views is an estimate.
+Figures come from the closing sign-off run of commit a1ee5b9 (`make signoff` from a clean clone with an empty build folder, [run record](runs/07_global_route_and_views.rst)) unless a row says otherwise. Slack is sign-off's, with extracted parasitics and 5% derates. Every figure that rests on the fakeram macros' typical-only timing and power views is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 909 ps in func, capture, bist | WNS +33.4 ps in all three, TNS 0 | sign-off `slack` |
-| Hold at FF (and SS, TT) | no violation, every mode; +5 ps at FF | +6.9 ps at FF, +21.2 ps at SS, +13.2 ps at TT (every mode) | sign-off `slack` |
+| Core clock, setup at SS | 909 ps in func, capture, bist | WNS +36.1 ps in all three, TNS 0 | sign-off `slack` |
+| Hold at FF (and SS, TT) | no violation, every mode; +5 ps at FF | +6.6 ps at FF, +16.9 ps at SS, +10.7 ps at TT (every mode) | sign-off `slack` |
 | APB and TCK | 200 MHz and 50 MHz, asynchronous | met; every crossing has a listed scheme | sign-off `slack`, `crossings` |
-| Scan shift | 100 MHz | setup +3.96 ns, hold met | sign-off `slack` |
+| Scan shift | 100 MHz | setup +3.84 ns, hold met | sign-off `slack` |
 | Throughput of a 16x16 CU | cu_cycles x columns at most 3,200 | 671 x 4 = 2,684 | sign-off `goals` |
 | 8K60 stream (reported, not a target) | 849 cycles a CU with window fill | 1,409. Only 22% of the fill overlaps the CU before, because no window is free before cycle 247 and one fill write a cycle paces the rest | bench `+test=workload`; `make stream-account` at 146cc56 |
-| Cells | about 50,000 (ceiling 100,000) | 46,852 synthesized, 54,261 routed with 3,554 hold cells (241 um2) | sign-off `size`, `placement`; `make hold-account` |
-| SLVT share | at most 35% of cells | 7.4% of the routed cells | `scripts/slvt_share.py` |
-| Utilization | 52%, fixed at RTL freeze | 51.5% after the clock tree (own check's band 51.5 to 52.5%, missed), 51.6% routed | `make check-floorplan-cts`, sign-off `placement` |
+| Cells | about 50,000 (ceiling 100,000) | 46,852 synthesized, 56,585 routed with 4,823 hold cells (316 um2) | sign-off `size`, `placement`; `make hold-account` |
+| SLVT share | at most 35% of cells | 8.5% of the routed cells | `scripts/slvt_share.py` |
+| Utilization | 52%, fixed at RTL freeze | 51.8% after the clock tree (own check's band 51.5 to 52.5%), 52.1% routed | `make check-floorplan-cts`, sign-off `placement` |
 | Outline | 1.5:1, die 37,290 to 37,300 um2 | die 236.52 x 157.68 um (37,294 um2), core 230.04 x 153.36 um | sign-off `goals` |
 | Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no router violation | sign-off `routing` |
-| Global route | no overflow on the whole die (design review R8) | 1 gcell edge 1 track over at the pin edge of bank a2 (22 at 086b7e9), missed | `make check-congestion` |
-| Static IR drop | under 2.4% at workload power (3% at 1.25 times) | 1.33% on VDD, 1.79% on VSS (12.5 mV) | sign-off `ir`, estimate |
-| Power at the sustained workload | no limit; the grid is planned for 90 to 100 mW | 79.7 mW at TT, 59.6 mW of it in the macros | sign-off `power`, estimate |
+| Global route | no overflow on the whole die (design review R8) | no gcell edge over capacity (1 at c8e2fde, 22 at 086b7e9) | `make check-congestion` |
+| Static IR drop | under 2.4% at workload power (3% at 1.25 times) | 1.37% on VDD, 1.78% on VSS (12.5 mV) | sign-off `ir`, estimate |
+| Power at the sustained workload | no limit; the grid is planned for 90 to 100 mW | 80.0 mW at TT, 59.6 mW of it in the macros | sign-off `power`, estimate |
 | Scan | 16 chains within one flop, lockup latches | 14 chains of 750 and 2 of 749 flops, 2 DLLx1 lockup latches; shift simulation of the routed netlist passes | `make check-floorplan-routed`, `make shift-sim` |
 | Memory BIST | March on all twelve macros through the TAP, passing on the routed netlist | passes on the routed netlist | `make bist-sim` |
-| Clock skew at port registers | within the tree's 30 ps skew bound | -10.3 to +20.3 ps from the mean (clk, SS); insertion 227 ps | `make clock-report` |
-| Hand-off views | Liberty within 3 ps of flat timing at every port; LEF and SCANDEF true to the layout | LEF and SCANDEF pass; Liberty within 3 ps at every port but `pred_ready` setup at SS (3.7 ps), missed | `make check-views` |
+| Clock skew at port registers | within the tree's 30 ps skew bound | -9.1 to +8.2 ps from the mean (clk, SS); insertion 236 ps | `make clock-report` |
+| Hand-off views | Liberty within 3 ps of flat timing at every port; LEF and SCANDEF true to the layout | LEF and SCANDEF pass; Liberty within 2.66 ps in slack and 1.28 ps in arcs at every port, every mode, SS and FF | `make check-views` |
 | DRC, LVS | no class of error beyond a stock block's | pass | sign-off `drc`, `lvs` |
 | Coverage | 90% of lines and branches | 100% and 100% (one reasoned exclusion) | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
@@ -44,17 +44,19 @@ Closed at this commit:
 - The bit-exact reference model and its generated cases (`model/`, `tests/cases/`).
 - Every unit and all twelve macros in the RTL at full size, with `COLUMNS` set to 4. The RTL is frozen.
 - The self-checking testbench: twelve runs, among them a BIST run with stuck bits in four macros, a March test cut by `RUN` and by a core reset, and a mask change mid-run, with bounds on the matching reads and the fill writes. All pass on the RTL and on the synthesized and routed netlists.
-- The full layout flow: synthesis, floorplan, power grid to M9, scan swap, placement with the reference banks' registers held at their pins and the write-back links repeated in two channels, scan stitching, clock trees with each macro hung ahead of its own input registers, hold repair with delay cells, global and detailed routing, fill, final views and the GDS merge.
-- The hand-off views (`make views`) and their checks: Liberty against flat timing of the ports, LEF against the DEF, SCANDEF against a shift of the routed netlist.
+- The full layout flow: synthesis, floorplan, power grid to M9, scan swap, placement with the reference banks' registers and data gates held at their pins, the write-back links at their own heights and repeated in two channels, and each channel fed from the band above it, scan stitching, clock trees with each clock port buffered and each macro hung ahead of its own input registers, hold repair with delay cells, global and detailed routing, fill, final views and the GDS merge.
+- Global route with no overflow on the whole die, and detailed routing with no violations.
+- The hand-off views (`make views`) and their checks: Liberty against flat timing of the ports, LEF against the DEF, SCANDEF against a shift of the routed netlist. Every output that the block also reads is driven by a buffer of its own, so that the chip's load never reaches the block's own paths.
 - The stream figure is accounted for (`make stream-account`): it is reported against 849, not held to it, and the specification says what the chip would have to give for 849.
 
-Open:
+Open: nothing in `signoff/pending`.
 
-- Global route (`band_congestion` in `signoff/pending`): one gcell edge is one track over the router's adjusted capacity at the pin edge of reference bank a2, where 8 nets share the 7 M6 tracks over the macro. Detailed routing ends with no violations. Three fixes at their causes took the die from 22 such edges to one or two, which move between runs ([run record](runs/05_closure.rst)).
-- Utilization after the clock tree is 51.5%, just under the own check's band of 51.5 to 52.5%, because the delay cells that now repair hold are smaller than the buffers they replaced. The outline is frozen, and the routed layout reads 51.6%.
-- The Liberty views time every port within 3 ps of flat timing except `pred_ready` setup at SS, where the timing model's own table reads 3.6 to 4.9 ps pessimistic even at its grid points (3.7 ps on the slack).
+Noticed and left alone:
 
-Noticed and left alone: the scan chains are stitched in placement order before the clock tree, so no link lies under one leaf buffer and 953 hold cells sit on scan links; re-stitching by leaf cluster is the next change. The survivors table in `doc/verification.rst` lists the four mutants that no run catches, each with its reason.
+- The hold account rose to 4,823 cells (316 um2) from 3,554 at c8e2fde. The repair after global route pads ends that already meet the hold margin (1,974 cells for 89 failing ends). Repairing only the failing ends gave 2,943 cells on the same placement but left hold at FF at +3.8 ps, under the +5 ps aimed at, so it was not kept; a larger margin with that repair is the next change ([run record](runs/07_global_route_and_views.rst)).
+- The macros' clocks lead their input registers by 14 to 21 ps at FF after the tree, but by about 1 ps in the routed layout, which is not explained yet.
+- The scan chains are stitched in placement order before the clock tree, so no link lies under one leaf buffer and 1,260 hold cells sit on scan links; re-stitching by leaf cluster is the next change.
+- The survivors table in `doc/verification.rst` lists the four mutants that no run catches, each with its reason.
 
 ## Using the repository
 
