@@ -94,7 +94,86 @@ The hold account of the closing layout (``make hold-account``) counts 4,823 hold
      - 70
      - 65
 
-The clock tree's repair inserted 2,849 cells for 1,122 failing ends and the repair after global route 1,974 cells for 89 failing ends, whose worst slack was -10.1 ps. At c8e2fde the second repair had inserted 1,393 cells for 4 failing ends. The repair pads ends that already meet the hold margin: after it, the median end of each large class stands 25 to 32 ps above zero at FF. On the same placement and tree, a route stage that repairs only the ends that miss the margin inserted 94 cells instead of 1,974, for 2,943 hold cells (207 um2) in all, but hold at FF then ended at +3.8 ps in the project's own timing of the extracted layout, under the +5 ps aimed at, because extracted wires read about 1.4 ps worse than global routes. It was not kept. A larger margin at routing with that repair is the next change. The macros' clocks lead their input registers by 14 to 21 ps at FF after the tree, but the hold account of the routed layout finds the macro-input ends clocked a median 1 ps apart, both here and at c8e2fde, so the lead that the tree aims at is lost by routing at FF. That is not explained yet.
+The clock tree's repair inserted 2,849 cells for 1,122 failing ends and the repair after global route 1,974 cells for 89 failing ends, whose worst slack was -10.1 ps. At c8e2fde the second repair had inserted 1,393 cells for 4 failing ends. The repair pads ends that already meet the hold margin: after it, the median end of each large class stands 25 to 32 ps above zero at FF. On the same placement and tree, a route stage that repairs only the ends that miss the margin inserted 94 cells instead of 1,974, for 2,943 hold cells (207 um2) in all, but hold at FF then ended at +3.8 ps in the project's own timing of the extracted layout, under the +5 ps aimed at, because extracted wires read about 1.4 ps worse than global routes. With a margin of 7 ps at routing and the same repair, it inserted 188 cells, for 3,037 hold cells (212 um2), and hold at FF ended at +5.6 ps in the same timing, which read +6.7 ps on the closing layout where sign-off read +6.6 ps. That run was made after the release run had started and was not signed off, so it is the next change, not part of this layout. The macros' clocks lead their input registers by 14 to 21 ps at FF after the tree, but the hold account of the routed layout finds the macro-input ends clocked a median 1 ps apart, both here and at c8e2fde, so the lead that the tree aims at is lost by routing at FF. That is not explained yet.
+
+Worst paths
+-----------
+
+From ``make timing-final`` on the closing layout (extracted wires, one corner a session). The router's timing reads setup 6 ps worse than sign-off's (+29.7 against +36.1 ps) and hold at FF the same within 0.1 ps (+6.7 against +6.6 ps).
+
+The worst path of ``func``, ``capture`` and ``bist`` at SS is the same, through the template matcher's SAD adders:
+
+.. code-block:: text
+
+   Startpoint: u_template_match.operand_second[2][0]$_DFF_P_     clock 234.7 ps
+   INVx1, NAND2x1, FAx1, INVx1, AO22x2, AO21x1, AND2x2, AO21x1, MAJx2, AO32x1, INVx2,
+   OA21x2 (fanout 13), XNOR2x2, FAx1 x4, AO21x1, OAI21x1 x2, AO21x1, AND2x2, INVx1, OA211x2   1029.8
+   Endpoint: u_template_match.sum_second[1][9]$_DFF_P_/D          clock 197.9 ps (+10.3 ps CRPR), required 1059.4, slack +29.7 ps
+
+It is limited by the carry chain of the second adder stage, four full adders in series behind a select with a fanout of 13, and by the clock: the capturing register is clocked 37 ps before the launching one. In ``shift`` the worst setup path is ``scan_en`` through its buffer tree to a reference bank's scan enable, with +3,820 ps of the 5 ns half-period budget.
+
+The worst hold path at FF is the same in every mode, a scan link in the sequencer:
+
+.. code-block:: text
+
+   Startpoint: u_sequencer.blend_mix$_DFF_P_         clock 121.2 ps
+   u_sequencer.blend_mix$_DFF_P_/QN  SDFHx4_SL  +24.4   145.6
+   Endpoint: u_sequencer.blend_weight[1]$_DFF_P_/SI  clock 140.5 ps (-16.1 ps CRPR, +8 ps uncertainty), required 139.5   slack +6.7 ps
+
+The capturing flop is clocked 19 ps after the launching one, because the chain is stitched in placement order before the tree, across two leaf clusters.
+
+The ten worst ends of ``func`` at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 22 34
+
+   * - Slack (ps)
+     - End
+     - Start
+     - What limits it
+   * - +29.7
+     - ``u_template_match.sum_second[1][9]``
+     - ``operand_second[2][0]``
+     - second SAD adder stage's carry chain, and an early capture clock
+   * - +30.0
+     - ``u_template_match.sum_second[1][5]``
+     - ``operand_second[2][0]``
+     - the same
+   * - +30.8
+     - ``u_obmc_blender.top_q_row[1][15]``
+     - ``u_sequencer.top_corner``
+     - the corner select's fanout into the blend arithmetic
+   * - +31.3
+     - ``u_window_fetch.plane_base[15]``
+     - ``first_beat[1]``
+     - beat alignment mux and the address adder
+   * - +32.2
+     - ``u_template_match.g_sad_row[0].row_store[0][16]``
+     - ``sum_second[0][1]``
+     - the SAD row's accumulating adder
+   * - +32.7
+     - ``u_template_match.g_sad_row[3].row_store[0][16]``
+     - ``sum_second[0][1]``
+     - the same
+   * - +33.3
+     - ``u_template_match.g_sad_row[4].row_store[0][16]``
+     - ``sum_second[0][1]``
+     - the same
+   * - +33.5
+     - ``u_template_match.g_sad_row[2].row_store[0][16]``
+     - ``sum_second[0][1]``
+     - the same
+   * - +33.6
+     - ``u_obmc_blender.top_q_row[1][11]``
+     - ``u_sequencer.top_corner``
+     - as the third
+   * - +33.6
+     - ``u_template_match.sum_second[4][10]``
+     - ``operand_template[4][0]``
+     - as the first
+
+No path through a macro, over the reference row or through the write-back links is among them. The interpolator's product rows, which led at c8e2fde, now stand behind the template matcher. If the clock had to go faster, the next changes would be, in order: balance the template matcher's registers against their clock leaves (the worst path loses 26 ps net to skew), split its second adder stage, register the sequencer's corner select nearer the blender, and split the window fetch's beat alignment from its address adder. All but the first are RTL changes.
 
 Closing run
 -----------

@@ -141,3 +141,12 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 on the whole die
      - 0 router violations, DRC pass
      - 8,806 um2 routed, 52.1%; 4,823 hold cells
+   * - :doc:`08_release_1_1`
+     - c04a5b7 (v1.1)
+     - whole sign-off from a clean clone and an empty build folder, with the hand-off views, and the release bars
+     - +36.1 / +36.1 / +36.1
+     - 0
+     - +6.6 (FF, every mode)
+     - 0 on the whole die
+     - 0 router violations, DRC pass
+     - 8,806 um2 routed, 52.1%; 4,823 hold cells

@@ -6,7 +6,7 @@
 
 The design is **signed off** at commit a1ee5b9: `make signoff` from a clean clone with an empty build folder gives SIGNOFF PASS from the sign-off command, with the locked limits compared, and every one of the project's own checks passes, among them a global route with no overflow anywhere on the die and hand-off views within 3 ps of flat timing at every port. The RTL is frozen and the full-size layout is routed to GDS.
 
-Release 1.0 is commit 80d1168, tagged `v1.0` ([release record](runs/06_release_1_0.rst)). It left three own checks open, which the layout of a1ee5b9 closes.
+Release 1.1 is commit c04a5b7, tagged `v1.1` ([release record](runs/08_release_1_1.rst)): `make signoff` from a clean clone of it reproduces every figure below, and `signoff run signoff/inter_pred.toml --release` gives SIGNOFF PASS on that build. Release 1.0 is commit 80d1168, tagged `v1.0` ([release record](runs/06_release_1_0.rst)); it left three own checks open, which the layout of a1ee5b9 closes.
 
 ## Targets
 
@@ -53,7 +53,7 @@ Open: nothing in `signoff/pending`.
 
 Noticed and left alone:
 
-- The hold account rose to 4,823 cells (316 um2) from 3,554 at c8e2fde. The repair after global route pads ends that already meet the hold margin (1,974 cells for 89 failing ends). Repairing only the failing ends gave 2,943 cells on the same placement but left hold at FF at +3.8 ps, under the +5 ps aimed at, so it was not kept; a larger margin with that repair is the next change ([run record](runs/07_global_route_and_views.rst)).
+- The hold account rose to 4,823 cells (316 um2) from 3,554 at c8e2fde. The repair after global route pads ends that already meet the hold margin (1,974 cells for 89 failing ends). Repairing only the failing ends gave 2,943 cells on the same placement but left hold at FF at +3.8 ps, under the +5 ps aimed at. With a 7 ps margin at routing and that repair it gave 3,037 cells (212 um2) and +5.6 ps at FF in the router's timing, a run that was not signed off. That is the next change ([run record](runs/07_global_route_and_views.rst)).
 - The macros' clocks lead their input registers by 14 to 21 ps at FF after the tree, but by about 1 ps in the routed layout, which is not explained yet.
 - The scan chains are stitched in placement order before the clock tree, so no link lies under one leaf buffer and 1,260 hold cells sit on scan links; re-stitching by leaf cluster is the next change.
 - The survivors table in `doc/verification.rst` lists the four mutants that no run catches, each with its reason.
