@@ -115,10 +115,12 @@ def path_figures(check):
     required = picoseconds(check["required_time"])
     hold_time = -picoseconds(check["margin"])
     crpr = picoseconds(check["crpr"])
+    # The launch clock is derated early and the capture clock late, and the CRPR credit gives back the
+    # derate on their common branch, so the skew that the check sees counts the credit.
     return {
         "launch": launch if launch is not None else start,
         "capture": capture,
-        "skew": capture - (launch if launch is not None else start),
+        "skew": capture + crpr - (launch if launch is not None else start),
         "clock_to_output": clock_to_output,
         "data": end - start - buffered,
         "buffered": buffered,
@@ -192,8 +194,9 @@ def print_scenes(rows, ends):
 
 def print_causes(rows, paths, ends, end_class, end_buffers):
     print()
-    print("Medians by class at each end's binding scene (ps); data excludes the hold buffers, before and after are")
-    print("the least slack over the scenes before repair and with the buffers")
+    print("Medians by class at each end's binding scene (ps); launch and capture are derated early and late, skew")
+    print("is capture less launch with the CRPR credit, data excludes the hold buffers, before and after are the")
+    print("least slack over the scenes before repair and with the buffers")
     print(f"{'class':28} {'launch':>7} {'capture':>7} {'skew':>6} {'clk-Q':>6} {'data':>6} {'hold':>5} "
           f"{'unc':>5} {'crpr':>5} {'before':>7} {'added':>6} {'/buf':>5} {'after':>6} {'same leaf':>9}")
     final = {}
