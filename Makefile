@@ -4,7 +4,7 @@ SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all ci synth floorplan place early check-floorplan check-floorplan-fault reset-sim pictures bumps clean FORCE
+.PHONY: all ci synth floorplan place early check-floorplan check-floorplan-fault check-floorplan-cts-fault reset-sim pictures bumps clean FORCE
 
 all: place
 
@@ -21,10 +21,12 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # Floorplan
 # The outline is fixed at RTL freeze. It gives the target utilization with the standard-cell area
-# measured after the clock tree and its repair (run 05 in runs/runs.rst), taps and macros.
+# measured after the clock tree and its repair (run 05 in runs/runs.rst), taps and macros. The
+# floorplan check holds every layout to the frozen die.
 export UTILIZATION := 52
 export ASPECT_RATIO := 1.5
 export CELL_AREA := 8738
+export FROZEN_DIE := 236.52 157.68
 export NORTH_BAND := 20
 export EDGE_CLEARANCE := 14
 export CHANNEL_WIDTH := 12
@@ -116,6 +118,24 @@ check-floorplan-fault: $(LAYOUT)/place.def
 	fi
 	@grep -q 'is not in the channel of bank a0' build/ci/moved_register.log || { cat build/ci/moved_register.log; exit 1; }
 	@echo "The floorplan check fails on a bank register away from its channel, as it must"
+
+# See the check after the tree fail on another outline and on a utilization over the target's band
+check-floorplan-cts-fault: $(LAYOUT)/cts.def
+	@mkdir -p build/ci
+	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/DIEAREA ( 0 0 ) ( \1 158760 ) ;/' $< > build/ci/other_outline.def
+	@if cmp -s $< build/ci/other_outline.def; then echo "no outline to change"; exit 1; fi
+	@if python3 scripts/check_floorplan.py build/ci/other_outline.def --stage cts > build/ci/other_outline.log 2>&1; then \
+	  echo "the floorplan check passed another outline"; exit 1; \
+	fi
+	@grep -q 'not the frozen 236.520 x 157.680 um' build/ci/other_outline.log || { cat build/ci/other_outline.log; exit 1; }
+	@echo "The floorplan check fails on another outline, as it must"
+	sed -E 's/ (BUFx2|BUFx4|HB[1-4]xp67)_ASAP7_75t_(R|L|SL) / BUFx16f_ASAP7_75t_\2 /' $< > build/ci/over_target.def
+	@if python3 scripts/check_floorplan.py build/ci/over_target.def --stage cts > build/ci/over_target.log 2>&1; then \
+	  echo "the floorplan check passed a utilization over the band"; exit 1; \
+	fi
+	@grep -E 'utilization 5[2-9]\.[0-9]% lies outside 0\.0% to 52\.5%' build/ci/over_target.log \
+	  || { cat build/ci/over_target.log; exit 1; }
+	@echo "The floorplan check fails on a utilization over 52.5% after the tree, as it must"
 
 # Check that no control output is unknown after reset, in four states with tck stopped
 # The netlist's LVT and SLVT cells are simulated by the RVT models of the same function. A copy

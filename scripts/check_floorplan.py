@@ -279,6 +279,11 @@ class Checker:
         for what, value in (("die", die_ratio), ("core", core_ratio)):
             if abs(value - ratio) > 0.002:
                 problems.append(f"the {what} is {value:.4f}:1, not {ratio}:1")
+        frozen_width, frozen_height = (float(value) for value in setting("FROZEN_DIE").split())
+        width, height = die_high_x - die_low_x, die_high_y - die_low_y
+        if abs(width - frozen_width) > 0.0005 or abs(height - frozen_height) > 0.0005:
+            problems.append(f"the die is {width:.3f} x {height:.3f} um, not the frozen "
+                            f"{frozen_width:.3f} x {frozen_height:.3f} um")
         self.report(
             "outline",
             problems,
@@ -288,9 +293,10 @@ class Checker:
 
     # Check the utilization
     def utilization(self):
-        # The outline gives the target with the cell area after the clock tree. Repair, hold buffers and
-        # the clock tree still add a few points after placement, so the placed layout may stand up to 6
-        # points under the target, never over it. Routing adds more, so a routed layout is only reported.
+        # The outline was sized at RTL freeze for the target with the cell area then measured after the
+        # clock tree, and it stays frozen since. A placed layout may stand up to 6 points under the target,
+        # because the tree and its repair still add cells, and after the tree it may stand anywhere under
+        # target + 0.5, since area recovered after freeze only lowers it. A routed layout is only reported.
         target = float(setting("UTILIZATION"))
         low_x, low_y, high_x, high_y = self.core
         area = 0.0
@@ -307,7 +313,7 @@ class Checker:
             if component["status"] == "UNPLACED":
                 problems.append(f"{name} is not placed")
         value = 100.0 * area / ((high_x - low_x) * (high_y - low_y))
-        low, high = {"placed": (target - 6.0, target + 0.5), "cts": (target - 0.5, target + 0.5),
+        low, high = {"placed": (target - 6.0, target + 0.5), "cts": (0.0, target + 0.5),
                      "routed": (0.0, 100.0)}[self.stage]
         if not low <= value <= high:
             problems.append(f"utilization {value:.1f}% lies outside {low:.1f}% to {high:.1f}%")

@@ -40,6 +40,7 @@ check slvt python3 scripts/slvt_share.py $LAYOUT/final.v
 # Hold the routed layout to the floorplan and scan targets, with the utilization after the clock tree
 check floorplan_routed make check-floorplan-routed
 check floorplan_cts make check-floorplan-cts
+check floorplan_cts_fault make check-floorplan-cts-fault
 
 # See the committed bump points match the floorplan
 check bumps bash -c "python3 scripts/bumps.py $LAYOUT/floorplan.def $OUT/bumps.toml && cmp $OUT/bumps.toml signoff/bumps.toml"
