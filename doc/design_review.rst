@@ -29,13 +29,13 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - With ``tck`` at 20 ns and an output delay of 10 ns against the rising capture edge, a TDO launched at the falling edge is due at the moment it is launched, at about -0.15 ns of slack in every mode.
      - high
      - ``tap_tdo`` is launched on the rising edge of ``tck`` with the whole half-period budget (5 ns in ``shift``). The chip's TAP linking retimes it, as :doc:`integration` states.
-     - sign-off timing of ``tap_tdo`` in every mode, and ``+test=trst_stopped`` and ``+test=bist``, which sample TDO at the next rising edge
+     - sign-off timing of ``tap_tdo`` in every mode, and ``+test=reset_tap`` and ``+test=bist``, which sample TDO at the next rising edge
      - met in the sign-off run of 086b7e9 (setup and hold in every mode at SS, TT and FF)
    * - R4. A synchronously reset TAP is not an IEEE 1149.1 TAP
      - At power-up with ``tck`` stopped and ``trst_n`` low, synchronously reset TAP flops keep random values, and so does the BIST request decoded from them. After release a two-stage synchronizer swallows the first two TMS edges, so 0, 1, 1, 0, 0 ends in Run-Test/Idle instead of Shift-IR.
      - high
      - The TAP state, the instruction register and the BIST request bits are DFFASRHQNx1 cleared by ``trst_n``, not scanned, with recovery and removal timed against ``tck``. ``trst_n`` is held low in ``shift`` and ``capture``.
-     - ``+test=trst_stopped``, the four-state reset simulation with ``tck`` stopped, and sign-off recovery and removal of ``trst_n``
+     - ``+test=reset_tap``, whose first step releases ``trst_n`` with ``tck`` stopped and reads IDCODE from the first edges, the four-state reset simulation with ``tck`` stopped, and sign-off recovery and removal of ``trst_n``
      - met: bench passes, the four-state reset simulation of the routed netlist passes with ``tck`` stopped, and recovery and removal pass in the sign-off run of 086b7e9
    * - R5. Core reset in mid-burst, and handshakes in the cycle that reset falls
      - With 27 read beats outstanding when ``rst_n`` falls, the first read after release on the same ID receives the old beats and an early RLAST, and every later burst is misframed. Synchronously reset ready and valid outputs also stay high at the first edge after ``rst_n`` falls, so a transfer completes into logic in reset.
