@@ -17,8 +17,14 @@ export CLOCK_BALANCE_WINDOW := 10
 export MACRO_CLOCK_LEAD := 30
 
 # Repair margins
+# The route stage repairs hold only at the ends under its margin, and pads no end that meets it. Extracted
+# wires read an end's hold at FF up to 2.7 ps worse than the global routes that this repair sees (1.4 ps
+# at the worst end in runs 07, 2.7 ps at a scan input's first flop with the chains ordered by leaf), so
+# an end repaired to 5 + 2.7 = 7.7 ps there meets the 5 ps aimed at after extraction. The margin is
+# that figure taken up to the whole picosecond.
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 5
+export ROUTE_HOLD_MARGIN := 8
 
 # Routing
 export CLOCK_LAYERS := M4-M7
@@ -36,7 +42,7 @@ CTS_INPUTS := $(LAYOUT)/stitch.sum $(CONSTRAINTS)/*.sdc $(BACKEND_SCRIPTS) flow/
 CTS_SETTINGS := BACKEND_THREADS REPAIR_MODES CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_BALANCE_WINDOW \
   MACRO_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN MACRO_HALO
 ROUTE_INPUTS := $(LAYOUT)/cts.sum $(BACKEND_SCRIPTS) flow/route.tcl
-ROUTE_SETTINGS := BACKEND_THREADS REPAIR_MODES SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS \
+ROUTE_SETTINGS := BACKEND_THREADS REPAIR_MODES SETUP_MARGIN ROUTE_HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS \
   LAYER_ADJUSTMENTS FILL_CELLS
 FINAL_INPUTS := $(LAYOUT)/route.sum $(BACKEND_SCRIPTS) flow/final.tcl scripts/gds_merge.py
 $(eval $(call content_sum,cts,$(CTS_INPUTS),$(CTS_SETTINGS)))

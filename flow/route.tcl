@@ -35,7 +35,7 @@ puts "Timing on global routes, before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design
-repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_missed_only
 puts "Repair done after [expr {[clock seconds] - $start}] s"
 
 # Legalize and route the repairs again
