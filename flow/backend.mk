@@ -14,12 +14,23 @@ TIMING_CORNERS := slow fast
 export CTS_MAX_SKEW := 30
 export CTS_MAX_SLEW := 60
 export CLOCK_BALANCE_WINDOW := 10
-export MACRO_CLOCK_LEAD := 30
+
+# Macro clock lead at SS, scaled by insertion delay at FF
+# A macro input's hold check at FF sets the input register's early-derated clock against the macro's
+# late-derated one, and the macro's typical-only view takes a 10% derate, so a lead of about 19 ps at FF
+# kept only about 10 ps in the check. 50 ps at SS, about 29 ps at FF, keeps about 20 ps there, which
+# with the register's 38 ps from clock to output covers most of the macros' 50 ps hold and the 8 ps
+# uncertainty. Paths into the macros keep over 480 ps of setup slack.
+export MACRO_CLOCK_LEAD := 50
+
+# Port register lead at SS, and how near the skew bound a port register may come
+export PORT_REGISTER_LEAD := 15
+export PORT_SKEW_GUARD := 10
 
 # Repair margins
 # The route stage repairs hold only at the ends under its margin, and pads no end that meets it. Extracted
 # wires read an end's hold at FF up to 2.7 ps worse than the global routes that this repair sees (1.4 ps
-# at the worst end in runs 07, 2.7 ps at a scan input's first flop with the chains ordered by leaf), so
+# at the worst end of a1ee5b9, 2.7 ps at a scan input's first flop with the chains ordered by leaf), so
 # an end repaired to 5 + 2.7 = 7.7 ps there meets the 5 ps aimed at after extraction. The margin is
 # that figure taken up to the whole picosecond.
 export SETUP_MARGIN := 10
@@ -40,7 +51,7 @@ export FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4
 BACKEND_SCRIPTS := flow/backend_setup.tcl
 CTS_INPUTS := $(LAYOUT)/stitch.sum $(CONSTRAINTS)/*.sdc $(BACKEND_SCRIPTS) flow/cts.tcl
 CTS_SETTINGS := BACKEND_THREADS REPAIR_MODES CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_BALANCE_WINDOW \
-  MACRO_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN MACRO_HALO
+  MACRO_CLOCK_LEAD PORT_REGISTER_LEAD PORT_SKEW_GUARD SETUP_MARGIN HOLD_MARGIN MACRO_HALO
 ROUTE_INPUTS := $(LAYOUT)/cts.sum $(BACKEND_SCRIPTS) flow/route.tcl
 ROUTE_SETTINGS := BACKEND_THREADS REPAIR_MODES SETUP_MARGIN ROUTE_HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS \
   LAYER_ADJUSTMENTS FILL_CELLS
@@ -56,7 +67,8 @@ $(LAYOUT)/cts.odb $(LAYOUT)/cts.def &: $(LAYOUT)/cts.sum | $(LAYOUT)/stitch.odb
 	@echo "Clock tree, log in $(LAYOUT)/cts.log"
 	CTS_INPUT=$(LAYOUT)/stitch.odb $(PNR_CMD) flow/cts.tcl > $(LAYOUT)/cts.log 2>&1 \
 	  || { tail -30 $(LAYOUT)/cts.log; exit 1; }
-	@grep -E '^(Took|Clock tree done|Mean arrival|Delayed|  u_.*ahead|worst slack|tns|Repair done)' $(LAYOUT)/cts.log
+	@grep -E '^(Took|Clock tree done|Mean arrival|Delayed|  u_.*ahead|Port registers|worst slack|tns|Repair done)' \
+	  $(LAYOUT)/cts.log
 
 # Route, repair on the global routes, and fill
 route: $(LAYOUT)/route.odb

@@ -412,6 +412,99 @@ foreach inst [dict keys $macro_clocks] {
     [expr {$registers_fast_mean - [corner_arrival $pin fast]}] $count \
     [expr {$core_mean - [arrival $pin]}] [get_property $pin slew_max_rise]]
 }
+
+# Find the registers that an input port feeds through buffers alone
+proc port_fed_registers {} {
+  global block
+  set found {}
+  foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || [$term getNet] eq "NULL"} {
+      continue
+    }
+    set pending [list [$term getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^S?DF} $master] && [[$iterm getMTerm] getName] eq "D"} {
+          dict set found $inst 1
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Clock the input port registers early
+# An input's hold check sets its budget, taken at an early-derated register near the mean, against the
+# late-derated clock of its port register, and the 5% derates alone leave about 14 ps to cover at FF
+# beside the uncertainty and the hold time. Each tree leaf that clocks registers fed straight from a
+# port is hung PORT_REGISTER_LEAD ahead of the mean, and none of them may fall further ahead than the
+# port registers' skew bound less PORT_SKEW_GUARD. Where a leaf also clocks other registers, the port
+# registers get a buffer of their own beside them. Registers behind a clock gate keep their clock.
+set core_mean [mean_arrival clk]
+set fast_core_mean [corner_mean fast]
+set port_targets [list [expr {$core_mean - $::env(PORT_REGISTER_LEAD)}] \
+  [expr {$fast_core_mean - $::env(PORT_REGISTER_LEAD) * $fast_core_mean / $core_mean}]]
+set port_floors [list [expr {$core_mean - $::env(CTS_MAX_SKEW) + $::env(PORT_SKEW_GUARD)}] \
+  [expr {$fast_core_mean - $::env(CTS_MAX_SKEW) + $::env(PORT_SKEW_GUARD)}]]
+set leaves {}
+foreach register [port_fed_registers] {
+  set net [[$register findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] || [lsearch -exact $tree_nets $net] < 0} {
+    continue
+  }
+  dict lappend leaves [$driver getInst] $register
+}
+set leaf_sizes [lmap size {4 6f 8 12f 16f} {[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L}]
+set split 0
+dict for {leaf registers} $leaves {
+  set net [[$leaf findITerm Y] getNet]
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $sinks] != [llength $registers]} {
+    set x 0
+    set y 0
+    foreach register $registers {
+      lassign [$register getLocation] register_x register_y
+      incr x $register_x
+      incr y $register_y
+    }
+    set name [$leaf getName]_port
+    set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_buffer]
+    $buffer setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block $name]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm Y] connect $buffer_net
+    foreach register $registers {
+      set clock_pin [$register findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $buffer_net
+    }
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    set leaf $buffer
+    incr split
+  }
+  set pins [lmap register $registers {dict get $register_pins [string map {\\ {}} [$register getName]]}]
+  hang $leaf $leaf_sizes $pins $port_targets $port_floors
+}
+estimate_parasitics -placement
+set core_mean [mean_arrival clk]
+set offsets {}
+dict for {leaf registers} $leaves {
+  foreach register $registers {
+    lappend offsets [expr {[arrival [dict get $register_pins [string map {\\ {}} [$register getName]]]] - $core_mean}]
+  }
+}
+puts [format "Port registers: %d on %d leaves (%d split off), %.1f to %.1f ps from the mean" \
+  [llength $offsets] [dict size $leaves] $split [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 report_clock_skew -digits 1
 
 # Budget the ports from the built tree
