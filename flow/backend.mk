@@ -27,6 +27,12 @@ export MACRO_CLOCK_LEAD := 50
 export PORT_REGISTER_LEAD := 15
 export PORT_SKEW_GUARD := 10
 
+# Scan order after the tree
+# A link may run to a leaf whose clock arrives up to the allowance later, in ps at FF. Each ps beyond
+# it costs as much as the weight in um of link.
+export SCAN_ORDER_ALLOWANCE := 2
+export SCAN_ORDER_WEIGHT := 5
+
 # Repair margins
 # The route stage repairs hold only at the ends under its margin, and pads no end that meets it. Extracted
 # wires read an end's hold at FF up to 2.7 ps worse than the global routes that this repair sees (1.4 ps
@@ -49,9 +55,11 @@ export FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4
 
 # Sum each stage's inputs
 BACKEND_SCRIPTS := flow/backend_setup.tcl
-CTS_INPUTS := $(LAYOUT)/stitch.sum $(CONSTRAINTS)/*.sdc $(BACKEND_SCRIPTS) flow/cts.tcl
+CTS_INPUTS := $(LAYOUT)/stitch.sum $(CONSTRAINTS)/*.sdc $(BACKEND_SCRIPTS) flow/cts.tcl flow/scan_common.tcl \
+  flow/scan_order.tcl
 CTS_SETTINGS := BACKEND_THREADS REPAIR_MODES CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_BALANCE_WINDOW \
-  MACRO_CLOCK_LEAD PORT_REGISTER_LEAD PORT_SKEW_GUARD SETUP_MARGIN HOLD_MARGIN MACRO_HALO
+  MACRO_CLOCK_LEAD PORT_REGISTER_LEAD PORT_SKEW_GUARD SETUP_MARGIN HOLD_MARGIN MACRO_HALO SCAN_CLOCK \
+  SCAN_END_LOADS SCAN_ORDER_ALLOWANCE SCAN_ORDER_WEIGHT
 ROUTE_INPUTS := $(LAYOUT)/cts.sum $(BACKEND_SCRIPTS) flow/route.tcl
 ROUTE_SETTINGS := BACKEND_THREADS REPAIR_MODES SETUP_MARGIN ROUTE_HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS \
   LAYER_ADJUSTMENTS FILL_CELLS
@@ -63,11 +71,11 @@ $(eval $(call content_sum,final,$(FINAL_INPUTS),))
 # Build the clock trees and repair setup and hold
 cts: $(LAYOUT)/cts.odb
 
-$(LAYOUT)/cts.odb $(LAYOUT)/cts.def &: $(LAYOUT)/cts.sum | $(LAYOUT)/stitch.odb
+$(LAYOUT)/cts.odb $(LAYOUT)/cts.def $(LAYOUT)/cts_chains.tsv &: $(LAYOUT)/cts.sum | $(LAYOUT)/stitch.odb
 	@echo "Clock tree, log in $(LAYOUT)/cts.log"
 	CTS_INPUT=$(LAYOUT)/stitch.odb $(PNR_CMD) flow/cts.tcl > $(LAYOUT)/cts.log 2>&1 \
 	  || { tail -30 $(LAYOUT)/cts.log; exit 1; }
-	@grep -E '^(Took|Clock tree done|Mean arrival|Delayed|  u_.*ahead|Port registers|worst slack|tns|Repair done)' \
+	@grep -E '^(Took|Clock tree done|Mean arrival|Delayed|  u_.*ahead|Port registers|Placement order|Leaf order|worst slack|tns|Repair done)' \
 	  $(LAYOUT)/cts.log
 
 # Route, repair on the global routes, and fill

@@ -507,6 +507,9 @@ puts [format "Port registers: %d on %d leaves (%d split off), %.1f to %.1f ps fr
   [llength $offsets] [dict size $leaves] $split [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 report_clock_skew -digits 1
 
+# Order the scan chains by clock leaf
+source [file dirname [info script]]/scan_order.tcl
+
 # Budget the ports from the built tree
 set ::clock_tree_built 1
 read_modes

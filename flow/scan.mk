@@ -12,7 +12,7 @@ export SCAN_CLOCK := clk
 export SCAN_END_LOADS := 2
 
 # Sum the stitching inputs
-STITCH_INPUTS := $(LAYOUT)/place.sum $(CONSTRAINTS)/*.sdc flow/setup.tcl flow/scan_stitch.tcl
+STITCH_INPUTS := $(LAYOUT)/place.sum $(CONSTRAINTS)/*.sdc flow/setup.tcl flow/scan_common.tcl flow/scan_stitch.tcl
 STITCH_SETTINGS := SCAN_ENABLE SCAN_EXEMPT TAP_INSTANCE LOCKUP_LATCH SCAN_CLOCK SCAN_END_LOADS
 $(eval $(call content_sum,stitch,$(STITCH_INPUTS),$(STITCH_SETTINGS)))
 

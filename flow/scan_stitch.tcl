@@ -6,6 +6,7 @@
 set mode shift
 set design_db $::env(LAYOUT)/place.odb
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan_common.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set start [clock seconds]
@@ -19,54 +20,6 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
     lappend kept_nets $net
   }
-}
-
-# Find a net's driver
-proc net_driver {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [list port $bterm]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [list cell $iterm]
-    }
-  }
-  return [list none {}]
-}
-
-# Trace a clock pin to its port
-proc clock_root {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    lassign [net_driver $net] kind term
-    if {$kind eq "port"} {
-      return [$term getName]
-    }
-    if {$kind eq "none"} {
-      break
-    }
-    set cell [$term getInst]
-    set master [[$cell getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$cell findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$cell findITerm A] getNet]
-    } else {
-      error "the clock of [$inst getName] passes through $master [$cell getName]"
-    }
-  }
-  error "the clock of [$inst getName] reaches no port"
-}
-
-# Name a first stage's partner
-# A sync_cell's first stage is its flop meta and the second its flop q.
-proc second_stage {name} {
-  if {[regexp {^(.*[./])meta(\$.*)?$} $name -> path suffix]} {
-    return ${path}q$suffix
-  }
-  return ""
 }
 
 # Collect the scan flops by clock domain
@@ -101,52 +54,21 @@ foreach inst [$block getInsts] {
 set flop_count [llength $flops]
 puts "Scan flops: $flop_count, exempt flops kept: $kept"
 
-# Size the serpentine's strips
-# In a strip of height h, flops at density d stand about 1 / (d h) apart along it and h / 3 across
-# it, so the mean link is shortest at h = sqrt(3 / d), taken in whole rows.
-set core [$block getCoreArea]
-set core_y [expr {[$core yMin] / double($dbu)}]
-set free_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set free_area [expr {$free_area - [master_area [$inst getMaster]]}]
-  }
-}
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-set density [expr {$flop_count / $free_area}]
-set strip_rows [expr {max(1, round(sqrt(3.0 / $density) / $row_height))}]
-set strip_height [expr {$strip_rows * $row_height}]
-puts [format "Serpentine strips of %d rows (%.2f um) at %.2f flops per um2" $strip_rows $strip_height $density]
-
 # Order each domain along the serpentine
-# Strips run west to east and east to west in turn, from the south edge up.
-set order {}
-foreach flop $flops {
-  lassign $flop name domain x y
-  set strip [expr {int(floor(($y - $core_y) / $strip_height))}]
-  set along [expr {$strip % 2 ? -$x : $x}]
-  dict lappend order $domain [list $name $strip $along $x $y]
-}
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set order [serpentine $flops $core_y [strip_height $block $flop_count]]
 
-# Put the smaller domains first and the scan ports' domain last
-# Each domain then fills one run of the chains, so the chains change domain only at the runs' ends.
-# The scan ports are timed against one clock, and a chain that ended in another domain would make
-# its scan_out a crossing. Each domain runs in the direction whose start lies nearer the previous
-# end, or nearer scan_in[0].
+# Run each domain from the end of the one before
+# Each domain runs in the direction whose start lies nearer the previous end, or nearer scan_in[0].
 set scan_clock $::env(SCAN_CLOCK)
-if {![dict exists $order $scan_clock]} {
-  error "no scan flop is clocked by $scan_clock"
-}
-set sizes [lmap domain [dict keys $order] {list $domain [llength [dict get $order $domain]]}]
-set domains [lmap size [lsort -integer -index 1 $sizes] {lindex $size 0}]
-set domains [concat [lsearch -all -inline -not -exact $domains $scan_clock] $scan_clock]
+set domains [domain_order $order $scan_clock]
 set pin [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
 set end_x [expr {[$pin xMin] / double($dbu)}]
 set end_y [expr {[$pin yMin] / double($dbu)}]
 set sequence {}
 set stages {}
 foreach domain $domains {
-  set members [lsort -integer -index 1 [lsort -real -index 2 [dict get $order $domain]]]
+  set members [dict get $order $domain]
   lassign [lrange [lindex $members 0] 3 4] head_x head_y
   lassign [lrange [lindex $members end] 3 4] tail_x tail_y
   if {abs($tail_x - $end_x) + abs($tail_y - $end_y) < abs($head_x - $end_x) + abs($head_y - $end_y)} {
@@ -155,90 +77,16 @@ foreach domain $domains {
   lassign [lrange [lindex $members end] 3 4] end_x end_y
   puts "Domain $domain: [llength $members] flops"
 
-  # Follow each first stage with its second
-  set names [lmap member $members {lindex $member 0}]
-  foreach name $names {
-    set partner [second_stage $name]
-    if {$partner eq ""} {
-      continue
-    }
-    set from [lsearch -exact $names $partner]
-    if {$from < 0} {
-      error "synchronizer stage $name has no second stage $partner in domain $domain"
-    }
-    set moved [lindex $members $from]
-    set members [lreplace $members $from $from]
-    set names [lreplace $names $from $from]
-    set to [expr {[lsearch -exact $names $name] + 1}]
-    set members [linsert $members $to $moved]
-    set names [linsert $names $to $partner]
-    dict set stages $name 1
-    dict set stages $partner 1
-  }
+  set members [follow_first_stages $members $domain stages]
   foreach member $members {
     lappend sequence [linsert $member 1 $domain]
   }
 }
 
 # Cut the sequence into equal runs
-set chain_count 0
-while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
-  if {[$block findBTerm "scan_out\[$chain_count\]"] eq "NULL"} {
-    error "scan_in\[$chain_count\] has no scan_out"
-  }
-  incr chain_count
-}
-if {$chain_count == 0} {
-  error "the design has no scan_in ports"
-}
-set base [expr {$flop_count / $chain_count}]
-set longer [expr {$flop_count % $chain_count}]
-set ends {}
-set end -1
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  incr end [expr {$base + ($chain < $longer)}]
-  lappend ends $end
-}
-
-# Keep chains off a first stage
-# A chain that ends on a synchronizer's first stage gives that stage a second load, which the
-# crossing check refuses. The nearest other flop of the domain ahead of the pair moves behind it.
-foreach end [lrange $ends 0 end-1] {
-  lassign [lindex $sequence $end] name domain
-  if {[second_stage $name] eq ""} {
-    continue
-  }
-  set ahead [expr {$end - 1}]
-  while {$ahead >= 0 && ([dict exists $stages [lindex $sequence $ahead 0]] ||
-                         [lindex $sequence $ahead 1] ne $domain)} {
-    incr ahead -1
-  }
-  if {$ahead < 0} {
-    error "no flop can take the place of synchronizer stage $name at the end of a chain"
-  }
-  set moved [lindex $sequence $ahead]
-  set sequence [linsert [lreplace $sequence $ahead $ahead] [expr {$end + 1}] $moved]
-}
-if {[second_stage [lindex $sequence end 0]] ne ""} {
-  error "the last chain ends on synchronizer stage [lindex $sequence end 0]"
-}
-
-# Count the cells that a flop's output drives
-# Scan inputs still share the nets of the data inputs before stitching, so they are not counted.
-proc functional_loads {name} {
-  set net [[[ord::get_db_block] findInst $name] findITerm QN]
-  set net [$net getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
-      dict set loads [[$iterm getInst] getName] 1
-    }
-  }
-  return [dict size $loads]
-}
+set chain_count [chain_count $block]
+set ends [run_ends $flop_count $chain_count]
+set sequence [keep_off_first_stages $sequence $ends $stages]
 
 # Find the nets to reuse
 set scan_enable [$block findNet $::env(SCAN_ENABLE)]
@@ -249,16 +97,6 @@ set latch_master [[ord::get_db] findMaster $::env(LOCKUP_LATCH)]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach domain $domains {
   dict set clock_nets $domain [[$block findBTerm $domain] getNet]
-}
-
-# Give an output pin a net
-proc output_net {inst pin} {
-  global block
-  set iterm [$inst findITerm $pin]
-  if {[$iterm getNet] eq "NULL"} {
-    $iterm connect [odb::dbNet_create $block "[$inst getName]_scan_$pin"]
-  }
-  return [$iterm getNet]
 }
 
 # Stitch each chain
@@ -304,25 +142,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # Keep the chain off a loaded flop
-  # The last flop drives scan_out within half a core clock period beside its own loads, and a flop
-  # with a wide fanout cannot do that from far off. The nearest lightly loaded flop of the scan ports'
-  # domain ahead of it, outside any synchronizer, moves to the end.
-  set index [expr {[llength $run] - 1}]
-  while {$index >= 0 && ([functional_loads [lindex $run $index 0]] > $::env(SCAN_END_LOADS) ||
-                         [lindex $run $index 1] ne $scan_clock ||
-                         [second_stage [lindex $run $index 0]] ne "" ||
-                         [dict exists $stages [lindex $run $index 0]])} {
-    incr index -1
-  }
-  if {$index < 0} {
-    error "chain $chain has no lightly loaded flop to end on"
-  }
-  if {$index != [llength $run] - 1} {
-    set moved [lindex $run $index]
-    set run [concat [lreplace $run $index $index] [list $moved]]
-    puts "Chain $chain ends on [lindex $moved 0], moved from position [expr {$index + 1}]"
-  }
+  set run [end_on_light_flop $run $chain $stages $scan_clock]
 
   foreach element $run {
     lassign $element name flop_domain strip along x y
@@ -350,8 +170,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_input connect $net
     set net [output_net $inst QN]
     incr position
-    puts $record [format "%d\t%d\t%s\t%s\t%s\t%.3f\t%.3f" $chain $position [string map {\\ {}} $name] \
-      [[$inst getMaster] getName] $flop_domain $x $y]
+    record_flop $record $chain $position $inst $flop_domain $x $y
     if {$x_previous ne ""} {
       set link [expr {abs($x - $x_previous) + abs($y - $y_previous)}]
       set wire [expr {$wire + $link}]

@@ -23,7 +23,7 @@ endef
 
 # Write every hand-off view
 # The routed layout is read where it lies and never rebuilt from here.
-VIEW_SOURCES = $(addprefix $(LAYOUT)/,final.odb final.def final.gds stitch_chains.tsv)
+VIEW_SOURCES = $(addprefix $(LAYOUT)/,final.odb final.def final.gds cts_chains.tsv)
 
 views:
 	@for file in $(VIEW_SOURCES); do test -s $$file || { echo "$$file is missing: run make final first"; exit 1; }; done
@@ -39,7 +39,7 @@ views:
 	  python3 scripts/abstract_lef.py write $(VIEWS)/work/abstract.lef $(LAYOUT)/final.def signoff/bumps.toml \
 	    $(VIEWS)/$(DESIGN).lef; \
 	  echo "Scan definition"; \
-	  python3 scripts/scandef.py write $(VIEWS)/$(DESIGN).v $(LAYOUT)/stitch_chains.tsv $(VIEWS)/$(DESIGN).scandef; \
+	  python3 scripts/scandef.py write $(VIEWS)/$(DESIGN).v $(LAYOUT)/cts_chains.tsv $(VIEWS)/$(DESIGN).scandef; \
 	  echo "Timing views and port budgets, one mode and corner a session"; \
 	  rm -rf $(VIEWS)/constraints; cp -r $(CONSTRAINTS) $(VIEWS)/constraints; \
 	  sed -i '/^set_driving_cell/d' $(VIEWS)/constraints/*.sdc; \

@@ -55,8 +55,8 @@ check clock_fast make clock-report CORNER=fast
 check clock_fault make clock-report-fault
 
 # Shift through every chain, run the March test through the TAP, and check the outputs after reset,
-# all on the routed netlist
-check shift make shift-sim SHIFT_NETLIST=$LAYOUT/final.v
+# all on the routed netlist, whose chains the tree stage ordered again
+check shift make shift-sim SHIFT_NETLIST=$LAYOUT/final.v SHIFT_RECORD=$LAYOUT/cts_chains.tsv
 check bist make bist-sim BIST_NETLIST=$LAYOUT/final.v
 check reset make reset-sim RESET_NETLIST=$LAYOUT/final.v
 
