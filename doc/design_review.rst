@@ -70,9 +70,9 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
    * - R10. Hold at the macro inputs costs thousands of unbudgeted buffers
      - The macros need 50 ps of hold at every corner, about 20 ps more than a flop's clock to output at FF. Fixing 1,266 macro inputs with delay cells takes 2,500 to 6,300 cells, and scan hold about 2,000 more, none of them in the size estimate.
      - medium
-     - The macros' clock pins are clocked about 30 ps ahead of their own input registers. The size estimate carries a line for hold and clock buffers, and the core is sized from the area after the clock tree.
+     - The macros' clock pins are clocked about 50 ps ahead of their own input registers at SS (30 ps until release 1.1), because the derates on both clock branches and the macros' typical-only derate took about half of a 30 ps lead out of the hold check. The size estimate carries a line for hold and clock buffers, and the core is sized from the area after the clock tree.
      - sign-off hold slack at FF in every mode, and the hold-buffer account in the run record
-     - met: hold passes at FF in every mode in the closing run of a1ee5b9 (+6.6 ps), with 4,823 hold cells (316 um2, HB delay cells), against 3,554 at c8e2fde and 4,497 buffers (399 um2) at 086b7e9, counted by class with ``make hold-account``. The repair at routing pads ends that already meet the margin (1,974 cells for 89 failing ends), see the run record "Global route without overflow, and the output ports' buffers"
+     - met: hold passes at FF in every mode in the closing run of 2a2d80c (+7.0 ps), with 1,456 hold cells (117 um2, HB delay cells), 159 of them at macro inputs, against 4,823 (316 um2, 1,006 at macro inputs) at a1ee5b9, counted by class with ``make hold-account`` (run record "Hold and scan recovery")
    * - R11. The 8K60 margin ignored window fill
      - A stream of four-hypothesis CUs needs several hundred AXI beats of fill a CU through the same single-port macros, while interpolation and matching keep both groups busy in passes 0 to 2. The 6% margin at 849 cycles does not hold without a fill schedule.
      - medium

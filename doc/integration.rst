@@ -87,21 +87,21 @@ Clocks
      - Logic it serves
    * - ``clk``
      - 1.1 GHz (909 ps)
-     - 236.4 ps
-     - 145.7 ps
+     - 240.2 ps
+     - 148.1 ps
      - datapath, window fetch, BIST, write-back stages
    * - ``pclk``
      - 200 MHz (5 ns)
-     - 249.0 ps
-     - 132.5 ps
+     - 249.8 ps
+     - 132.8 ps
      - APB registers
    * - ``tck``
      - 50 MHz (20 ns)
-     - 263.0 ps
-     - 139.4 ps
+     - 266.1 ps
+     - 140.8 ps
      - TAP and its data registers
 
-Source: clock report on the routed layout of the closing sign-off run of commit a1ee5b9.
+Source: clock report on the routed layout of the closing sign-off run of commit 2a2d80c.
 
 Each clock port drives a single buffer beside its pin, a BUFx12f for ``clk`` and the first buffer of the delay chain for ``pclk`` and ``tck``, so that the load on the chip's clock driver is a short wire and one buffer input (2.5 fF on ``clk``, 0.8 fF on the others, as the Liberty views give them).
 
@@ -148,7 +148,7 @@ At power-up, in this order:
 Port budgets
 ------------
 
-Each budget is the input or output delay outside the block, counted from the mean clock arrival at the block's registers. The minimum delay is 0 on every port. Sign-off times each port driven by a BUFx4 (RVT) and loading 10 fF. In sign-off every port meets its budget in every mode at SS and FF. Every output that meets logic is driven by a buffer of its own that drives nothing else, so the load that the chip puts on ``pred_valid`` or ``apb_pready`` does not reach the block's own paths that read them.
+Each budget is the input or output delay outside the block, counted from the mean clock arrival at the block's registers. The minimum delay is 0 on every port. Sign-off times each port driven by a BUFx4 (RVT) and loading 10 fF. In sign-off every port meets its budget in every mode at SS and FF. Hold inside the block and at the inputs is met by +7.0 ps or more at FF in every mode, with 1,456 delay cells, 1,230 of them behind input ports to meet the 0 ps minimum budgets (closing sign-off run of commit 2a2d80c). Every output that meets logic is driven by a buffer of its own that drives nothing else, so the load that the chip puts on ``pred_valid`` or ``apb_pready`` does not reach the block's own paths that read them.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +207,7 @@ Each budget is the input or output delay outside the block, counted from the mea
 
 Outside ``shift`` the scan ports carry no test data, and only their shift budgets matter to the tester.
 
-Every port goes through a register placed at its edge. Those registers are clocked close to their clock's mean arrival, within the tree's skew bound of 30 ps:
+Every port goes through a register placed at its edge. Those registers are clocked within the tree's skew bound of 30 ps of their clock's mean arrival. The registers that ``wb_in`` feeds directly are clocked about 15 ps ahead of the mean at SS, which saves delay cells at their inputs, and the input registers of the reference banks behind the window fill stand late in the same bound:
 
 .. list-table::
    :header-rows: 1
@@ -217,19 +217,19 @@ Every port goes through a register placed at its edge. Those registers are clock
      - From the mean, SS
      - From the mean, FF
    * - ``clk``
-     - 1,380
-     - -9.1 to +8.2 ps
-     - -6.8 to +9.1 ps
+     - 1,379
+     - -22.3 to +20.1 ps
+     - -12.3 to +11.9 ps
    * - ``pclk``
      - 526
-     - -1.5 to +1.4 ps
-     - -1.8 to +1.1 ps
+     - -1.6 to +1.6 ps
+     - -1.9 to +1.1 ps
    * - ``tck``
      - 29
-     - -0.9 to +0.7 ps
+     - -0.9 to +0.6 ps
      - -0.7 to +0.6 ps
 
-Source: clock report (``make clock-report``) on the routed layout of the closing sign-off run of commit a1ee5b9.
+Source: clock report (``make clock-report``) on the routed layout of the closing sign-off run of commit 2a2d80c.
 
 Power
 -----
@@ -260,14 +260,14 @@ Coordinates are from the die's lower-left corner, and the sign-off drop analysis
 Static drop
 ~~~~~~~~~~~
 
-The limit is 3% per rail at 1.25 times the sustained-workload power, and the chip's package, bump and grid drops add to the block's own. The block's own drop, from the closing sign-off run of commit a1ee5b9 at the workload's power of 80.0 mW (TT), is:
+The limit is 3% per rail at 1.25 times the sustained-workload power, and the chip's package, bump and grid drops add to the block's own. The block's own drop, from the closing sign-off run of commit 2a2d80c at the workload's power of 79.8 mW (TT), is:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - At 80.0 mW
-     - At 1.25 times (100.0 mW)
+     - At 79.8 mW
+     - At 1.25 times (99.8 mW)
      - Left to the chip of the 3%
    * - VDD
      - 1.37% (9.6 mV)
@@ -283,7 +283,7 @@ These are estimates, because the macro power rests on the typical-only views. At
 Power by mode
 ~~~~~~~~~~~~~
 
-The figures below were measured on the routed layout of the closing sign-off run of commit a1ee5b9 with ``make power-modes``. One router session a mode read the routed database and its SPEF, the TT Liberty of the standard cells as the back-end setup reads it, the macros' typical views, and the mode's constraints. It set the activity of every input and every register output as stated, held the resets, ``test_mode`` and ``scan_en`` steady, and ran ``report_power`` at TT (0.7 V). As the sign-off power check does, the table then adds the requirements' macro allowance of 2.0 mW for each 256x64 and 64x256 macro and 1.2 mW for each 128x64 macro (22.4 mW in all at 1.1 GHz), scaled to 100 MHz in ``shift``. Static drop is scaled from the sign-off figure of 1.78% (VSS) at 80.0 mW, and was not analyzed in each mode. Every figure here is an estimate, because about two thirds of the functional power rests on the macros' typical-only views.
+The figures below were measured on the routed layout of the closing sign-off run of commit 2a2d80c with ``make power-modes``. One router session a mode read the routed database and its SPEF, the TT Liberty of the standard cells as the back-end setup reads it, the macros' typical views, and the mode's constraints. It set the activity of every input and every register output as stated, held the resets, ``test_mode`` and ``scan_en`` steady, and ran ``report_power`` at TT (0.7 V). As the sign-off power check does, the table then adds the requirements' macro allowance of 2.0 mW for each 256x64 and 64x256 macro and 1.2 mW for each 128x64 macro (22.4 mW in all at 1.1 GHz), scaled to 100 MHz in ``shift``. Static drop is scaled from the sign-off figure of 1.78% (VSS) at 79.8 mW, and was not analyzed in each mode. Every figure here is an estimate, because about two thirds of the functional power rests on the macros' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -304,11 +304,11 @@ The figures below were measured on the routed layout of the closing sign-off run
      - 92.3
      - 2.1%
    * - ``func``
-     - sign-off's figure with the workload's own activity (a1ee5b9)
-     - 57.6
+     - sign-off's figure with the workload's own activity (2a2d80c)
+     - 57.4
      - 37.2
      - 22.4
-     - 80.0
+     - 79.8
      - 1.78%
    * - ``shift``
      - all three at 100 MHz, inputs and registers 0.5
@@ -333,10 +333,10 @@ The figures below were measured on the routed layout of the closing sign-off run
      - 2.5%
    * - ``bist``
      - 1.1 GHz, BIST and macro input registers 0.5, other registers 0.02, inputs 0
-     - 59.4
+     - 59.3
      - 38.3
      - 22.4
-     - 81.8
+     - 81.7
      - 1.8%
 
 The six copies draw about 0.48 W at the workload and about 0.55 W at the ``func`` activity of 0.1. At-speed capture with random fill would draw about twice the functional power and exceed the drop limit on its own, if it lasted. A capture lasts only the few ``clk`` cycles of a pattern, and its dynamic drop was not analyzed. Fill the don't-care bits of capture patterns with a low-toggle fill. At an activity of 0.2 a capture draws about 113 mW and the block's own drop is about 2.5%, which leaves 0.5% of the 3% to the chip.
@@ -409,7 +409,7 @@ Every flop is a scan flop except those of the reset synchronizers and the TAP fl
    * - Load time
      - 750 shifts, 7.5 us at 100 MHz
 
-Source: closing sign-off run of commit a1ee5b9. The scan definition gives each chain's order, its domains and its latches.
+Source: closing sign-off run of commit 2a2d80c. The chains are stitched after placement and ordered again by clock leaf once the clock tree stands, so the order in the scan definition (``inter_pred.scandef``) is that of the routed netlist and not that of the stitched one. The scan definition gives each chain's order, its domains and its latches.
 
 A pattern runs in this order:
 
@@ -419,7 +419,7 @@ A pattern runs in this order:
 #. Pulse the capture clock. Paths between the clock domains are not timed for hold in ``capture``, so pulse one clock a capture, or mask the flops that take data from another domain.
 #. Raise ``scan_en`` and unload while the next pattern loads.
 
-The shift simulation of the routed netlist passes through all 16 chains (closing sign-off run of commit a1ee5b9).
+The shift simulation of the routed netlist passes through all 16 chains (closing sign-off run of commit 2a2d80c).
 
 Hand-off views
 --------------
@@ -461,16 +461,16 @@ Sources of the figures
    * - Figures
      - Run
    * - Outline, pin spans, fences, bump positions
-     - routed layout of the closing sign-off run of commit a1ee5b9
+     - routed layout of the closing sign-off run of commit 2a2d80c
    * - Port budgets
      - constraints by mode and the locked limits
    * - Insertion delay and skew at the port registers
-     - clock report on the layout of a1ee5b9, SS and FF
+     - clock report on the layout of 2a2d80c, SS and FF
    * - Workload power and static drop
-     - closing sign-off run of commit a1ee5b9 (run record "Global route without overflow, and the output ports' buffers"), estimates
+     - closing sign-off run of commit 2a2d80c (run record "Hold and scan recovery"), estimates
    * - Power by mode
-     - ``make power-modes`` on the routed layout of commit a1ee5b9 at TT, estimates
+     - ``make power-modes`` on the routed layout of commit 2a2d80c at TT, estimates
    * - Read bandwidth
      - ``make stream-account`` at commit 146cc56
    * - Scan chains, shift and BIST simulations
-     - closing sign-off run of commit a1ee5b9
+     - closing sign-off run of commit 2a2d80c

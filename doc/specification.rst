@@ -187,7 +187,7 @@ A reference read takes one cycle, from the macro input register to the read data
    * - Slack (882 - 240 - 80 - 70)
      - 492
 
-The early clock of the macros (see `Hold at the macros`_) adds about 30 ps to this slack. The BIST select is folded into the D side of the macro input registers, and no gate stands between a register and a macro pin. The read data feeds the BIST comparators and the read data register alike.
+The early clock of the macros (see `Hold at the macros`_) adds about 50 ps to this slack. The BIST select is folded into the D side of the macro input registers, and no gate stands between a register and a macro pin. The read data feeds the BIST comparators and the read data register alike.
 
 Reference windows
 ~~~~~~~~~~~~~~~~~
@@ -448,7 +448,7 @@ The WB1 fence holds 512 SDFHx1 (0.36 um2 each) and 512 strong buffers (0.26 um2 
 Hold at the macros
 ~~~~~~~~~~~~~~~~~~
 
-The macros need 50 ps of hold at every corner, and the hold uncertainty adds 8 ps. An SDFHx1 gives about 36 ps from clock to output at FF into a light load, and a register that feeds a macro pin directly is about 22 ps short. With 1,266 macro inputs, fixing that with delay cells would cost 2,500 to 6,300 cells (design review R10). The macros' clock pins are therefore clocked about 30 ps ahead of their own input registers, at SS and by the same share of the insertion delay at FF, which gives 36 + 30 = 66 ps against 58 ps before any wire delay. The read path gains the same 30 ps. The path into the macro inputs loses it and keeps 909 - 27 - 30 - 55 = 797 ps for the register's clock to output and the channel wire, with the derated setup of 55 ps. These figures rest on the macros' typical-only view and are estimates. Note that the margin is about 8 ps, or about 3 ps if the 10% derate is applied to the macros' hold check as well.
+The macros need 50 ps of hold at every corner, and the hold uncertainty adds 8 ps. An SDFHx1 gives about 36 ps from clock to output at FF into a light load, and a register that feeds a macro pin directly is about 22 ps short. With 1,266 macro inputs, fixing that with delay cells would cost 2,500 to 6,300 cells (design review R10). The macros' clock pins are therefore clocked about 50 ps ahead of their own input registers at SS, and by the same share of the insertion delay at FF, about 29 ps. The hold check at FF sets the register's early-derated clock against the macro's late-derated one, and the macro's typical-only view takes a 10% derate, so of a 19 ps lead at FF the check kept only about 10 ps after the common-path credit. The lead of 29 ps keeps about 20 ps, and 36 + 20 = 56 ps then stands against the 58 ps needed before any wire delay, which the channel wire and a few delay cells make up. The read path gains the same 50 ps. The path into the macro inputs loses it and keeps 909 - 27 - 50 - 55 = 777 ps for the register's clock to output and the channel wire, with the derated setup of 55 ps. These figures rest on the macros' typical-only view and are estimates.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -516,7 +516,7 @@ Two columns take about 11,000 cells fewer. The standard cells take about 8,300 u
      - 9,452
      -
 
-At 52% utilization the planned (8,300 + 9,452) / 0.52 = 34,140 um2 of core would be about 225 x 150 um at 1.5:1. Utilization counts standard cells, taps and macros over the core. The outline is fixed at RTL freeze from the area measured after the clock tree, not from synthesis. That area was 8,738 um2 of standard cells, which with the macros and taps gives a core of 230.04 x 153.36 um (568 rows of 4,260 sites) and a die of 236.52 x 157.68 um, both 1.5:1 (RTL freeze in the run records).
+At 52% utilization the planned (8,300 + 9,452) / 0.52 = 34,140 um2 of core would be about 225 x 150 um at 1.5:1. Utilization counts standard cells, taps and macros over the core. The outline is fixed at RTL freeze from the area measured after the clock tree, not from synthesis. That area was 8,738 um2 of standard cells, which with the macros and taps gives a core of 230.04 x 153.36 um (568 rows of 4,260 sites) and a die of 236.52 x 157.68 um, both 1.5:1 (RTL freeze in the run records). The 51.5 to 52.5% band applies to that sizing at freeze. From freeze on, the outline equals the frozen one, and the utilization after the clock tree is reported and must stay at or under 52.5%. Area recovered later, such as hold cells saved, lowers it inside the same outline.
 
 Floorplan
 ---------
@@ -561,14 +561,14 @@ Signals are routed on M1 to M7. M8 and M9 carry power alone. Power comes from VD
 Clock structure
 ---------------
 
-``clk`` enters at the south edge, and its root stands near the middle of that edge. The tree builder would give the macros a tree of their own. Instead the macros' clock pins are hung on the register tree about 30 ps ahead of the register leaves, which covers hold at the macro inputs without delay cells (see `Hold at the macros`_). The registers at the ports are clocked near the mean arrival of the tree, because the port budgets count from it.
+``clk`` enters at the south edge, and its root stands near the middle of that edge. The tree builder would give the macros a tree of their own. Instead the macros' clock pins are hung on the register tree about 50 ps ahead of their input registers at SS, which covers most of the hold at the macro inputs without delay cells (see `Hold at the macros`_). The registers at the ports are clocked within the tree's 30 ps skew bound of its mean arrival, because the port budgets count from it. The registers that an input port feeds through buffers alone (the write-back input stage) have leaves of their own, hung about 15 ps ahead of the mean at SS and no further ahead than 20 ps. An input's minimum delay of 0 ps counts from an early-derated register near the mean, while the port register's clock is late-derated, so at FF an input needs about 14 ps of delay for the derates alone, and the earlier clock gives back about 9 ps of that.
 
 ``pclk`` and ``tck`` have small trees of their own in the south-west, beside the APB registers and the TAP. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with their ``SE`` pin driven by ``scan_en``. Signals cross between the clocks only through ``sync_cell`` and ``reset_sync``, or as data that stays static while the other side reads it (the configuration, the BIST mask and the BIST results).
 
 Test
 ----
 
-Every flop is a scan flop except those of the reset synchronizers and the TAP flops that ``trst_n`` clears. The flops are stitched into 16 chains of equal length within one flop, in placement order after the first global placement. At about 8,000 flops a chain holds about 500, which takes 5 us to load at 100 MHz (estimate). Where a chain passes from one clock domain to another, a DLLx1 lockup latch clocked by the launching domain is inserted. A shift simulation of the routed netlist flushes every chain.
+Every flop is a scan flop except those of the reset synchronizers and the TAP flops that ``trst_n`` clears. The flops are stitched into 16 chains of equal length within one flop, in placement order after the first global placement, and ordered again once the clock tree stands. The second order keeps the flops of one leaf together in placement order, and goes from leaf to leaf by the cheapest link, in which each picosecond by which the next leaf is clocked more than 2 ps after the present one at FF costs as much as 5 um of wire. A link therefore rarely needs a hold cell. At about 8,000 flops a chain holds about 500, which takes 5 us to load at 100 MHz (estimate). Where a chain passes from one clock domain to another, a DLLx1 lockup latch clocked by the launching domain is inserted. A shift simulation of the routed netlist flushes every chain.
 
 ``memory_bist`` runs March C- on all twelve macros in parallel at 1.1 GHz. March C- takes ten operations a word. A 256-word macro needs 10 x 256 x 2 = 5,120 cycles for the solid and the checkerboard background, about 5,200 with the controller's overhead, or about 4.7 us. The TAP's instructions start the run, poll it and read a pass or fail bit and the first failing address of each macro. The register map is in :doc:`interface`, and a simulation of the routed netlist runs the March test through the TAP.
 

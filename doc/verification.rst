@@ -167,7 +167,7 @@ The project's own scripts cover the targets that sign-off does not measure, and 
      - SLVT cells are at most 35% of all cells
      - synthesized and routed netlists
    * - Floorplan
-     - utilization, keep-outs, pin sides, macro orientation, the reference banks' registers in their channels, write-back fences, scan chains and routing layers against the specification, with utilization judged after the clock tree
+     - the frozen outline, utilization, keep-outs, pin sides, macro orientation, the reference banks' registers in their channels, write-back fences, scan chains and routing layers against the specification, with utilization after the clock tree at or under 52.5%
      - placed design in continuous integration, the layout after the clock tree and the routed layout in ``make signoff``
    * - Congestion
      - no gcell edge over the global router's adjusted capacity anywhere on the die (design review R8)
@@ -186,12 +186,12 @@ The project's own scripts cover the targets that sign-off does not measure, and 
      - synthesized netlist in continuous integration, routed netlist in ``make signoff``
    * - Scan shift
      - a pattern shifted through each of the 16 chains comes out unchanged and after the right number of shifts
-     - stitched netlist in continuous integration, routed netlist in ``make signoff``
+     - stitched netlist with the stitch stage's chain record in continuous integration, routed netlist with the clock tree stage's record in ``make signoff``
    * - BIST
      - the March test run through the TAP passes on all twelve macros, with IDCODE, BYPASS, the run length and the result registers checked
      - stitched netlist in continuous integration, routed netlist in ``make signoff``
 
-Each is seen to fail on a bad input: the floorplan check on a layout with one reference macro turned round and on one with a bank register moved out of its channel, the congestion check on a route of the layout without M6 and M7 and on an empty report, the view checks on a Liberty view with one arc removed, on one with a wrong pin capacitance, on a LEF with one pin moved and on a SCANDEF with two flops swapped, the reset check on a netlist whose TDO register has lost its clear, the shift simulation on a chain cut at flop 300 of chain 5, the BIST simulation on a copy of the 256x64 model with bit 17 of word 0x5a stuck at 1 in macro 6 alone (which must fail with that macro and address only), and the skew check at a bound of 5 ps. The bump check fails on a copy of the points with one point moved (``make check-bumps-fault``). The drop analysis itself found the stale points of the earlier outline on no strap.
+Each is seen to fail on a bad input: the floorplan check on a layout with one reference macro turned round, on one with a bank register moved out of its channel, and after the clock tree on a copy with a taller die and on one whose small buffers and delay cells are swapped for BUFx16f to go over 52.5% (``make check-floorplan-cts-fault``), the congestion check on a route of the layout without M6 and M7 and on an empty report, the view checks on a Liberty view with one arc removed, on one with a wrong pin capacitance, on a LEF with one pin moved and on a SCANDEF with two flops swapped, the reset check on a netlist whose TDO register has lost its clear, the shift simulation on a chain cut at flop 300 of chain 5, the BIST simulation on a copy of the 256x64 model with bit 17 of word 0x5a stuck at 1 in macro 6 alone (which must fail with that macro and address only), and the skew check at a bound of 5 ps. The bump check fails on a copy of the points with one point moved (``make check-bumps-fault``). The drop analysis itself found the stale points of the earlier outline on no strap.
 
 The block is flat, with one level, so there is no hierarchy to time flat. Its own Liberty views are checked against flat timing of the block as above. Two ports are compared in a stated way: ``rst_n`` and ``scan_in[0]`` reach registers of another clock under ``set_max_delay -ignore_clock_latency``, whose latency a view's check arc holds, so their arcs alone are compared, and a recovery check from an unbuffered input can read up to the chip driver's delay into a lumped pin capacitance pessimistic in the view, which the check prints.
 

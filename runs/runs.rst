@@ -150,3 +150,21 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 on the whole die
      - 0 router violations, DRC pass
      - 8,806 um2 routed, 52.1%; 4,823 hold cells
+   * - :doc:`09_hold_recovery`
+     - a1ee5b9 placement, flow changes
+     - tree and routing stages, router's timing of the extracted layout, seven variants of hold repair, macro lead, port registers' lead and scan order
+     - +29.1 to +36.6 (router's timing)
+     - 0
+     - +2.7 to +7.6 (FF, router's timing)
+     - 0 on the whole die
+     - 0 router violations
+     - 4,823 to 1,347 hold cells
+   * - :doc:`09_hold_recovery`
+     - 2a2d80c
+     - whole sign-off from a clean clone and an empty build folder, with the hand-off views
+     - +46.0 / +46.0 / +46.0
+     - 0
+     - +7.0 (FF, every mode)
+     - 0 on the whole die
+     - 0 router violations, DRC pass
+     - 8,630 um2 routed, 51.6%; 1,456 hold cells

@@ -2,17 +2,17 @@ name,figure,value
 inter_pred,bench_columns,4
 inter_pred,bench_cu_cycles,671
 inter_pred,bench_stream_cycles,1409
-inter_pred,cell_area_um2,8806.39
+inter_pred,cell_area_um2,8629.83
 inter_pred,core_area_um2,35278.9
 inter_pred,cu_cycles_times_columns,2684
 inter_pred,die_area_um2,37294.5
 inter_pred,excepted_endpoints,1156
 inter_pred,exceptions,21
-inter_pred,hold_slack_ns,0.006567
+inter_pred,hold_slack_ns,0.006993
 inter_pred,max_delays_ns,0.909
 inter_pred,period_ns,0.909
-inter_pred,power_mw,80.0325
-inter_pred,setup_slack_ns,0.03611
+inter_pred,power_mw,79.831
+inter_pred,setup_slack_ns,0.046004
 inter_pred,synth_cells,46949
 inter_pred,timed_endpoints,115739
-inter_pred,wire_length_um,494742
+inter_pred,wire_length_um,494991
