@@ -168,3 +168,12 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 on the whole die
      - 0 router violations, DRC pass
      - 8,630 um2 routed, 51.6%; 1,456 hold cells
+   * - :doc:`10_release_1_2`
+     - 349c54c (v1.2)
+     - whole sign-off from a clean clone and an empty build folder, with the hand-off views, and the release bars
+     - +46.0 / +46.0 / +46.0
+     - 0
+     - +7.0 (FF, every mode)
+     - 0 on the whole die
+     - 0 router violations, DRC pass
+     - 8,630 um2 routed, 51.6%; 1,456 hold cells

@@ -6,7 +6,7 @@
 
 The design is **signed off** at commit 2a2d80c: `make signoff` from a clean clone with an empty build folder gives SIGNOFF PASS from the sign-off command, with the locked limits and the locked testbench compared, and every one of the project's own checks passes, among them a global route with no overflow anywhere on the die and hand-off views within 3 ps of flat timing at every port. The RTL is frozen and the full-size layout is routed to GDS. Its layout carries 1,456 hold cells in 117 um2, against 4,823 in 316 um2 in release 1.1 ([run record](runs/09_hold_recovery.rst)).
 
-Release 1.1 is commit c04a5b7, tagged `v1.1` ([release record](runs/08_release_1_1.rst)): `make signoff` from a clean clone of it reproduces every figure below, and `signoff run signoff/inter_pred.toml --release` gives SIGNOFF PASS on that build. Release 1.0 is commit 80d1168, tagged `v1.0` ([release record](runs/06_release_1_0.rst)); it left three own checks open, which the layout of a1ee5b9 closes.
+Release 1.2 is commit 349c54c, tagged `v1.2` ([release record](runs/10_release_1_2.rst)): `make signoff` from a clean clone of it reproduces every figure below, and `signoff run signoff/inter_pred.toml --release` gives SIGNOFF PASS with the figures compared against `runs/signoff.csv`. Release 1.1 is commit c04a5b7, tagged `v1.1` ([release record](runs/08_release_1_1.rst)), and release 1.0 is commit 80d1168, tagged `v1.0` ([release record](runs/06_release_1_0.rst)); both stay buildable from their own checkouts.
 
 ## Targets
 
