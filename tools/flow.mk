@@ -21,23 +21,28 @@ SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
 MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(ASAP7_LIB)/$(macro).lib)
 
 # Synthesis
-# The column count is kept in a file whose date moves only when the value
-# changes, so that a new COLUMNS synthesizes again.
+# A netlist is made again when the content of its sources, script, constraints or column count
+# changes, whatever the dates. $(call synthesis,FOLDER,RTL FILES) writes FOLDER/inter_pred.v, so
+# that a patched copy of the RTL goes through the same rule.
 SYNTH_DIR ?= build/synth
 SYNTH_SDC = $(filter-out constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc, \
   $(wildcard constraints/*.sdc))
 
-$(SYNTH_DIR)/columns.txt: FORCE
-	@mkdir -p $(@D)
-	@echo $(COLUMNS) | cmp -s - $@ || echo $(COLUMNS) > $@
+define synthesis
+$(1)/synth.sum: tools/synth.tcl $(2) $(SYNTH_SDC) design.json FORCE
+	@mkdir -p $$(@D)
+	@new=$$@.$$$$$$$$; { sha256sum tools/synth.tcl $(2) $(SYNTH_SDC) design.json; echo COLUMNS=$(COLUMNS); } > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
-$(SYNTH_DIR)/inter_pred.v: tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) design.json $(SYNTH_DIR)/columns.txt
-	@echo "Synthesis at COLUMNS=$(COLUMNS), log in $(SYNTH_DIR)/synth.log"
-	@rm -rf $(SYNTH_DIR)/stages
-	@$(SYNTH_CMD) tools/synth.tcl $(COLUMNS) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
-	@cat $(SYNTH_DIR)/results.txt
+$(1)/inter_pred.v: $(1)/synth.sum
+	@echo "Synthesis of $(firstword $(dir $(filter %tap_controller.sv,$(2))))*.sv at COLUMNS=$(COLUMNS), log in $(1)/synth.log"
+	@rm -rf $(1)/stages
+	@$(SYNTH_CMD) tools/synth.tcl $(COLUMNS) $(1) $(2) > $(1)/synth.log 2>&1 \
+	  || { tail -30 $(1)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
+	@cat $(1)/results.txt
+endef
+$(eval $(call synthesis,$(SYNTH_DIR),$(RTL_FILES)))
 
 FORCE:
 
@@ -53,7 +58,7 @@ define equivalence
 	@rm -rf $(EQ_DIR)/$(1)
 	@mkdir -p $(EQ_DIR)/$(1)/in
 	@echo "Reference from the RTL"
-	@$(SYNTH_CMD) ref --top inter_pred -G COLUMNS=$$(cat $(SYNTH_DIR)/columns.txt) \
+	@$(SYNTH_CMD) ref --top inter_pred -G COLUMNS=$(COLUMNS) \
 	  $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/$(1)/in/ref.found -o $(EQ_DIR)/$(1)/in/ref.v $(RTL_FILES) \
 	  > $(EQ_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/$(1)/ref.log; exit 1; }
