@@ -142,19 +142,20 @@ check-floorplan-cts-fault: $(LAYOUT)/cts.def
 # whose TDO register has lost its clear must fail.
 RESET_NETLIST ?= $(NETLIST)
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
-RESET_SIM = $(call GATE_SIM_CMD,reset_tb,$(CELL_MODELS),-f tests/reset/files.f)
+RESET_DIR ?= build/reset
+RESET_SIM = $(call GATE_SIM_CMD,reset_tb,$(CELL_MODELS),$(wildcard tb/models/*.sv) $(TESTS)/reset/reset_tb.sv)
 
 reset-sim: $(RESET_NETLIST)
-	@mkdir -p build/reset
-	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(RESET_NETLIST) > build/reset/netlist.v
-	$(RESET_SIM) build/reset/netlist.v 2>&1 | tee build/reset/netlist.log | grep -E 'RESET CHECK'
-	@sed -E '/u_tap_controller\.tdo_q/,/\);/s/\.(SETN|RESETN)\([^)]*\)/.\1(1'"'"'b1)/' build/reset/netlist.v \
-	  > build/reset/fault.v
-	@if cmp -s build/reset/netlist.v build/reset/fault.v; then echo "no TDO register to cut"; exit 1; fi
-	@if $(RESET_SIM) build/reset/fault.v > build/reset/fault.log 2>&1; then \
+	@mkdir -p $(RESET_DIR)
+	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(RESET_NETLIST) > $(RESET_DIR)/netlist.v
+	$(RESET_SIM) $(RESET_DIR)/netlist.v 2>&1 | tee $(RESET_DIR)/netlist.log | grep -E 'RESET CHECK'
+	@sed -E '/u_tap_controller\.tdo_q/,/\);/s/\.(SETN|RESETN)\([^)]*\)/.\1(1'"'"'b1)/' $(RESET_DIR)/netlist.v \
+	  > $(RESET_DIR)/fault.v
+	@if cmp -s $(RESET_DIR)/netlist.v $(RESET_DIR)/fault.v; then echo "no TDO register to cut"; exit 1; fi
+	@if $(RESET_SIM) $(RESET_DIR)/fault.v > $(RESET_DIR)/fault.log 2>&1; then \
 	  echo "the reset check passed a TDO register without trst_n"; exit 1; \
 	fi
-	@grep -q 'tap_tdo is unknown' build/reset/fault.log || { tail -5 build/reset/fault.log; exit 1; }
+	@grep -q 'tap_tdo is unknown' $(RESET_DIR)/fault.log || { tail -5 $(RESET_DIR)/fault.log; exit 1; }
 	@echo "The reset check fails on a TDO register without trst_n, as it must"
 
 # Draw the placed layout
@@ -181,3 +182,4 @@ clean:
 -include flow/backend.mk
 -include flow/stream.mk
 -include flow/views.mk
+-include flow/eco.mk

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan, which is now the :doc:`specification`, was reviewed before any design work, by reviewers who had no part in it and were given only the requirements and the plan. Concrete cases were worked through it step by step, in ordinary operation, at limits, errors and mode changes, and against its budgets, and a fault was reported only where a failing case could be shown. Each fault was then fixed in the plan. A later review of the same kind found two more cases (S1 and S2). The status of each finding gives the last run of its cover, by commit. A finding stays open until that run or check has passed on the routed design. The figures of routed timing come from the whole sign-off run recorded in run record 04.
+The architecture plan, which is now the :doc:`specification`, was reviewed before any design work, by reviewers who had no part in it and were given only the requirements and the plan. Concrete cases were worked through it step by step, in ordinary operation, at limits, errors and mode changes, and against its budgets, and a fault was reported only where a failing case could be shown. Each fault was then fixed in the plan. A later review of the same kind found two more cases (S1 and S2). The plan of the ECO that makes release 1.3 (TAP update at the falling edge) was reviewed in the same way by a reviewer with no part in it, given the requirements, the plan with the ECO's section, and release 1.2's TAP and BIST RTL, constraints and limits. It found E1 to E3, and each was fixed in the plan's ECO section. The status of each finding gives the last run of its cover, by commit. A finding stays open until that run or check has passed on the routed design. The figures of routed timing come from the whole sign-off run recorded in run record 04.
 
 .. list-table::
    :header-rows: 1
@@ -97,5 +97,23 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - The tie-break is least SAD, then least ``|dx| + |dy|``, then raster order, stated in Template matching in :doc:`datapath` and followed by the reference model.
      - ``+test=tm_ties``, with cases that give a different prediction under each other reading
      - bench passes at 086b7e9
+   * - E1. ``trst_n`` release has no recovery margin at the falling-edge flops
+     - In ``func`` or ``bist`` at SS the locked budget puts the release of ``trst_n`` 10 ns after the mean rising arrival of ``tck``. The 17 re-clocked flops check recovery at the falling edge, 10 ns after the rise plus only the added inverter's delay, so the slack is about that delay less the port buffer, the wire, the recovery time and the 27 ps of setup uncertainty, which is negative. Taking the input delay against the falling edge moves the same zero margin to the rising-edge state and TDO flops.
+     - high
+     - The budget stays. The ECO's constraints (``eco/tap_update.sdc``) carry ``set_multicycle_path -setup 2`` and ``-hold 1`` from ``trst_n`` to the clear pins of the 17 flops, with the reason beside them. At the first falling edge after the release the state is still Test-Logic-Reset, so the flops' inputs equal their cleared values and a late release changes nothing.
+     - sign-off ``slack`` and ``exceptions`` on the ECO layout (``signoff/inter_pred_eco.toml``), ``+test=reset_tap``, which releases ``trst_n`` at a falling edge of ``tck``, the TAP testbench ``eco/tap_tb.sv`` (``make eco-tap-sim``), which asserts the values of the 17 flops, and the reset simulation of the ECO's routed netlist
+     - open
+   * - E2. The frozen table's exceptions named flops that nothing reports as changed
+     - With the ports, pins, pin order, outline and placement kept, the 17 re-clocked flops neither move nor change cell, so no kept item reports them, and an ``except`` name that matches no change fails the ``frozen`` check. The added clock inverter was not listed at all.
+     - medium
+     - The clock tree is kept as well. The ``except`` list names only what the kept items report (the removed gates, the added clock inverter and the 17 flops' sinks in the clock tree), as the failure prints them, each with its reason.
+     - sign-off ``frozen`` on ``signoff/inter_pred_eco.toml``
+     - open
+   * - E3. The ECO stage was to run synthesis itself
+     - A layout script outside ``tools/`` holds OpenROAD commands only, so a ``flow/eco.tcl`` that synthesized the patched RTL would carry the synthesis tool's commands outside ``tools/``.
+     - low
+     - ``make eco-synth`` synthesizes the patched copy with the synthesis rule in ``tools/``. ``scripts/eco_cones.py`` compares that netlist with release 1.2's routed netlist and writes the cones of the changed registers as a patch, and ``flow/eco.tcl``, which holds OpenROAD commands only, applies it to release 1.2's routed database, places, routes and writes the ECO layout.
+     - reading ``flow/`` and ``tools/`` at release 1.3
+     - open
 
-The review also corrected the time of the March test, which takes about 5,200 cycles on the 256-word macros, not 2,600.
+The review also corrected the time of the March test, which takes about 5,200 cycles on the 256-word macros, not 2,600. The ECO's review noted that ``MASK`` can be rewritten while ``RUN`` is 1, which is no fault, because ``memory_bist`` samples the mask at the rise of ``RUN``.

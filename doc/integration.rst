@@ -369,7 +369,9 @@ A CU's 284 bursts average 2.8 beats, and the block keeps at most 16 bursts outst
 TAP
 ---
 
-Each copy has its own TAP, and the block has no boundary-scan register. ``tap_tdo`` is driven low outside Shift-IR and Shift-DR and is never high impedance, so the chip's TAP linking must select it with a multiplexer, not a shared wire. The TAP differs from IEEE 1149.1 in three ways, which the RTL keeps because it is frozen:
+Each copy has its own TAP, and the block has no boundary-scan register. ``tap_tdo`` is driven low outside Shift-IR and Shift-DR and is never high impedance, so the chip's TAP linking must select it with a multiplexer, not a shared wire.
+
+Release 1.3 is an ECO of release 1.2's routed layout that moves the TAP's updates to the falling edge of ``tck``, as the standard gives them, and leaves the pins, the register map and ``tap_tdo`` as they were. On release 1.3 the TAP differs from IEEE 1149.1 in two ways, given in the first and last rows below. The middle row applies to release 1.2's layout alone.
 
 .. list-table::
    :header-rows: 1
@@ -379,10 +381,10 @@ Each copy has its own TAP, and the block has no boundary-scan register. ``tap_td
      - What it means at the ports
    * - ``tap_tdo`` is launched on the rising edge of ``tck``, not the falling edge, so that it meets the half-period budget (10 ns at 50 MHz)
      - ``tap_tdo`` changes just after each rising edge. Capture it on the next rising edge, because a falling-edge capture leaves no time within the block's budget. The chip's TAP linking must retime it, and the rising-edge stage adds one bit to the length of every instruction and data register as seen from the chip's TDO, which the chip's test description must count.
-   * - The instruction register and ``BIST_CTRL`` take their new values at the rising edge of ``tck`` that leaves Update-IR or Update-DR, not at the falling edge inside those states
+   * - Release 1.2 only. The instruction register and ``BIST_CTRL`` take their new values at the rising edge of ``tck`` that leaves Update-IR or Update-DR, not at the falling edge inside those states
      - A new instruction or ``BIST_CTRL`` value acts half a ``tck`` period later than the standard gives. It is in place before the next Capture-DR, so an ordinary sequence sees no difference. Do not stop ``tck`` in Update-IR or Update-DR, because the update needs the rising edge that leaves the state.
    * - The manufacturer field of ``IDCODE`` (bits 11:1) is 0, which is no JEDEC code
-     - Every copy returns 0x10A7_0001 (version 1, part 0x0A70). The chip must set the manufacturer code in its own IDCODE or supply it in its test description, and must tell the six copies apart by their position in the TAP linking.
+     - Every copy returns 0x20A7_0001 on release 1.3 (version 2, part 0x0A70) and 0x10A7_0001 on release 1.2 (version 1). The version field is how the chip's test tells the two releases apart. The chip must set the manufacturer code in its own IDCODE or supply it in its test description, and must tell the six copies apart by their position in the TAP linking.
 
 The BIST and TAP register map and the procedure of a March run are in :doc:`interface`. A run takes about 5,200 ``clk`` cycles (4.7 us), with ``clk`` at 1.1 GHz, ``test_mode`` and ``scan_en`` low and the core idle.
 

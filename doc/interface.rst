@@ -367,11 +367,14 @@ TAP and BIST registers
 
 The TAP is an IEEE 1149.1 controller with the 16 standard states, a 4-bit instruction register and the data registers below, selected by the instruction. The Capture-IR value is ``0001``. Test-Logic-Reset selects ``IDCODE``. An instruction not listed selects ``BYPASS``. Every register shifts from ``tap_tdi`` towards ``tap_tdo``, least significant bit first out. The block has no boundary-scan register.
 
-The TAP differs from IEEE 1149.1 in three ways, which the chip's test description must allow for:
+The instruction register takes the shifted instruction at the falling edge of ``tck`` in Update-IR. ``BIST_CTRL`` takes the shifted value at the falling edge in Update-DR while ``BIST_CTRL`` is selected. At the falling edge in Test-Logic-Reset the instruction register loads ``IDCODE`` and ``BIST_CTRL`` is cleared. ``trst_n`` low clears both at once, without a clock. This is the timing of release 1.3, an ECO of release 1.2's layout. Release 1.2 makes each of these updates half a period later, at the next rising edge. You can tell the two releases apart by the version field of ``IDCODE``, which reads 0x20A7_0001 on release 1.3 and 0x10A7_0001 on release 1.2.
+
+The TAP differs from IEEE 1149.1 in two ways, which the chip's test description must allow for:
 
 - ``tap_tdo`` is launched on the rising edge of ``tck``, not the falling edge (see :doc:`integration`).
-- The instruction register and ``BIST_CTRL`` take their new values at the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a period after the falling edge inside those states that the standard gives.
 - The manufacturer field of ``IDCODE`` is 0, which is no JEDEC code.
+
+On release 1.2 the late update described above is a third difference.
 
 Instructions
 ~~~~~~~~~~~~
@@ -427,8 +430,8 @@ Data registers
    * - ``IDCODE``
      - 31:28
      - version
-     - 1
-     - constant
+     - 2
+     - constant (1 on release 1.2)
    * -
      - 27:12
      - part
@@ -579,7 +582,7 @@ Start a run only with no template outstanding, because the macros' contents are 
      - selects ``BIST_CTRL`` and sets the mask with ``RUN`` 0
    * - 2
      - DR ``{MASK, 1}``
-     - requests the run at the rising edge that leaves Update-DR
+     - requests the run at the falling edge of ``tck`` in Update-DR (on release 1.2, the rising edge that leaves it)
    * - 3
      - IR ``1001``, then DR of 15 bits, repeated
      - polls ``BIST_STATUS`` until ``DONE`` is 1; each poll takes about 20 ``tck`` periods, so a run with the core idle ends within about 12 polls at 50 MHz

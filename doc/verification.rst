@@ -200,10 +200,56 @@ Gaps
 
 Faults are injected only by holding single cells of the macro models at a fixed value on read, so coupling and address-decoder faults are not modelled, and macros 0 to 2, 4, 6 to 8 and 10 never fail in the testbench (macro 6 fails in the gate-level BIST simulation's fault case). The bounds on macro accesses are checked only in the runs without a BIST run or a core reset, because a March test and a refill after a reset break the tie between read phases and CUs. The ``trst_n`` abort at the end of a run in ``+test=bist`` reaches the abort of the last compares, but its results at the ports are the same as those of a run that completes and is cleared at once, so no check tells the two apart. The workload's picture is 96x64 samples, and several of its CUs touch the border and need fewer read beats than a CU inside a large picture. Its ``stream_cycles`` is therefore lower than such a stream would give.
 
-Two differences between the TAP as built and IEEE 1149.1, beside the rising-edge ``tap_tdo``, were found while the gate-level BIST testbench was written. :doc:`interface` states them, no run checks them, and the frozen RTL keeps them:
+Two differences between the TAP of release 1.2 and IEEE 1149.1, beside the rising-edge ``tap_tdo``, were found while the gate-level BIST testbench was written. :doc:`interface` states them:
 
-- The instruction register and ``BIST_CTRL`` take their new values at the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a period after the falling edge inside those states that IEEE 1149.1 gives.
-- The manufacturer field of ``IDCODE`` (0x10A7_0001) is 0, which is no JEDEC code.
+- On release 1.2 the instruction register and ``BIST_CTRL`` take their new values at the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a period after the falling edge inside those states that IEEE 1149.1 gives. The ECO of release 1.3 removes this difference, and its runs below check the falling-edge update.
+- The manufacturer field of ``IDCODE`` (0x20A7_0001 on release 1.3, 0x10A7_0001 on release 1.2) is 0, which is no JEDEC code.
+
+In the testbench and the zero-delay gate-level simulations, a release of ``trst_n`` at a falling edge of ``tck`` only tests the order of events within one time step. The recovery margin itself rests on the multicycle path from ``trst_n`` and on sign-off timing.
+
+ECO 1
+-----
+
+The TAP update at the falling edge is an ECO of release 1.2's routed layout. The RTL and the testbenches stay as they are, and their changes are patches in ``eco/`` that make applies to copies in ``build/eco/source``: ``eco/tap_controller.patch`` for the RTL and ``eco/bench.patch`` for ``tb/inter_pred_tb.sv``, ``tests/bist/bist_tb.sv`` and ``tests/reset/reset_tb.sv``. ``tests/shift/shift_tb.sv`` holds ``trst_n`` low and reads no TAP register, so it is unchanged. The ECO's sign-off, ``signoff/inter_pred_eco.toml``, runs the patched testbench on the patched RTL, on its synthesized netlist and on the ECO's routed netlist.
+
+The patched testbench keeps the twelve runs. Two of them gain a step:
+
+- ``+test=bist`` writes ``RUN`` as 1, stops ``tck`` low just after its falling edge in Update-DR for twice a March run while ``clk`` runs, and then expects ``DONE`` and ``PASS`` at the first ``BIST_STATUS`` read after ``tck`` resumes. On the frozen RTL this read gives ``BUSY``, because ``RUN`` loads only at the rising edge that leaves Update-DR, and ``make eco-bench-unpatched`` checks that it fails there with ``RUN did not load at the falling edge``.
+- ``+test=reset_tap`` releases ``trst_n`` in the time step of a falling edge of ``tck``, after a mask and ``BYPASS`` were loaded, and then checks at the ports that a data scan without an instruction reads ``IDCODE``, that ``BIST_STATUS`` and ``BIST_CTRL`` read 0 and that a new ``BIST_CTRL`` value reads back.
+
+These expectations move with the update edge and were changed in the patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Expectation
+     - Release 1.2
+     - ECO
+   * - ``tb/inter_pred_tb.sv``
+     - ``IDCODE`` value in every read
+     - 0x10A7_0001
+     - 0x20A7_0001
+   * - ``tb/inter_pred_tb.sv``
+     - cycle of the ``BIST_CTRL`` update in the TAP model
+     - rising edge that leaves Update-DR
+     - falling edge in Update-DR
+   * - ``tb/inter_pred_tb.sv``
+     - in ``+test=bist_faults``, the bound on a mask change into a March test and ``tpl_ready`` within 4 ``clk`` cycles of ``RUN`` cleared
+     - counted from the rising edge
+     - counted from the falling edge, same bounds
+   * - ``tb/inter_pred_tb.sv``
+     - in ``+test=bist``, the request cycle of a run behind a CU
+     - one ``tck`` after the update
+     - the update's own cycle
+   * - ``tests/bist/bist_tb.sv``
+     - ``IDCODE`` value, and the request time that bounds the run length
+     - 0x10A7_0001, the next rising edge
+     - 0x20A7_0001, the falling edge in Update-DR
+
+The TAP's own testbench, ``eco/tap_tb.sv``, runs ``tap_controller`` alone and looks inside it, which the sign-off testbench may not. It stops ``tck`` after the falling edge in Update-IR and checks that the new instruction is in effect, stops it in Update-DR and checks ``RUN`` and the mask, and releases ``trst_n`` at a falling edge of ``tck`` and a few picoseconds either side, asserting at each falling edge that the 17 flops keep their cleared values until the next update. That assertion is the reason behind the multicycle path from ``trst_n`` to their clear pins. ``make eco-tap-sim`` runs it on the patched RTL and sees it fail on the frozen RTL. The gate-level reset check adds the same case on the netlists, with the 17 flops found by name, and ``make eco-reset-fault`` sees it fail on a copy whose ``RUN`` flop loads 1.
+
+Every check of the project that judges a layout also runs on the ECO layout (``scripts/signoff.sh eco``), and each log begins with the layout that it read. ``make check-eco-views`` compares the ECO's LEF pins and SCANDEF with release 1.2's and ``make check-eco-views-fault`` sees the comparison fail on a LEF with one pin moved. ``make check-eco-count`` holds the sign-off goal ``cells_added`` to the patch's cell count.
 
 Mutant survivors
 ----------------

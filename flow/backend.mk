@@ -95,13 +95,15 @@ $(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/final.spef &
 	@echo "Final views, log in $(LAYOUT)/final.log"
 	FINAL_INPUT=route $(PNR_CMD) flow/final.tcl > $(LAYOUT)/final.log 2>&1 || { tail -30 $(LAYOUT)/final.log; exit 1; }
 
+GDS_MERGE = python3 scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+  --cells $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  --empty 'fakeram.*'
+
 $(LAYOUT)/final.gds: $(LAYOUT)/final.def
 	@echo "GDS merge, log in $(LAYOUT)/gds.log"
-	python3 scripts/gds_merge.py $< $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
-	  --cells $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --empty 'fakeram.*' 2>&1 | tee $(LAYOUT)/gds.log
+	$(GDS_MERGE) $< $@ 2>&1 | tee $(LAYOUT)/gds.log
 
 # Time each stage by mode and corner, one corner a session
 define stage_timing
@@ -123,15 +125,21 @@ check-floorplan-cts: $(LAYOUT)/cts.def
 check-floorplan-routed: $(LAYOUT)/final.def
 	python3 scripts/check_floorplan.py $< --stage routed
 
+# Hold a given layout to the targets of a stage, with the flow's settings
+.PHONY: check-floorplan-layout
+check-floorplan-layout:
+	python3 scripts/check_floorplan.py $(CHECKED_DEF) --stage $(CHECKED_STAGE)
+
 # Measure skew and insertion delay at the port registers
 # A port register's clock must arrive within the tree's skew bound of its clock's mean arrival, which
 # the port budgets are taken from.
 export PORT_SKEW_LIMIT := $(CTS_MAX_SKEW)
 CORNER ?= slow
-clock-report: $(LAYOUT)/final.spef
-	STAGE=final CORNER=$(CORNER) $(PNR_CMD) flow/clock_report.tcl 2>&1 | tee $(LAYOUT)/clock_$(CORNER).log \
-	  | grep -E '^(clk|pclk|tck|  u_|CLOCK)'
-	@grep -q '^CLOCK PASS' $(LAYOUT)/clock_$(CORNER).log
+CLOCK_LAYOUT ?= $(LAYOUT)
+clock-report: $(CLOCK_LAYOUT)/final.spef
+	STAGE=final CORNER=$(CORNER) LAYOUT=$(CLOCK_LAYOUT) $(PNR_CMD) flow/clock_report.tcl 2>&1 \
+	  | tee $(CLOCK_LAYOUT)/clock_$(CORNER).log | grep -E '^(clk|pclk|tck|  u_|CLOCK)'
+	@grep -q '^CLOCK PASS' $(CLOCK_LAYOUT)/clock_$(CORNER).log
 
 # Count the hold buffers of the routed layout by the class of end that each protects
 .PHONY: hold-account
@@ -179,8 +187,18 @@ check-congestion-fault: $(LAYOUT)/cts.odb $(LAYOUT)/final.def
 	@echo "The congestion check fails on an empty report, as it must"
 
 # Rebuild the layout and run the whole sign-off and the project's own checks on it
-signoff: $(LAYOUT)/final.gds $(LAYOUT)/congestion.rpt
-	bash scripts/signoff.sh
+# Both layouts are checked side by side, and the ECO's views are then compared with release 1.2's.
+signoff: $(LAYOUT)/final.gds $(LAYOUT)/congestion.rpt eco eco-source
+	@echo "Sign-off of both layouts, logs in build/signoff_release.log and build/signoff_eco.log"
+	@bash scripts/signoff.sh release > build/signoff_release.log 2>&1 & release=$$!; \
+	  bash scripts/signoff.sh eco > build/signoff_eco.log 2>&1; eco=$$?; \
+	  wait $$release; release=$$?; \
+	  grep -hE '^(Checking|PASS|FAIL|SIGNOFF)|passed,' build/signoff_release.log build/signoff_eco.log; \
+	  compare=0; \
+	  for target in check-eco-views check-eco-views-fault check-eco-count eco-tap-sim eco-bench-unpatched; do \
+	    make --no-print-directory $$target || compare=1; done; \
+	  echo "release 1.2: status $$release, ECO: status $$eco, comparisons: status $$compare"; \
+	  [ $$release = 0 ] && [ $$eco = 0 ] && [ $$compare = 0 ]
 
 # Draw the routed layout and the congestion map
 .PHONY: pictures-routed
@@ -192,11 +210,12 @@ pictures-routed: $(LAYOUT)/final.def
 	@ls -la $(LAYOUT)/final.png $(LAYOUT)/congestion.png
 
 # See the skew check fail where the bound is tighter than the tree's spread
-clock-report-fault: $(LAYOUT)/final.spef
-	@if STAGE=final CORNER=slow PORT_SKEW_LIMIT=5 $(PNR_CMD) flow/clock_report.tcl > $(LAYOUT)/clock_fault.log 2>&1; then \
+clock-report-fault: $(CLOCK_LAYOUT)/final.spef
+	@if STAGE=final CORNER=slow PORT_SKEW_LIMIT=5 LAYOUT=$(CLOCK_LAYOUT) $(PNR_CMD) flow/clock_report.tcl \
+	    > $(CLOCK_LAYOUT)/clock_fault.log 2>&1; then \
 	  echo "the skew check passed a 5 ps bound"; exit 1; \
 	fi
-	@grep -q '^CLOCK FAIL' $(LAYOUT)/clock_fault.log || { tail -5 $(LAYOUT)/clock_fault.log; exit 1; }
+	@grep -q '^CLOCK FAIL' $(CLOCK_LAYOUT)/clock_fault.log || { tail -5 $(CLOCK_LAYOUT)/clock_fault.log; exit 1; }
 	@echo "The skew check fails at a 5 ps bound, as it must"
 
 # See the bump check fail on a copy with one point moved by 2 um

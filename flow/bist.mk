@@ -16,7 +16,7 @@ define bist_simulation
 	python3 scripts/cell_models.py $(BIST_NETLIST) $(2)/cells.v --kit $(KIT_MODELS) --models $(MACRO_MODELS)
 	@echo "BIST simulation of $(BIST_NETLIST), log in $(2)/bist.log"
 	@start=$$(date +%s); status=0; \
-	  $(call GATE_SIM_CMD,bist_tb,$(KIT_MODELS) $(2)/cells.v,$(1) $(BIST_NETLIST) tests/bist/bist_tb.sv) \
+	  $(call GATE_SIM_CMD,bist_tb,$(KIT_MODELS) $(2)/cells.v,$(1) $(BIST_NETLIST) $(TESTS)/bist/bist_tb.sv) \
 	  > $(2)/bist.log 2>&1 || status=$$?; \
 	  echo $$status > $(2)/status; \
 	  grep -E '^ +[0-9.]+ ns|^  macro|^BIST ' $(2)/bist.log || tail -20 $(2)/bist.log; \

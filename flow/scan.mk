@@ -35,6 +35,8 @@ check-stitch: $(LAYOUT)/stitch.def
 SHIFT_NETLIST ?= $(LAYOUT)/stitch.v
 SHIFT_RECORD ?= $(LAYOUT)/stitch_chains.tsv
 SHIFT_DIR ?= $(SCAN_DIR)/$(basename $(notdir $(SHIFT_NETLIST)))
+# Folder of the gate-level benches, which the ECO's patched copy replaces
+TESTS ?= tests
 # The platform's dff.v defines the plain flops a second time, for Verilator, so it is left out.
 KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v)
 MACRO_MODELS = $(wildcard tb/models/*.sv)
@@ -45,7 +47,7 @@ define shift_simulation
 	python3 scripts/cell_models.py $(1) $(2)/cells.v --kit $(KIT_MODELS) --models $(MACRO_MODELS)
 	@echo "Shift simulation of $(1), log in $(2)/shift.log"
 	@start=$$(date +%s); status=0; \
-	  $(call GATE_SIM_CMD,shift_tb,$(KIT_MODELS) $(2)/cells.v,$(MACRO_MODELS) $(1) tests/shift/shift_tb.sv \
+	  $(call GATE_SIM_CMD,shift_tb,$(KIT_MODELS) $(2)/cells.v,$(MACRO_MODELS) $(1) $(TESTS)/shift/shift_tb.sv \
 	  +chains=$(2)/chains.hex) > $(2)/shift.log 2>&1 || status=$$?; \
 	  echo $$status > $(2)/status; \
 	  grep -E '^(Shifting|PASS|FAIL|ERROR|     |[0-9]+ passed|SHIFT)' $(2)/shift.log || tail -20 $(2)/shift.log; \

@@ -4,6 +4,11 @@
   check-views-timing-fault check-views-load-fault check-views-lef-fault check-views-scan-fault
 
 VIEWS ?= build/views
+# The hand-off views are written from the ECO's layout. Release 1.2's come from its own layout folder.
+VIEW_LAYOUT ?= build/eco/layout
+VIEW_TARGETS := views check-views check-views-timing check-views-lef check-views-scan check-views-timing-fault \
+  check-views-load-fault check-views-lef-fault check-views-scan-fault
+$(VIEW_TARGETS): export LAYOUT = $(VIEW_LAYOUT)
 VIEW_THREADS ?= 3
 VIEW_SESSIONS ?= 3
 VIEW_MODES := $(REPAIR_MODES)

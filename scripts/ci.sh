@@ -39,6 +39,13 @@ signoff run signoff/inter_pred.toml -j 6 --only lock,design,bench,coverage,mutan
   > $CI/function.log 2>&1 &
 function_pid=$!
 
+# Patch copies of the RTL and benches for the ECO, and run its bench and the TAP's own bench on them
+check eco_source make eco-source
+echo "Running the ECO's bench in the background"
+signoff run signoff/inter_pred_eco.toml -j 2 --only design,bench --out $CI/eco_function > $CI/eco_function.log 2>&1 &
+eco_function_pid=$!
+check eco_tap make eco-tap-sim
+
 check model python3 model/test_model.py
 
 # Synthesize and place
@@ -73,6 +80,11 @@ equivalence_pid=$!
 check early make early
 wait $equivalence_pid
 verdict equivalence $?
+
+# Collect the ECO's bench
+wait $eco_function_pid
+verdict eco_function $?
+grep -E "^(PASS|FAIL|OPEN)|SIGNOFF" $CI/eco_function.log
 
 # Collect the function checks
 wait $function_pid

@@ -1,15 +1,37 @@
 #!/usr/bin/env bash
-# Whole sign-off of the routed layout
+# Whole sign-off of one routed layout
 
 set -u
 cd "$(dirname "$0")/.."
 
-OUT=build/signoff_checks
-LAYOUT=${LAYOUT:-build/layout}
+# Choose the layout: release 1.2's, or the ECO's
+MODE=${1:-release}
+case "$MODE" in
+  release)
+    CONFIG=signoff/inter_pred.toml
+    LAYOUT=build/layout
+    OUT=build/signoff_checks
+    export VIEWS=build/views_1_2 TESTS=tests
+    export BIST_DIR=build/bist/final RESET_DIR=build/reset SHIFT_DIR=build/scan/final
+    ;;
+  eco)
+    CONFIG=signoff/inter_pred_eco.toml
+    LAYOUT=build/eco/layout
+    OUT=build/eco/signoff_checks
+    export VIEWS=build/views TESTS=build/eco/source/tests
+    export BIST_DIR=build/eco/bist RESET_DIR=build/eco/reset SHIFT_DIR=build/eco/scan
+    ;;
+  *)
+    echo "usage: $0 [release|eco]"
+    exit 2
+    ;;
+esac
+export VIEW_LAYOUT=$LAYOUT CLOCK_LAYOUT=$LAYOUT
 mkdir -p $OUT
 passed=0
 failed=0
 failures=()
+echo "Checking the layout in $LAYOUT with $CONFIG"
 
 # Record one check's verdict
 verdict() {
@@ -25,29 +47,39 @@ verdict() {
   fi
 }
 
-# Run a check with its log
+# Run a check with its log, which begins with the layout that it reads
 check() {
   local name=$1
   shift
   echo "Running $name"
-  "$@" > "$OUT/$name.log" 2>&1
+  echo "Layout $LAYOUT" > "$OUT/$name.log"
+  "$@" >> "$OUT/$name.log" 2>&1
   verdict "$name" $?
 }
 
 # See the SLVT share of the routed netlist within its bound
 check slvt python3 scripts/slvt_share.py $LAYOUT/final.v
 
-# Hold the routed layout to the floorplan and scan targets, with the utilization after the clock tree
-check floorplan_routed make check-floorplan-routed
-check floorplan_cts make check-floorplan-cts
-check floorplan_cts_fault make check-floorplan-cts-fault
+# Hold the routed layout to the floorplan and scan targets
+check floorplan_routed make check-floorplan-layout CHECKED_DEF=$LAYOUT/final.def CHECKED_STAGE=routed
+
+# Hold the layout after the clock tree to the outline's utilization, and see the check fail on a bad copy
+# The ECO builds no tree of its own, so its routed layout is held to the same band.
+if [ "$MODE" = eco ]; then
+  check floorplan_cts make check-floorplan-layout CHECKED_DEF=$LAYOUT/final.def CHECKED_STAGE=cts
+else
+  check floorplan_cts make check-floorplan-layout CHECKED_DEF=$LAYOUT/cts.def CHECKED_STAGE=cts
+  check floorplan_cts_fault make check-floorplan-cts-fault
+fi
 
 # See the committed bump points match the floorplan
 check bumps bash -c "python3 scripts/bumps.py $LAYOUT/floorplan.def $OUT/bumps.toml && cmp $OUT/bumps.toml signoff/bumps.toml"
 
 # See no global-route overflow on the whole die, and the check fail on a route that overflows
-check congestion make check-congestion
-check congestion_fault make check-congestion-fault
+check congestion python3 scripts/check_congestion.py $LAYOUT/congestion.rpt $LAYOUT/final.def
+if [ "$MODE" = release ]; then
+  check congestion_fault make check-congestion-fault
+fi
 
 # Measure skew and insertion delay at the port registers, one corner a session
 check clock_slow make clock-report CORNER=slow
@@ -59,6 +91,9 @@ check clock_fault make clock-report-fault
 check shift make shift-sim SHIFT_NETLIST=$LAYOUT/final.v SHIFT_RECORD=$LAYOUT/cts_chains.tsv
 check bist make bist-sim BIST_NETLIST=$LAYOUT/final.v
 check reset make reset-sim RESET_NETLIST=$LAYOUT/final.v
+if [ "$MODE" = eco ]; then
+  check reset_fault make eco-reset-fault
+fi
 
 # Write the hand-off views and hold them to the routed layout
 check views make views
@@ -72,7 +107,7 @@ check views_scan_fault make check-views-scan-fault
 
 # Run the sign-off command on every mode, after the project's own checks
 echo "Running the sign-off command, log in $OUT/signoff.log"
-signoff run signoff/inter_pred.toml -j 4 --record > $OUT/signoff.log 2>&1
+signoff run $CONFIG -j 4 --record --out build/signoff/$(basename $CONFIG .toml) > $OUT/signoff.log 2>&1
 grep -E "^(PASS|FAIL|OPEN|N/A)|^ +(fail|note)|SIGNOFF" $OUT/signoff.log
 # Only SIGNOFF PASS signs the layout off. An open verdict has every miss in signoff/pending.
 grep -q "^SIGNOFF PASS" $OUT/signoff.log
@@ -82,5 +117,5 @@ echo
 if [ "$failed" -ne 0 ]; then
   echo "Failed: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$LAYOUT: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,157 @@
+# ECO 1: TAP update at the falling edge
+
+.PHONY: eco eco-source eco-synth eco-final eco-tap-sim eco-tap-sim-unpatched eco-bench-unpatched \
+  check-eco-count check-eco-views check-eco-views-fault eco-reset-fault eco-bench-unpatched
+
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_NETLIST := $(ECO_DIR)/synth/inter_pred.v
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_PATCHES := eco/tap_controller.patch eco/bench.patch
+ECO_ADDED := eco/tap_tb.sv eco/tap_update.sdc
+
+# The inverter that clocks the 17 update flops
+export ECO_CLOCK_INVERTER := INVx4_ASAP7_75t_L
+
+# Copy the RTL, the bench and the gate-level benches, and patch the copies
+# The sign-off configuration of the ECO reads the copies through their own design file.
+eco-source: $(ECO_SOURCE)/design.json
+
+ECO_SOURCE_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/*/*.sv tests/*/*.f) design.json $(ECO_PATCHES) \
+  $(ECO_ADDED)
+$(ECO_DIR)/source.sum: $(ECO_SOURCE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$; sha256sum $(ECO_SOURCE_INPUTS) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(ECO_SOURCE)/design.json $(ECO_RTL_FILES) &: $(ECO_DIR)/source.sum
+	@echo "Patching copies of rtl/, tb/ and tests/ in $(ECO_SOURCE)"
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb tests $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do echo "  $$patch"; patch --no-backup-if-mismatch -s -p1 -d $(ECO_SOURCE) < $$patch; done
+	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  folder = sys.argv[1]; \
+	  design["files"] = [folder + "/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = [folder + "/" + name for name in design["bench"]["files"]]; \
+	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO_SOURCE)
+
+# Synthesize the patched RTL with the same rule as the frozen one
+eco-synth: $(ECO_NETLIST)
+$(eval $(call synthesis,$(ECO_DIR)/synth,$(ECO_RTL_FILES)))
+
+# Find the changed registers and copy their fan-in cones
+# Registers outside the TAP must keep their function, or the patch is refused.
+# Nets of the routed layout are reused where a net of the new netlist has the same function, so the
+# patch is matched against the routed netlist, whose repairs changed the function of some names.
+# The 17 update flops keep their names in the layout, which synthesis gives after the clock edge, so the
+# sign-off compares the layout with a copy of the new netlist that carries those names.
+$(ECO_DIR)/patch.txt $(ECO_DIR)/synth/inter_pred_named.v &: $(LAYOUT)/final.v $(ECO_NETLIST) scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(LAYOUT)/final.v $(ECO_NETLIST) $(ECO_DIR)/patch.txt \
+	  --renamed $(ECO_DIR)/synth/inter_pred_named.v --scope u_tap_controller. \
+	  --liberty '$(ASAP7_LIB)/asap7sc7p5t_*_SS_nldm_*.lib*' | tee $(ECO_DIR)/cones.log
+
+# See the sign-off goal allow exactly the patch's cells
+check-eco-count: $(ECO_DIR)/patch.txt
+	@cells=$$(awk '$$1 == "ECO" && $$2 == "CELLS" { print $$3 }' $(ECO_DIR)/cones.log); \
+	  goal=$$(python3 -c 'import tomllib; goals = tomllib.load(open("signoff/inter_pred_eco.toml", "rb"))["goal"]; \
+	    print(*[goal["max"] for goal in goals if goal["figure"] == "cells_added"])'); \
+	  if [ -z "$$cells" ] || [ "$$cells" != "$$goal" ]; then \
+	    echo "the patch has '$$cells' cells and the goal allows '$$goal'"; exit 1; fi; \
+	  echo "The patch has $$cells cells, as the goal allows"
+
+# Patch the routed layout of the frozen release
+ECO_SETTINGS := ECO_CLOCK_INVERTER BACKEND_THREADS SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS FILL_CELLS
+$(ECO_LAYOUT)/eco.sum: $(LAYOUT)/final.sum $(ECO_DIR)/patch.txt $(BACKEND_SCRIPTS) flow/eco.tcl FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$; { sha256sum $(LAYOUT)/final.sum $(ECO_DIR)/patch.txt $(BACKEND_SCRIPTS) flow/eco.tcl; \
+	  $(foreach name,$(ECO_SETTINGS),echo '$(name)=$($(name))';) } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+eco: $(ECO_LAYOUT)/final.gds
+
+$(ECO_LAYOUT)/eco.odb $(ECO_LAYOUT)/congestion.rpt &: $(ECO_LAYOUT)/eco.sum | $(LAYOUT)/final.odb
+	@echo "ECO on $(LAYOUT)/final.odb, log in $(ECO_LAYOUT)/eco.log"
+	LAYOUT=$(ECO_LAYOUT) ECO_START=$(LAYOUT)/final.odb ECO_PATCH=$(ECO_DIR)/patch.txt $(PNR_CMD) flow/eco.tcl \
+	  > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -30 $(ECO_LAYOUT)/eco.log; exit 1; }
+	@grep -E '^ECO|DRT-0199|DPL-0006|total displacement' $(ECO_LAYOUT)/eco.log | grep -v '^ECO: removed'
+	@cp $(LAYOUT)/floorplan.def $(LAYOUT)/cts_chains.tsv $(ECO_LAYOUT)/
+
+# Write the final database, DEF, netlist and parasitics of the ECO, and stream its GDS
+eco-final: $(ECO_LAYOUT)/final.def
+$(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef &: \
+    $(ECO_LAYOUT)/eco.odb flow/final.tcl
+	@echo "Final views of the ECO, log in $(ECO_LAYOUT)/final.log"
+	LAYOUT=$(ECO_LAYOUT) FINAL_INPUT=eco $(PNR_CMD) flow/final.tcl > $(ECO_LAYOUT)/final.log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT)/final.log; exit 1; }
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def
+	@echo "GDS merge of the ECO, log in $(ECO_LAYOUT)/gds.log"
+	$(GDS_MERGE) $< $@ 2>&1 | tee $(ECO_LAYOUT)/gds.log
+
+# Compare the ECO's views with release 1.2's: the LEF pins, and the scan definition
+RELEASE_VIEWS ?= build/views_1_2
+define lef_pins
+awk '/^  PIN /,/^  END /' $(1)
+endef
+
+check-eco-views:
+	@$(call lef_pins,$(VIEWS)/$(DESIGN).lef) > $(VIEWS)/pins.lef
+	@$(call lef_pins,$(RELEASE_VIEWS)/$(DESIGN).lef) > $(RELEASE_VIEWS)/pins.lef
+	@test "$$(grep -c '^  PIN ' $(VIEWS)/pins.lef)" -gt 0 || { echo "no pins in $(VIEWS)/$(DESIGN).lef"; exit 1; }
+	cmp $(VIEWS)/pins.lef $(RELEASE_VIEWS)/pins.lef
+	@echo "The ECO's $$(grep -c '^  PIN ' $(VIEWS)/pins.lef) LEF pins equal release 1.2's"
+	cmp $(VIEWS)/$(DESIGN).scandef $(RELEASE_VIEWS)/$(DESIGN).scandef
+	@echo "The ECO's scan definition equals release 1.2's"
+
+# See the comparison fail on a LEF with one pin moved by a track
+check-eco-views-fault:
+	@mkdir -p $(VIEWS)/check
+	python3 scripts/abstract_lef.py move $(VIEWS)/$(DESIGN).lef $(VIEWS)/check/eco_moved_pin.lef --pin 'wb_in[7]' --down 0.144
+	@$(call lef_pins,$(VIEWS)/check/eco_moved_pin.lef) > $(VIEWS)/check/eco_moved_pins.lef
+	@$(call lef_pins,$(RELEASE_VIEWS)/$(DESIGN).lef) > $(RELEASE_VIEWS)/pins.lef
+	@if cmp $(VIEWS)/check/eco_moved_pins.lef $(RELEASE_VIEWS)/pins.lef; then \
+	  echo "the comparison passed a moved pin"; exit 1; fi
+	@echo "The comparison fails on wb_in[7] moved by one track, as it must"
+
+# Run the TAP's own bench on the patched RTL, and see it fail on the frozen RTL
+TAP_BENCH_RTL = rtl/inter_pred_pkg.sv rtl/sync_cell.sv rtl/tap_controller.sv
+eco-tap-sim: $(ECO_SOURCE)/design.json
+	@mkdir -p $(ECO_DIR)/tap
+	$(SIM_CMD) --timescale 1ns/1ps --top tap_tb $(addprefix $(ECO_SOURCE)/,$(TAP_BENCH_RTL)) eco/tap_tb.sv \
+	  > $(ECO_DIR)/tap/patched.log 2>&1 || { tail -20 $(ECO_DIR)/tap/patched.log; exit 1; }
+	@grep -E '^TAP' $(ECO_DIR)/tap/patched.log
+	@grep -qx 'TAP PASS' $(ECO_DIR)/tap/patched.log
+	@if $(SIM_CMD) --timescale 1ns/1ps --top tap_tb $(TAP_BENCH_RTL) eco/tap_tb.sv > $(ECO_DIR)/tap/frozen.log 2>&1 \
+	    && grep -qx 'TAP PASS' $(ECO_DIR)/tap/frozen.log; then \
+	  echo "the TAP bench passed the frozen RTL"; exit 1; fi
+	@grep -E '^TAP FAIL' $(ECO_DIR)/tap/frozen.log | head -3
+	@echo "The TAP bench fails on the frozen RTL, as it must"
+
+# See the reset check fail where RUN would load a 1 at the falling edge after trst_n is released
+eco-reset-fault:
+	@test -s $(RESET_DIR)/netlist.v || { echo "$(RESET_DIR)/netlist.v is missing: run make reset-sim first"; exit 1; }
+	sed -E '/u_tap_controller\.run_q/,/\);/s/\.D\([^)]*\)/.D(1'"'"'b1)/' $(RESET_DIR)/netlist.v > $(RESET_DIR)/run_fault.v
+	@if cmp -s $(RESET_DIR)/netlist.v $(RESET_DIR)/run_fault.v; then echo "no RUN flop to change"; exit 1; fi
+	@if $(RESET_SIM) $(RESET_DIR)/run_fault.v > $(RESET_DIR)/run_fault.log 2>&1; then \
+	  echo "the reset check passed a RUN flop that loads 1 after trst_n"; exit 1; \
+	fi
+	@grep -m 1 'run_q holds . with D 1' $(RESET_DIR)/run_fault.log || { tail -5 $(RESET_DIR)/run_fault.log; exit 1; }
+	@echo "The reset check fails on a RUN flop that loads 1 after trst_n, as it must"
+
+# See the patched bench's stopped-clock BIST request fail on the frozen RTL
+# The run stops tck in Update-DR after its falling edge and expects DONE at the first status read.
+ECO_BENCH = $(call GATE_SIM_CMD,inter_pred_tb,$(CELL_MODELS),$(wildcard tb/models/*.sv) $(1) \
+  $(ECO_SOURCE)/tb/axi_memory.sv $(ECO_SOURCE)/tb/inter_pred_tb.sv +test=bist)
+eco-bench-unpatched: $(ECO_SOURCE)/design.json
+	@mkdir -p $(ECO_DIR)/bench
+	@echo "Run +test=bist of the patched bench on the frozen RTL, log in $(ECO_DIR)/bench/frozen.log"
+	@if $(call ECO_BENCH,$(RTL_FILES)) > $(ECO_DIR)/bench/frozen.log 2>&1 \
+	    && grep -qx 'BENCH PASS' $(ECO_DIR)/bench/frozen.log; then \
+	  echo "the patched bench passed the frozen RTL"; exit 1; fi
+	@grep -m 1 'RUN did not load at the falling edge' $(ECO_DIR)/bench/frozen.log \
+	  || { tail -5 $(ECO_DIR)/bench/frozen.log; exit 1; }
+	@echo "Run +test=bist of the patched bench on the patched RTL, log in $(ECO_DIR)/bench/patched.log"
+	@$(call ECO_BENCH,$(ECO_RTL_FILES)) > $(ECO_DIR)/bench/patched.log 2>&1 || { tail -5 $(ECO_DIR)/bench/patched.log; exit 1; }
+	@grep -qx 'BENCH PASS' $(ECO_DIR)/bench/patched.log
+	@echo "The stopped-clock BIST request fails on the frozen RTL and passes on the patched RTL"
