@@ -6,6 +6,11 @@
 ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_LAYOUT := $(ECO_DIR)/layout
+
+# Refuse to build release 1.2's stages in the ECO's layout folder
+ifeq ($(abspath $(LAYOUT)),$(abspath $(ECO_LAYOUT)))
+$(error LAYOUT is the ECO's layout folder; name it in CLOCK_LAYOUT, VIEW_LAYOUT or the netlist variables instead)
+endif
 ECO_NETLIST := $(ECO_DIR)/synth/inter_pred.v
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_PATCHES := eco/tap_controller.patch eco/bench.patch

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 80d1168, tagged ``v1.0``. Its flow and constraints are those of the closing run of commit c8e2fde; the commits between them change the documents, the run records and one fault case of the view checks.
+Release 1.0 is commit 80d1168. Its flow and constraints are those of the closing run of commit c8e2fde; the commits between them change the documents, the run records and one fault case of the view checks.
 
 Release run
 -----------

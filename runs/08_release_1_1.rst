@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit c04a5b7, tagged ``v1.1``. Its flow and constraints are those of the closing run of commit a1ee5b9; the commit between them changes the documents, the run records, ``runs/signoff.csv`` and ``signoff/pending``, which it leaves empty. Release 1.0 (commit 80d1168, ``v1.0``) stays buildable from its own checkout.
+Release 1.1 is commit c04a5b7. Its flow and constraints are those of the closing run of commit a1ee5b9; the commit between them changes the documents, the run records, ``runs/signoff.csv`` and ``signoff/pending``, which it leaves empty. Release 1.0 (commit 80d1168) stays buildable from its own checkout.
 
 Release run
 -----------

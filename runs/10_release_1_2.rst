@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 349c54c, tagged ``v1.2``. Its flow and constraints are those of the closing run of commit 2a2d80c (run record "Hold and scan recovery"). The commit between them changes the documents, the run records, ``runs/signoff.csv`` and the layout pictures. The RTL, the constraints, the port budgets, the outline and the testbench are those of release 1.1.
+Release 1.2 is commit 349c54c. Its flow and constraints are those of the closing run of commit 2a2d80c (run record "Hold and scan recovery"). The commit between them changes the documents, the run records, ``runs/signoff.csv`` and the layout pictures. The RTL, the constraints, the port budgets, the outline and the testbench are those of release 1.1.
 
 Release run
 -----------
@@ -85,4 +85,4 @@ Release bars
 Releases 1.0 and 1.1
 --------------------
 
-Releases 1.0 (commit 80d1168, ``v1.0``) and 1.1 (commit c04a5b7, ``v1.1``) stay buildable from their own checkouts: their testbench files and limits are byte for byte the locked ones that the ``lock`` check compares, and this release changed no file outside the repository. Neither was rebuilt here.
+Releases 1.0 (commit 80d1168) and 1.1 (commit c04a5b7) stay buildable from their own checkouts: their testbench files and limits are byte for byte the locked ones that the ``lock`` check compares, and this release changed no file outside the repository. Neither was rebuilt here.

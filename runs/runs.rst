@@ -115,7 +115,7 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 router violations, DRC pass
      - 8,633 um2 routed, 51.6%; 3,554 hold cells
    * - :doc:`06_release_1_0`
-     - 80d1168 (v1.0)
+     - 80d1168 (release 1.0)
      - whole sign-off from a clean clone and an empty build folder, with the hand-off views
      - +33.4 / +33.4 / +33.4
      - 0
@@ -142,7 +142,7 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 router violations, DRC pass
      - 8,806 um2 routed, 52.1%; 4,823 hold cells
    * - :doc:`08_release_1_1`
-     - c04a5b7 (v1.1)
+     - c04a5b7 (release 1.1)
      - whole sign-off from a clean clone and an empty build folder, with the hand-off views, and the release bars
      - +36.1 / +36.1 / +36.1
      - 0
@@ -169,7 +169,7 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 router violations, DRC pass
      - 8,630 um2 routed, 51.6%; 1,456 hold cells
    * - :doc:`10_release_1_2`
-     - 349c54c (v1.2)
+     - 349c54c (release 1.2)
      - whole sign-off from a clean clone and an empty build folder, with the hand-off views, and the release bars
      - +46.0 / +46.0 / +46.0
      - 0

@@ -9,14 +9,14 @@ MODE=${1:-release}
 case "$MODE" in
   release)
     CONFIG=signoff/inter_pred.toml
-    LAYOUT=build/layout
+    CHECKED=build/layout
     OUT=build/signoff_checks
     export VIEWS=build/views_1_2 TESTS=tests
     export BIST_DIR=build/bist/final RESET_DIR=build/reset SHIFT_DIR=build/scan/final
     ;;
   eco)
     CONFIG=signoff/inter_pred_eco.toml
-    LAYOUT=build/eco/layout
+    CHECKED=build/eco/layout
     OUT=build/eco/signoff_checks
     export VIEWS=build/views TESTS=build/eco/source/tests
     export BIST_DIR=build/eco/bist RESET_DIR=build/eco/reset SHIFT_DIR=build/eco/scan
@@ -26,12 +26,13 @@ case "$MODE" in
     exit 2
     ;;
 esac
-export VIEW_LAYOUT=$LAYOUT CLOCK_LAYOUT=$LAYOUT
+# Make keeps building release 1.2 in build/layout, and reads the checked layout from these
+export VIEW_LAYOUT=$CHECKED CLOCK_LAYOUT=$CHECKED
 mkdir -p $OUT
 passed=0
 failed=0
 failures=()
-echo "Checking the layout in $LAYOUT with $CONFIG"
+echo "Checking the layout in $CHECKED with $CONFIG"
 
 # Record one check's verdict
 verdict() {
@@ -52,31 +53,33 @@ check() {
   local name=$1
   shift
   echo "Running $name"
-  echo "Layout $LAYOUT" > "$OUT/$name.log"
+  echo "Layout $CHECKED" > "$OUT/$name.log"
   "$@" >> "$OUT/$name.log" 2>&1
   verdict "$name" $?
 }
 
 # See the SLVT share of the routed netlist within its bound
-check slvt python3 scripts/slvt_share.py $LAYOUT/final.v
+check slvt python3 scripts/slvt_share.py $CHECKED/final.v
 
 # Hold the routed layout to the floorplan and scan targets
-check floorplan_routed make check-floorplan-layout CHECKED_DEF=$LAYOUT/final.def CHECKED_STAGE=routed
+check floorplan_routed make check-floorplan-layout CHECKED_DEF=$CHECKED/final.def CHECKED_STAGE=routed
 
 # Hold the layout after the clock tree to the outline's utilization, and see the check fail on a bad copy
 # The ECO builds no tree of its own, so its routed layout is held to the same band.
 if [ "$MODE" = eco ]; then
-  check floorplan_cts make check-floorplan-layout CHECKED_DEF=$LAYOUT/final.def CHECKED_STAGE=cts
+  check floorplan_cts make check-floorplan-layout CHECKED_DEF=$CHECKED/final.def CHECKED_STAGE=cts
 else
-  check floorplan_cts make check-floorplan-layout CHECKED_DEF=$LAYOUT/cts.def CHECKED_STAGE=cts
+  check floorplan_cts make check-floorplan-layout CHECKED_DEF=$CHECKED/cts.def CHECKED_STAGE=cts
   check floorplan_cts_fault make check-floorplan-cts-fault
 fi
 
 # See the committed bump points match the floorplan
-check bumps bash -c "python3 scripts/bumps.py $LAYOUT/floorplan.def $OUT/bumps.toml && cmp $OUT/bumps.toml signoff/bumps.toml"
+# The title line names the DEF that the points came from, so it is left out of the comparison.
+check bumps bash -c "python3 scripts/bumps.py $CHECKED/floorplan.def $OUT/bumps.toml && \
+  diff <(grep -v '^# Generated' $OUT/bumps.toml) <(grep -v '^# Generated' signoff/bumps.toml)"
 
 # See no global-route overflow on the whole die, and the check fail on a route that overflows
-check congestion python3 scripts/check_congestion.py $LAYOUT/congestion.rpt $LAYOUT/final.def
+check congestion python3 scripts/check_congestion.py $CHECKED/congestion.rpt $CHECKED/final.def
 if [ "$MODE" = release ]; then
   check congestion_fault make check-congestion-fault
 fi
@@ -88,9 +91,9 @@ check clock_fault make clock-report-fault
 
 # Shift through every chain, run the March test through the TAP, and check the outputs after reset,
 # all on the routed netlist, whose chains the tree stage ordered again
-check shift make shift-sim SHIFT_NETLIST=$LAYOUT/final.v SHIFT_RECORD=$LAYOUT/cts_chains.tsv
-check bist make bist-sim BIST_NETLIST=$LAYOUT/final.v
-check reset make reset-sim RESET_NETLIST=$LAYOUT/final.v
+check shift make shift-sim SHIFT_NETLIST=$CHECKED/final.v SHIFT_RECORD=$CHECKED/cts_chains.tsv
+check bist make bist-sim BIST_NETLIST=$CHECKED/final.v
+check reset make reset-sim RESET_NETLIST=$CHECKED/final.v
 if [ "$MODE" = eco ]; then
   check reset_fault make eco-reset-fault
 fi
@@ -117,5 +120,5 @@ echo
 if [ "$failed" -ne 0 ]; then
   echo "Failed: ${failures[*]}"
 fi
-echo "$LAYOUT: $passed passed, $failed failed"
+echo "$CHECKED: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
