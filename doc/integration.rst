@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The decoder chip carries six copies of ``inter_pred``. Each copy is a flat hard block of 236.52 x 157.68 um (core 230.04 x 153.36 um, 1.5:1) with its own twelve SRAM macros, three clocks, scan chains, memory BIST, TAP and power grid up to M9. The outline was fixed at RTL freeze and will not change. Pin positions, timing, power and drop figures below come from the routed layout of the release, and each figure names the run it comes from (see `Sources of the figures`_). Figures that rest on the fakeram macros' typical-only timing and power views are marked as estimates.
+The decoder chip carries six copies of ``inter_pred``. Each copy is a flat hard block of 236.52 x 157.68 um (core 230.04 x 153.36 um, 1.5:1) with its own twelve SRAM macros, three clocks, scan chains, memory BIST, TAP and power grid up to M9. The outline was fixed at RTL freeze and will not change. Pin positions, timing, power and drop figures below come from the routed layout of the release, and each figure names the run it comes from (see `Sources of the figures`_). Figures that rest on the fakeram macros' typical-only timing and power views are marked as estimates. The figures named from commit 2a2d80c are release 1.2's. The closing run of release 1.3 (commit 152f872) gave the same figures on the ECO layout except hold at FF, +7.4 ps in place of +7.0 ps, and 53,286 placed cells in place of 53,285.
 
 The ports and registers are specified in :doc:`interface`, and the floorplan and clocking in :doc:`specification`.
 
@@ -426,7 +426,7 @@ The shift simulation of the routed netlist passes through all 16 chains (closing
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views into ``build/views`` from the routed database. It reads the layout as it lies and never rebuilds it.
+``make views`` writes the hand-off views into ``build/views`` from the ECO's routed database (``build/eco/layout``), which is the layout of release 1.3. It reads the layout as it lies and never rebuilds it. The LEF pins and the SCANDEF are those of release 1.2, which ``make check-eco-views`` compares. You can write release 1.2's views with ``make views VIEW_LAYOUT=build/layout VIEWS=build/views_1_2``.
 
 .. list-table::
    :header-rows: 1

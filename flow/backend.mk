@@ -191,8 +191,8 @@ check-congestion-fault: $(LAYOUT)/cts.odb $(LAYOUT)/final.def
 signoff: $(LAYOUT)/final.gds $(LAYOUT)/congestion.rpt eco eco-source
 	@echo "Sign-off of both layouts, logs in build/signoff_release.log and build/signoff_eco.log"
 	@bash scripts/signoff.sh release > build/signoff_release.log 2>&1 & release=$$!; \
-	  bash scripts/signoff.sh eco > build/signoff_eco.log 2>&1; eco=$$?; \
-	  wait $$release; release=$$?; \
+	  eco=0; bash scripts/signoff.sh eco > build/signoff_eco.log 2>&1 || eco=$$?; \
+	  wait $$release && release=0 || release=$$?; \
 	  grep -hE '^(Checking|PASS|FAIL|SIGNOFF)|passed,' build/signoff_release.log build/signoff_eco.log; \
 	  compare=0; \
 	  for target in check-eco-views check-eco-views-fault check-eco-count eco-tap-sim eco-bench-unpatched; do \

@@ -160,3 +160,21 @@ eco-bench-unpatched: $(ECO_SOURCE)/design.json
 	@$(call ECO_BENCH,$(ECO_RTL_FILES)) > $(ECO_DIR)/bench/patched.log 2>&1 || { tail -5 $(ECO_DIR)/bench/patched.log; exit 1; }
 	@grep -qx 'BENCH PASS' $(ECO_DIR)/bench/patched.log
 	@echo "The stopped-clock BIST request fails on the frozen RTL and passes on the patched RTL"
+
+# Draw the ECO layout, whole and around the added cells
+.PHONY: eco-pictures
+eco-pictures: $(ECO_LAYOUT)/final.def
+	LAYOUT=$(ECO_LAYOUT) PICTURE=layout PICTURE_INPUT=final QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 4 -exit flow/picture_routed.tcl > $(ECO_LAYOUT)/picture_final.log 2>&1
+	ECO_PICTURE_LAYOUT=$(ECO_LAYOUT) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 4 -exit flow/picture_eco.tcl > $(ECO_LAYOUT)/picture_eco.log 2>&1
+	@grep '^ECO cells in' $(ECO_LAYOUT)/picture_eco.log
+	@ls -la $(ECO_LAYOUT)/final.png $(ECO_LAYOUT)/eco.png
+
+# Prove the ECO's routed netlist equal to the patched RTL
+# The hints of release 1.2's synthesis serve, because the layout keeps that netlist's structure outside the patch.
+.PHONY: eco-equiv
+eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
+eco-equiv: EQ_DIR = $(ECO_DIR)/equiv
+eco-equiv: $(ECO_LAYOUT)/final.v $(ECO_SOURCE)/design.json
+	$(call equivalence,routed,$(ECO_LAYOUT)/final.v)

@@ -177,3 +177,21 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 on the whole die
      - 0 router violations, DRC pass
      - 8,630 um2 routed, 51.6%; 1,456 hold cells
+   * - :doc:`11_eco_tap_update`
+     - 152f872, ECO layout
+     - ECO on release 1.2's routed database, whole sign-off of both layouts in a clean clone
+     - +46.0 / +46.0 / +46.0
+     - 0
+     - +7.4 (FF, every mode)
+     - 0 on the whole die
+     - 0 router violations, DRC pass; equiv open (435 registers undecided)
+     - 8,630 um2 routed, 51.6%; 7 cells added, 6 removed, none moved
+   * - :doc:`12_release_1_3`
+     - 152f872 (release 1.3), release 1.2's layout
+     - the same run, release 1.2's layout rebuilt byte for byte
+     - +46.0 / +46.0 / +46.0
+     - 0
+     - +7.0 (FF, every mode)
+     - 0 on the whole die
+     - 0 router violations, DRC pass
+     - 8,630 um2 routed, 51.6%; 1,456 hold cells

@@ -16,3 +16,21 @@ inter_pred,setup_slack_ns,0.046004
 inter_pred,synth_cells,46949
 inter_pred,timed_endpoints,115739
 inter_pred,wire_length_um,494991
+inter_pred_eco,bench_columns,4
+inter_pred_eco,bench_cu_cycles,671
+inter_pred_eco,bench_stream_cycles,1409
+inter_pred_eco,cell_area_um2,8629.92
+inter_pred_eco,core_area_um2,35278.9
+inter_pred_eco,cu_cycles_times_columns,2684
+inter_pred_eco,die_area_um2,37294.5
+inter_pred_eco,excepted_endpoints,1224
+inter_pred_eco,exceptions,23
+inter_pred_eco,hold_slack_ns,0.007431
+inter_pred_eco,max_delays_ns,0.909
+inter_pred_eco,multicycles,3
+inter_pred_eco,period_ns,0.909
+inter_pred_eco,power_mw,79.8312
+inter_pred_eco,setup_slack_ns,0.046004
+inter_pred_eco,synth_cells,46605
+inter_pred_eco,timed_endpoints,115739
+inter_pred_eco,wire_length_um,495023
