@@ -23,23 +23,25 @@ MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(AS
 # Synthesis
 # A netlist is made again when the content of its sources, script, constraints or column count
 # changes, whatever the dates. $(call synthesis,FOLDER,RTL FILES) writes FOLDER/inter_pred.v, so
-# that a patched copy of the RTL goes through the same rule.
+# that a patched copy of the RTL goes through the same rule. Each run also writes FOLDER/choices.txt,
+# how its operators were built and which polarity its registers took; a third argument names such a
+# file, and the netlist is then built like that earlier one.
 SYNTH_DIR ?= build/synth
 SYNTH_SDC = $(filter-out constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc, \
   $(wildcard constraints/*.sdc))
 
 define synthesis
-$(1)/synth.sum: tools/synth.tcl $(2) $(SYNTH_SDC) design.json FORCE
+$(1)/synth.sum: tools/synth.tcl $(2) $(SYNTH_SDC) design.json $(3) FORCE
 	@mkdir -p $$(@D)
-	@new=$$@.$$$$$$$$; { sha256sum tools/synth.tcl $(2) $(SYNTH_SDC) design.json; echo COLUMNS=$(COLUMNS); } > $$$$new; \
+	@new=$$@.$$$$$$$$; { sha256sum tools/synth.tcl $(2) $(SYNTH_SDC) design.json $(3); echo COLUMNS=$(COLUMNS); } > $$$$new; \
 	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
-$(1)/inter_pred.v: $(1)/synth.sum
+$(1)/inter_pred.v $(1)/choices.txt &: $(1)/synth.sum
 	@echo "Synthesis of $(firstword $(dir $(filter %tap_controller.sv,$(2))))*.sv at COLUMNS=$(COLUMNS), log in $(1)/synth.log"
 	@rm -rf $(1)/stages
-	@$(SYNTH_CMD) tools/synth.tcl $(COLUMNS) $(1) $(2) > $(1)/synth.log 2>&1 \
+	@$(SYNTH_CMD) tools/synth.tcl $(COLUMNS) $(1) $(or $(3),none) $(2) > $(1)/synth.log 2>&1 \
 	  || { tail -30 $(1)/synth.log; exit 1; }
-	@grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
+	@grep -E 'FLOW-040|FLOW-063|PROOF-001' $(1)/synth.log
 	@cat $(1)/results.txt
 endef
 $(eval $(call synthesis,$(SYNTH_DIR),$(RTL_FILES)))

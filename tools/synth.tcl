@@ -1,7 +1,8 @@
 # Synthesis of inter_pred
 
-lassign $argv columns out_dir
-set sources [lrange $argv 2 end]
+# The third word names the choices of an earlier synthesis to build like, or is "none"
+lassign $argv columns out_dir like
+set sources [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram_256x64 fakeram7_64x256 fakeram7_128x64}
 puts "synth: COLUMNS=$columns, [llength $sources] sources, results in $out_dir"
@@ -52,7 +53,14 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -stages $out_dir/stages
+# A patched copy is built like the synthesis that its layout came from, so that its operators and
+# register polarities keep that netlist's structure, and the layout can be proved against the new netlist
+if {$like eq "none"} {
+  synthesize -stages $out_dir/stages
+} else {
+  puts "synth: built like $like"
+  synthesize -stages $out_dir/stages -like $like
+}
 
 # Write the netlist and reports
 write_netlist $out_dir/inter_pred.v
@@ -61,4 +69,5 @@ report_cell_usage -flat > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_self_check > $out_dir/self_check.txt
+report_choices > $out_dir/choices.txt
 puts "synth: netlist $out_dir/inter_pred.v"
