@@ -54,6 +54,8 @@ FORCE:
 # off, and the scan outputs, which the RTL ties low, are compared in neither.
 PLACED_NETLIST ?= build/layout/place.v
 EQ_DIR ?= $(SYNTH_DIR)/equiv
+# The stages of the synthesis that built the netlist guide the proof
+EQ_STAGES ?= $(SYNTH_DIR)/stages
 
 define equivalence
 	@echo "Equivalence of $(2) with the RTL, log in $(EQ_DIR)/$(1)/run.log"
@@ -65,7 +67,7 @@ define equivalence
 	  --findings $(EQ_DIR)/$(1)/in/ref.found -o $(EQ_DIR)/$(1)/in/ref.v $(RTL_FILES) \
 	  > $(EQ_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/$(1)/ref.log; exit 1; }
 	@python3 tools/eqcheck/drop_ports.py $(2) $(EQ_DIR)/$(1)/in/net.v scan_out
-	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/$(1)/in/stages
+	@cp -r $(EQ_STAGES) $(EQ_DIR)/$(1)/in/stages
 	@{ cat tools/eqcheck/job.yaml; echo "liberty_files: [$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)]" | sed 's/,]/]/'; } \
 	  > $(EQ_DIR)/$(1)/job.yaml
 	@echo "Proof of the netlist"
