@@ -41,9 +41,12 @@ $(ECO_SOURCE)/design.json $(ECO_RTL_FILES) &: $(ECO_DIR)/source.sum
 	  design["bench"]["files"] = [folder + "/" + name for name in design["bench"]["files"]]; \
 	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO_SOURCE)
 
-# Synthesize the patched RTL with the same rule as the frozen one
+# Synthesize the patched RTL with the same rule as the frozen one, built like release 1.2's netlist
+# Without the choices of release 1.2's synthesis, the small change of the TAP drew the whole datapath
+# anew (46,617 cells against 46,961), and the sign-off's equivalence check could not prove the layout,
+# which keeps release 1.2's structure, against the new netlist.
 eco-synth: $(ECO_NETLIST)
-$(eval $(call synthesis,$(ECO_DIR)/synth,$(ECO_RTL_FILES)))
+$(eval $(call synthesis,$(ECO_DIR)/synth,$(ECO_RTL_FILES),$(SYNTH_DIR)/choices.txt))
 
 # Find the changed registers and copy their fan-in cones
 # Registers outside the TAP must keep their function, or the patch is refused.
@@ -172,9 +175,11 @@ eco-pictures: $(ECO_LAYOUT)/final.def
 	@ls -la $(ECO_LAYOUT)/final.png $(ECO_LAYOUT)/eco.png
 
 # Prove the ECO's routed netlist equal to the patched RTL
-# The hints of release 1.2's synthesis serve, because the layout keeps that netlist's structure outside the patch.
+# The hints are the stages of the patched RTL's synthesis, which was built like release 1.2's, so that
+# they fit the layout's structure outside the patch.
 .PHONY: eco-equiv
 eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
 eco-equiv: EQ_DIR = $(ECO_DIR)/equiv
+eco-equiv: EQ_STAGES = $(ECO_DIR)/synth/stages
 eco-equiv: $(ECO_LAYOUT)/final.v $(ECO_SOURCE)/design.json
 	$(call equivalence,routed,$(ECO_LAYOUT)/final.v)
