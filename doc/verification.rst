@@ -176,7 +176,7 @@ The project's own scripts cover the targets that sign-off does not measure, and 
      - the Liberty views time every port within 3 ps of flat timing of the routed netlist with its parasitics, in every mode at SS and FF; the LEF's pins match the DEF's and its supply pins lie on the M9 straps; the SCANDEF's chains are those that a shift of the routed netlist passes through
      - views written from the routed layout in ``make signoff``
    * - Skew at the port registers
-     - every register behind a port's logic is clocked within 30 ps of its clock's mean arrival, with the insertion delay, the macros' lead and the clock pins' slew reported, at SS and at FF
+     - every register behind a port's logic is clocked within 30 ps of its clock's mean arrival, with the insertion delay, the macros' lead and the clock pins' slew reported, at SS and at FF; a register that the falling edge clocks counts from that edge (since the ECO's second round: before it, such registers were left out, which hid the ECO's 17 update flops)
      - routed layout with extracted parasitics
    * - Bump points
      - the committed drop-analysis feed points are those of the frozen floorplan
@@ -250,6 +250,8 @@ These expectations move with the update edge and were changed in the patch:
 The TAP's own testbench, ``eco/tap_tb.sv``, runs ``tap_controller`` alone and looks inside it, which the sign-off testbench may not. It stops ``tck`` after the falling edge in Update-IR and checks that the new instruction is in effect, stops it in Update-DR and checks ``RUN`` and the mask, and releases ``trst_n`` at a falling edge of ``tck`` and a few picoseconds either side, asserting at each falling edge that the 17 flops keep their cleared values until the next update. That assertion is the reason behind the multicycle path from ``trst_n`` to their clear pins. ``make eco-tap-sim`` runs it on the patched RTL and sees it fail on the frozen RTL. The gate-level reset check adds the same case on the netlists, with the 17 flops found by name, and ``make eco-reset-fault`` sees it fail on a copy whose ``RUN`` flop loads 1.
 
 Every check of the project that judges a layout also runs on the ECO layout (``scripts/signoff.sh eco``), and each log begins with the layout that it read. ``make check-eco-views`` compares the ECO's LEF pins and SCANDEF with release 1.2's and ``make check-eco-views-fault`` sees the comparison fail on a LEF with one pin moved. ``make check-eco-count`` holds the sign-off goal ``cells_added`` to the patch's cell count.
+
+The patched RTL is synthesized like release 1.2's netlist, from the record of that synthesis's choices (``tools/README.rst``), so that the new netlist keeps release 1.2's datapath structure and the sign-off's ``equiv`` check proves the ECO layout against it register by register. Drawn anew, the same RTL gave a netlist of another structure, and the check left 435 datapath registers undecided. The flow's own equivalence checker (``make eco-equiv``) does not prove the ECO's routed netlist against the patched RTL within its 600 s budget: it ends inconclusive, with most registers of the reference unpaired at the scan flops. It is kept and listed as a miss; the sign-off's ``rtl`` and ``equiv`` checks are the proof of the ECO layout.
 
 Mutant survivors
 ----------------

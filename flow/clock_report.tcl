@@ -19,15 +19,30 @@ if {[file exists $layout/$stage.spef]} {
 }
 puts "Clock arrivals at the $corner corner after $stage, $source"
 
-# Collect a clock's register clock pins
-proc register_pins {clock} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    if {![string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
-      lappend pins $pin
+# Collect a clock's register clock pins with their arrival after the edge that clocks them
+# A register that the falling edge clocks counts from that edge, half a period after the rise. At its
+# pin that edge is the later of the two transitions, and the rising edge the earlier, whichever cell
+# edge and inversions lie between.
+proc register_arrivals {clock} {
+  set arrivals {}
+  set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+  foreach edge {rise fall} {
+    foreach pin [all_registers -clock $clock -${edge}_clock $clock -edge_triggered -clock_pins] {
+      set inst [get_property $pin instance]
+      if {[string match fakeram* [get_property $inst ref_name]]} {
+        continue
+      }
+      set rise [get_property $pin arrival_max_rise]
+      set fall [get_property $pin arrival_max_fall]
+      if {$edge eq "rise"} {
+        set arrival [expr {min($rise, $fall)}]
+      } else {
+        set arrival [expr {max($rise, $fall) - $half}]
+      }
+      dict set arrivals [string map {\\ {}} [get_full_name $inst]] $arrival
     }
   }
-  return $pins
+  return $arrivals
 }
 
 # Name every register
@@ -90,11 +105,7 @@ puts "[llength $port_registers] registers stand behind the ports' logic"
 # Compare each clock's port registers with its mean arrival
 set failures 0
 foreach clock {clk pclk tck} {
-  set arrivals {}
-  foreach pin [register_pins $clock] {
-    dict set arrivals [string map {\\ {}} [get_full_name [get_property $pin instance]]] \
-      [get_property $pin arrival_max_rise]
-  }
+  set arrivals [register_arrivals $clock]
   set values [dict values $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set sorted [lsort -real $values]
