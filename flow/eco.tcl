@@ -110,6 +110,23 @@ foreach instance $added {
   if {$clock_sinks > 0} {
     $instance swapMaster [[ord::get_db] findMaster $::env(ECO_CLOCK_INVERTER)]
     puts "ECO: [$instance getName] drives $clock_sinks clock pins as $::env(ECO_CLOCK_INVERTER)"
+    # Take the inverter's input one level up the tree, ahead of the leaf buffer
+    # At SS the tree's buffers pass the falling edge some 25 ps after the rising one and the inverter
+    # adds 20 ps, so from the leaf the 17 flops stood 42 ps after tck's mean arrival, over the 30 ps
+    # bound of the port registers. Skipping the leaf buffer brings them to about +20 ps.
+    set input [$instance findITerm A]
+    set leaf_net [$input getNet]
+    set leaf_buffer {}
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_buffer [$iterm getInst]
+      }
+    }
+    set upper_net [[$leaf_buffer findITerm A] getNet]
+    $input disconnect
+    $input connect $upper_net
+    lappend touched [$leaf_net getName] [$upper_net getName]
+    puts "ECO: [$instance getName] takes tck from [$upper_net getName], ahead of [$leaf_buffer getName]"
   }
 }
 
