@@ -112,7 +112,7 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
    * - E3. The ECO stage was to run synthesis itself
      - A layout script outside ``tools/`` holds OpenROAD commands only, so a ``flow/eco.tcl`` that synthesized the patched RTL would carry the synthesis tool's commands outside ``tools/``.
      - low
-     - ``make eco-synth`` synthesizes the patched copy with the synthesis rule in ``tools/``. ``scripts/eco_cones.py`` compares that netlist with release 1.2's routed netlist and writes the cones of the changed registers as a patch, and ``flow/eco.tcl``, which holds OpenROAD commands only, applies it to release 1.2's routed database, places, routes and writes the ECO layout.
+     - ``make eco-synth`` synthesizes the patched copy with the synthesis rule in ``tools/``, built like release 1.2's netlist from the record of its choices. ``scripts/eco_cones.py`` compares that netlist with release 1.2's routed netlist and writes the cones of the changed registers as a patch, and ``flow/eco.tcl``, which holds OpenROAD commands only, applies it to release 1.2's routed database, places, routes and writes the ECO layout.
      - reading ``flow/`` and ``tools/`` at release 1.3
      - read at 152f872
 

@@ -52,7 +52,7 @@ A reset of one domain alone leaves the other domains running, and no port accept
 
 The TAP updates at the falling edge of ``tck``, as IEEE 1149.1 gives it. The instruction register (4 flops) loads the shifted instruction at the falling edge in Update-IR. ``RUN`` and the mask of ``BIST_CTRL`` (13 flops) load from the data shift register at the falling edge in Update-DR while ``BIST_CTRL`` is selected. At the falling edge in Test-Logic-Reset the instruction register loads ``IDCODE`` and ``RUN`` and the mask are cleared. This is release 1.3, an ECO of release 1.2's routed layout. Release 1.2 makes the same updates half a period later, at the next rising edge. ``IDCODE`` marks the revision with its version field, 2 on release 1.3 (0x20A7_0001) and 1 on release 1.2 (0x10A7_0001).
 
-On release 1.3 these 17 flops are clocked by one clock inverter below the TAP's leaf of the ``tck`` tree. Paths between them and the TAP's rising-edge flops are half-cycle paths inside ``tck`` (10 ns in ``func``, ``capture`` and ``bist``, 5 ns in ``shift``) and carry no exception. ``trst_n`` keeps its input budget of half a ``tck`` period. Its release cannot be timed at the next falling edge for the 17 flops, because that check keeps only the inverter's delay less the port's own path, which is negative (design review E1). From ``trst_n`` to their clear pins the ECO's constraint file (``eco/tap_update.sdc``) therefore carries ``set_multicycle_path -setup 2`` and ``-hold 1``, so recovery is checked at the falling edge after next and removal at the falling edge before the release. A late release cannot change these flops. The state flops change only at a rising edge, so at the first falling edge after the release the state is still Test-Logic-Reset and the flops' inputs already equal their cleared values. ``tap_tdo`` is still launched at the rising edge, and the register map, the register lengths and the crossings into ``clk`` are those of release 1.2.
+On release 1.3 these 17 flops are clocked by one clock inverter below the TAP's leaf of the ``tck`` tree. From the ECO's third round on (not yet signed off as a whole), the inverter takes ``tck`` from the tree's first level, ahead of the leaf buffer, so that the 17 flops stay within the port registers' 30 ps bound (see `Clock structure`_). Paths between them and the TAP's rising-edge flops are half-cycle paths inside ``tck`` (10 ns in ``func``, ``capture`` and ``bist``, 5 ns in ``shift``) and carry no exception. ``trst_n`` keeps its input budget of half a ``tck`` period. Its release cannot be timed at the next falling edge for the 17 flops, because that check keeps only the inverter's delay less the port's own path, which is negative (design review E1). From ``trst_n`` to their clear pins the ECO's constraint file (``eco/tap_update.sdc``) therefore carries ``set_multicycle_path -setup 2`` and ``-hold 1``, so recovery is checked at the falling edge after next and removal at the falling edge before the release. A late release cannot change these flops. The state flops change only at a rising edge, so at the first falling edge after the release the state is still Test-Logic-Reset and the flops' inputs already equal their cleared values. ``tap_tdo`` is still launched at the rising edge, and the register map, the register lengths and the crossings into ``clk`` are those of release 1.2.
 
 The write-back stages have no reset, because their traffic belongs to the loop filter.
 
@@ -567,7 +567,7 @@ Clock structure
 
 ``clk`` enters at the south edge, and its root stands near the middle of that edge. The tree builder would give the macros a tree of their own. Instead the macros' clock pins are hung on the register tree about 50 ps ahead of their input registers at SS, which covers most of the hold at the macro inputs without delay cells (see `Hold at the macros`_). The registers at the ports are clocked within the tree's 30 ps skew bound of its mean arrival, because the port budgets count from it. The registers that an input port feeds through buffers alone (the write-back input stage) have leaves of their own, hung about 15 ps ahead of the mean at SS and no further ahead than 20 ps. An input's minimum delay of 0 ps counts from an early-derated register near the mean, while the port register's clock is late-derated, so at FF an input needs about 14 ps of delay for the derates alone, and the earlier clock gives back about 9 ps of that.
 
-``pclk`` and ``tck`` have small trees of their own in the south-west, beside the APB registers and the TAP. On release 1.3 one clock inverter below the TAP's leaf of the ``tck`` tree clocks the TAP's 17 update flops. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with their ``SE`` pin driven by ``scan_en``. Signals cross between the clocks only through ``sync_cell`` and ``reset_sync``, or as data that stays static while the other side reads it (the configuration, the BIST mask and the BIST results).
+``pclk`` and ``tck`` have small trees of their own in the south-west, beside the APB registers and the TAP. On release 1.3 one clock inverter below the TAP's leaf of the ``tck`` tree clocks the TAP's 17 update flops. The tree passes the falling edge about 25 ps after the rising one at SS and the inverter adds 20 ps, so from the leaf the 17 flops stand up to 42 ps after ``tck``'s mean arrival, over the 30 ps bound that the port budgets rest on (``trst_n`` reaches them). From the ECO's third round on, the inverter takes ``tck`` from the first level of the tree, which puts them at about +20 ps. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with their ``SE`` pin driven by ``scan_en``. Signals cross between the clocks only through ``sync_cell`` and ``reset_sync``, or as data that stays static while the other side reads it (the configuration, the BIST mask and the BIST results).
 
 Test
 ----
@@ -581,4 +581,4 @@ Sign-off
 
 ``inter_pred`` is one level, configured in ``signoff/inter_pred.toml``, which includes the locked ``signoff/inter_pred.limits.toml``. That file gives the clocks by mode, the port budgets by interface and mode, the drop limit, the macro powers, the top signal layer, the cell ceiling and the throughput goal (``bench_cu_cycles * bench_columns`` at most 3200). The block is flat, and there is no hierarchy to time flat. The project's own scripts measure utilization, the outline, the SLVT share, the scan chains, the clock skew and the gate-level shift and BIST simulations. :doc:`verification` lists them.
 
-Release 1.3 is built by an ECO on release 1.2's routed database, which stays frozen. The ECO copies the fan-in cones of the changed registers from the resynthesized netlist, removes the gates left dead, places the new cells with every other cell fixed and reroutes only the touched nets. It adds seven cells, six gates for bits 28 and 29 of ``IDCODE`` in the data register's capture and the clock inverter. The ECO layout has its own configuration, ``signoff/inter_pred_eco.toml``, which includes the locked ``signoff/inter_pred_eco.limits.toml`` with the same limits. Its ``[frozen]`` table starts from release 1.2's routed database and keeps the ports, pins, pin order, outline, placement and clock tree. Its exceptions are only what those items report as changed (the removed gates, the added clock inverter and the 17 flops' sinks in the clock tree), each with its reason (design review E2).
+Release 1.3 is built by an ECO on release 1.2's routed database, which stays frozen. The ECO copies the fan-in cones of the changed registers from the resynthesized netlist, which is built like release 1.2's netlist from the record of that synthesis's choices, removes the gates left dead, places the new cells with every other cell fixed and reroutes only the touched nets. It adds seven cells, six gates for bits 28 and 29 of ``IDCODE`` in the data register's capture and the clock inverter. The ECO layout has its own configuration, ``signoff/inter_pred_eco.toml``, which includes the locked ``signoff/inter_pred_eco.limits.toml`` with the same limits. Its ``[frozen]`` table starts from release 1.2's routed database and keeps the ports, pins, pin order, outline, placement and clock tree. Its exceptions are only what those items report as changed (the removed gates, the added clock inverter and the 17 flops' sinks in the clock tree), each with its reason (design review E2).

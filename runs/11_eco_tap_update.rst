@@ -1,7 +1,7 @@
 ECO 1: TAP update at the falling edge
 =====================================
 
-Release 1.2 (commit 349c54c) loads the TAP's instruction register and ``BIST_CTRL`` at the rising edge of ``tck`` that leaves Update-IR or Update-DR. This ECO moves the 17 flops to the falling edge inside those states, as IEEE 1149.1 gives it, and sets the version field of ``IDCODE`` to 2 (0x20A7_0001). It is made on release 1.2's routed database, which ``make`` still rebuilds byte for byte, and ends in the closing run of commit 152f872.
+Release 1.2 (commit 349c54c) loads the TAP's instruction register and ``BIST_CTRL`` at the rising edge of ``tck`` that leaves Update-IR or Update-DR. This ECO moves the 17 flops to the falling edge inside those states, as IEEE 1149.1 gives it, and sets the version field of ``IDCODE`` to 2 (0x20A7_0001). It is made on release 1.2's routed database, which ``make`` still rebuilds byte for byte, and ends in the closing run of commit 152f872. The one check that this record leaves open, ``equiv``, is closed in run record "ECO 1, second round: the patched RTL synthesized like release 1.2", which synthesizes the patched RTL like release 1.2's netlist.
 
 The patch and its cones
 -----------------------

@@ -1,7 +1,9 @@
-Release 1.3
-===========
+Release 1.3, first closing run (not signed off)
+===============================================
 
-Release 1.3 is commit 152f872. Its hand-off is the ECO layout of run record "ECO 1: TAP update at the falling edge", made on release 1.2's routed layout, which the same commit still rebuilds byte for byte. The commit after it adds the run records, ``runs/signoff.csv``, ``signoff/pending``, the layout pictures, ``make eco-pictures``, ``make eco-equiv`` and a fix to the recipe of ``make signoff`` that lets the comparisons run after a failing sign-off. None of these changes a built file. The RTL and the testbench are the locked ones, and the ECO's changes to both are patches in ``eco/``.
+This is the record of the first closing run of release 1.3, at commit 152f872, which was not signed off: the ECO layout's ``equiv`` check stayed open. The cause and its fix are in run record "ECO 1, second round: the patched RTL synthesized like release 1.2", and the second closing run, at commit 4c6648d, is in record "Release 1.3, second closing run (not signed off)". What follows is the record as it stood for commit 152f872.
+
+Commit 152f872's hand-off is the ECO layout of run record "ECO 1: TAP update at the falling edge", made on release 1.2's routed layout, which the same commit still rebuilds byte for byte. The commit after it adds the run records, ``runs/signoff.csv``, ``signoff/pending``, the layout pictures, ``make eco-pictures``, ``make eco-equiv`` and a fix to the recipe of ``make signoff`` that lets the comparisons run after a failing sign-off. None of these changes a built file. The RTL and the testbench are the locked ones, and the ECO's changes to both are patches in ``eco/``.
 
 Closing run
 -----------

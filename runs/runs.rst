@@ -179,7 +179,7 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 8,630 um2 routed, 51.6%; 1,456 hold cells
    * - :doc:`11_eco_tap_update`
      - 152f872, ECO layout
-     - ECO on release 1.2's routed database, whole sign-off of both layouts in a clean clone
+     - ECO on release 1.2's routed database, whole sign-off of both layouts in a clean clone (first closing run, not signed off)
      - +46.0 / +46.0 / +46.0
      - 0
      - +7.4 (FF, every mode)
@@ -187,7 +187,7 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 router violations, DRC pass; equiv open (435 registers undecided)
      - 8,630 um2 routed, 51.6%; 7 cells added, 6 removed, none moved
    * - :doc:`12_release_1_3`
-     - 152f872 (release 1.3), release 1.2's layout
+     - 152f872, release 1.2's layout
      - the same run, release 1.2's layout rebuilt byte for byte
      - +46.0 / +46.0 / +46.0
      - 0
@@ -195,3 +195,21 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 on the whole die
      - 0 router violations, DRC pass
      - 8,630 um2 routed, 51.6%; 1,456 hold cells
+   * - :doc:`13_eco_like_synthesis`
+     - 4c6648d and 7648e1f, ECO layout, working build folder
+     - patched RTL synthesized like release 1.2, ECO rebuilt; sign-off ``equiv``, ``frozen`` and ``goals`` (partial); port-register skew report counting falling-edge registers, and the inverter taken one level up the tree (``frozen``, ``equiv``, ``slack``, ``clocks``, partial)
+     - +46.0 / +46.0 / +46.0
+     - 0
+     - +7.4 (FF, every mode)
+     - not judged
+     - 0 router violations
+     - 7 cells added, 6 removed, none moved; tck port registers +41.7 ps at SS, +19.8 ps with the inverter one level up
+   * - :doc:`14_release_1_3`
+     - 4c6648d
+     - one ``make signoff`` from an empty build folder in a clean clone, both layouts, with the hand-off views, and the release bars (second closing run, not signed off: the ECO's release run cut off by a machine stop; own skew report, as changed after it, fails the ECO layout)
+     - +46.0 / +46.0 / +46.0
+     - 0
+     - +7.4 (FF, every mode; release 1.2's layout +7.0)
+     - 0 on the whole die
+     - 0 router violations, DRC pass, SIGNOFF PASS on both layouts; release bars PASS for release 1.2's layout only
+     - 8,630 um2 routed, 51.6%; 7 cells added, 6 removed, none moved
