@@ -71,8 +71,38 @@ define equivalence
 	@{ cat tools/eqcheck/job.yaml; echo "liberty_files: [$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)]" | sed 's/,]/]/'; } \
 	  > $(EQ_DIR)/$(1)/job.yaml
 	@echo "Proof of the netlist"
-	@folder=$$(realpath $(EQ_DIR)/$(1)); cd $$folder && $(EQ_CMD) --config job.yaml > run.log 2>&1; \
-	  status=$$?; tail -5 $$folder/run.log; exit $$status
+	@folder=$$(realpath $(EQ_DIR)/$(1)); cd $$folder; \
+	  status=0; $(EQ_CMD) --config job.yaml > run.log 2>&1 || status=$$?; tail -5 $$folder/run.log; exit $$status
+endef
+
+# Equivalence of a netlist with another netlist
+# $(call netlist_equivalence,NAME,GOLDEN NETLIST,CANDIDATE NETLIST[,STATUS]) proves the candidate
+# equal to a netlist that a run of the macro above proves equal to the RTL, so that the two proofs
+# chain. STATUS is the exit status that the proof must end with: 0 (equal) by default, 1 (found
+# different) for a netlist that is wrong on purpose; 2 (no answer) never passes.
+# Both are gate netlists, so the job reads no word cells and takes no hints; the RTL's reference
+# is written only for its list of boxes, which are the macros, compared at their pins.
+define netlist_equivalence
+	@echo "Equivalence of $(3) with $(2), log in $(EQ_DIR)/$(1)/run.log"
+	@rm -rf $(EQ_DIR)/$(1)
+	@mkdir -p $(EQ_DIR)/$(1)/in
+	@$(SYNTH_CMD) ref --top inter_pred -G COLUMNS=$(COLUMNS) \
+	  $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/$(1)/in/ref.found -o $(EQ_DIR)/$(1)/in/ref.v $(RTL_FILES) \
+	  > $(EQ_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/$(1)/ref.log; exit 1; }
+	@python3 tools/eqcheck/drop_ports.py $(2) $(EQ_DIR)/$(1)/in/gold.v scan_out
+	@python3 tools/eqcheck/drop_ports.py $(3) $(EQ_DIR)/$(1)/in/net.v scan_out
+	@{ sed -e "s#\['in/ref.v', #['in/gold.v', #" -e '/^hints:/d' -e 's/^coarse_cells: true$$/coarse_cells: false/' \
+	  tools/eqcheck/job.yaml; \
+	  echo "liberty_files: [$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)]" | sed 's/,]/]/'; } \
+	  > $(EQ_DIR)/$(1)/job.yaml
+	@grep -q "'in/gold.v'" $(EQ_DIR)/$(1)/job.yaml && grep -q '^coarse_cells: false' $(EQ_DIR)/$(1)/job.yaml \
+	  || { echo "The job file of $(1) does not name the golden netlist"; exit 1; }
+	@echo "Proof of the netlist, which must end with status $(or $(4),0)"
+	@folder=$$(realpath $(EQ_DIR)/$(1)); cd $$folder; \
+	  status=0; $(EQ_CMD) --config job.yaml > run.log 2>&1 || status=$$?; tail -5 $$folder/run.log; \
+	  if [ $$status -ne $(or $(4),0) ]; then echo "The proof of $(1) ended with status $$status"; exit 1; fi; \
+	  echo "The proof of $(1) ended with status $$status, as it must"
 endef
 
 .PHONY: equiv-synth equiv-placed
