@@ -251,7 +251,7 @@ The TAP's own testbench, ``eco/tap_tb.sv``, runs ``tap_controller`` alone and lo
 
 Every check of the project that judges a layout also runs on the ECO layout (``scripts/signoff.sh eco``), and each log begins with the layout that it read. ``make check-eco-views`` compares the ECO's LEF pins and SCANDEF with release 1.2's and ``make check-eco-views-fault`` sees the comparison fail on a LEF with one pin moved. ``make check-eco-count`` holds the sign-off goal ``cells_added`` to the patch's cell count.
 
-The patched RTL is synthesized like release 1.2's netlist, from the record of that synthesis's choices (``tools/README.rst``), so that the new netlist keeps release 1.2's datapath structure and the sign-off's ``equiv`` check proves the ECO layout against it register by register. Drawn anew, the same RTL gave a netlist of another structure, and the check left 435 datapath registers undecided. The flow's own equivalence checker (``make eco-equiv``) does not prove the ECO's routed netlist against the patched RTL within its 600 s budget: it ends inconclusive, with most registers of the reference unpaired at the scan flops. It is kept and listed as a miss; the sign-off's ``rtl`` and ``equiv`` checks are the proof of the ECO layout.
+The patched RTL is synthesized like release 1.2's netlist, from the record of that synthesis's choices (``tools/README.rst``), so that the new netlist keeps release 1.2's datapath structure and the sign-off's ``equiv`` check proves the ECO layout against it register by register. Drawn anew, the same RTL gave a netlist of another structure, and the check left 435 datapath registers undecided. ``make eco-equiv`` proves the ECO's routed netlist equal to the patched RTL with the flow's own equivalence checker, in two proofs that chain: the patched RTL's synthesized netlist against the patched RTL, and the routed netlist against that synthesized netlist. It then sees the second proof find a copy of the routed netlist different whose patch OR2 (``eco_3``) is made an AND2, and fails if that copy is found equal or left undecided. A single proof from the patched RTL to the routed netlist ended undecided within its 600 s budget, because the routed netlist is release 1.2's outside the patch and no one synthesis's stages guide the proof through all of it (run record "Release 1.3"). ``make eco-equiv`` is not among the checks of ``make signoff``; it ran on a copy of release 1.3's closing build and passed there.
 
 Mutant survivors
 ----------------

@@ -175,11 +175,21 @@ eco-pictures: $(ECO_LAYOUT)/final.def
 	@ls -la $(ECO_LAYOUT)/final.png $(ECO_LAYOUT)/eco.png
 
 # Prove the ECO's routed netlist equal to the patched RTL
-# The hints are the stages of the patched RTL's synthesis, which was built like release 1.2's, so that
-# they fit the layout's structure outside the patch.
+# In two steps that chain: the patched RTL's synthesized netlist against the patched RTL, with the
+# stages of that synthesis as hints, and the routed netlist against the synthesized one. The routed
+# netlist is release 1.2's outside the patch, so no synthesis's stages fit it all, and a proof
+# straight from the RTL ended undecided. A routed netlist with the patch's OR2 made an AND2 must be
+# found different (status 1), so the second step is seen to fail on a bad input.
+ECO_EQUIV_FAULT := $(ECO_DIR)/equiv/fault.v
 .PHONY: eco-equiv
 eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
 eco-equiv: EQ_DIR = $(ECO_DIR)/equiv
 eco-equiv: EQ_STAGES = $(ECO_DIR)/synth/stages
-eco-equiv: $(ECO_LAYOUT)/final.v $(ECO_SOURCE)/design.json
-	$(call equivalence,routed,$(ECO_LAYOUT)/final.v)
+eco-equiv: $(ECO_LAYOUT)/final.v $(ECO_DIR)/synth/inter_pred.v $(ECO_SOURCE)/design.json
+	$(call equivalence,synth,$(ECO_DIR)/synth/inter_pred.v)
+	$(call netlist_equivalence,routed,$(ECO_DIR)/synth/inter_pred.v,$(ECO_LAYOUT)/final.v)
+	@mkdir -p $(dir $(ECO_EQUIV_FAULT))
+	sed 's/^ OR2x2_ASAP7_75t_R eco_3 / AND2x2_ASAP7_75t_R eco_3 /' $(ECO_LAYOUT)/final.v > $(ECO_EQUIV_FAULT)
+	@if cmp -s $(ECO_LAYOUT)/final.v $(ECO_EQUIV_FAULT); then echo "The fault was not made: no OR2 eco_3"; exit 1; fi
+	$(call netlist_equivalence,routed_fault,$(ECO_DIR)/synth/inter_pred.v,$(ECO_EQUIV_FAULT),1)
+	@echo "The ECO's routed netlist is proved equal to the patched RTL, and the fault is found"
