@@ -102,18 +102,18 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - high
      - The budget stays. The ECO's constraints (``eco/tap_update.sdc``) carry ``set_multicycle_path -setup 2`` and ``-hold 1`` from ``trst_n`` to the clear pins of the 17 flops, with the reason beside them. At the first falling edge after the release the state is still Test-Logic-Reset, so the flops' inputs equal their cleared values and a late release changes nothing.
      - sign-off ``slack`` and ``exceptions`` on the ECO layout (``signoff/inter_pred_eco.toml``), ``+test=reset_tap``, which releases ``trst_n`` at a falling edge of ``tck``, the TAP testbench ``eco/tap_tb.sv`` (``make eco-tap-sim``), which asserts the values of the 17 flops, and the reset simulation of the ECO's routed netlist
-     - sign-off slack, exceptions and frozen pass on the ECO layout at 152f872, bench and TAP and reset simulations pass
+     - sign-off slack, exceptions and frozen pass on the ECO layout at fae26f1 (release 1.3's closing run), bench and TAP and reset simulations pass there
    * - E2. The frozen table's exceptions named flops that nothing reports as changed
      - With the ports, pins, pin order, outline and placement kept, the 17 re-clocked flops neither move nor change cell, so no kept item reports them, and an ``except`` name that matches no change fails the ``frozen`` check. The added clock inverter was not listed at all.
      - medium
      - The clock tree is kept as well. The ``except`` list names only what the kept items report (the removed gates, the added clock inverter and the 17 flops' sinks in the clock tree), as the failure prints them, each with its reason.
      - sign-off ``frozen`` on ``signoff/inter_pred_eco.toml``
-     - frozen passes at 152f872
+     - frozen passes at fae26f1 (release 1.3's closing run)
    * - E3. The ECO stage was to run synthesis itself
      - A layout script outside ``tools/`` holds OpenROAD commands only, so a ``flow/eco.tcl`` that synthesized the patched RTL would carry the synthesis tool's commands outside ``tools/``.
      - low
      - ``make eco-synth`` synthesizes the patched copy with the synthesis rule in ``tools/``, built like release 1.2's netlist from the record of its choices. ``scripts/eco_cones.py`` compares that netlist with release 1.2's routed netlist and writes the cones of the changed registers as a patch, and ``flow/eco.tcl``, which holds OpenROAD commands only, applies it to release 1.2's routed database, places, routes and writes the ECO layout.
      - reading ``flow/`` and ``tools/`` at release 1.3
-     - read at 152f872
+     - read at 152f872; at fae26f1 no file of ``flow/``, ``eco/``, ``constraints/`` or ``scripts/`` names a tool of ``tools/`` (searched), and the ECO synthesizes only through the rule in ``tools/flow.mk``
 
 The review also corrected the time of the March test, which takes about 5,200 cycles on the 256-word macros, not 2,600. The ECO's review noted that ``MASK`` can be rewritten while ``RUN`` is 1, which is no fault, because ``memory_bist`` samples the mask at the rise of ``RUN``.

@@ -207,7 +207,7 @@ Each budget is the input or output delay outside the block, counted from the mea
 
 Outside ``shift`` the scan ports carry no test data, and only their shift budgets matter to the tester.
 
-Every port goes through a register placed at its edge. Those registers are clocked within the tree's skew bound of 30 ps of their clock's mean arrival. One exception stands on release 1.3's ECO layout: the TAP's 17 update flops, which ``trst_n`` reaches, take the falling edge of ``tck`` through the ECO's inverter up to 41.7 ps after ``tck``'s mean arrival at SS (15.1 ps at FF). Sign-off times the paths of those flops with their real arrivals, and they pass; the ECO's next round, not yet signed off as a whole, brings them within the bound. The registers that ``wb_in`` feeds directly are clocked about 15 ps ahead of the mean at SS, which saves delay cells at their inputs, and the input registers of the reference banks behind the window fill stand late in the same bound:
+Every port goes through a register placed at its edge. Those registers are clocked within the tree's skew bound of 30 ps of their clock's mean arrival. On release 1.3's ECO layout this holds for the TAP's 17 update flops too, which ``trst_n`` reaches and which take the falling edge of ``tck`` through the ECO's inverter: they stand up to 19.8 ps after ``tck``'s mean arrival at SS and 2.9 ps at FF (closing run of release 1.3). The ECO's first two rounds, whose inverter hung below the leaf buffer, put them at up to 41.7 ps. The registers that ``wb_in`` feeds directly are clocked about 15 ps ahead of the mean at SS, which saves delay cells at their inputs, and the input registers of the reference banks behind the window fill stand late in the same bound:
 
 .. list-table::
    :header-rows: 1

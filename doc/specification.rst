@@ -52,7 +52,7 @@ A reset of one domain alone leaves the other domains running, and no port accept
 
 The TAP updates at the falling edge of ``tck``, as IEEE 1149.1 gives it. The instruction register (4 flops) loads the shifted instruction at the falling edge in Update-IR. ``RUN`` and the mask of ``BIST_CTRL`` (13 flops) load from the data shift register at the falling edge in Update-DR while ``BIST_CTRL`` is selected. At the falling edge in Test-Logic-Reset the instruction register loads ``IDCODE`` and ``RUN`` and the mask are cleared. This is release 1.3, an ECO of release 1.2's routed layout. Release 1.2 makes the same updates half a period later, at the next rising edge. ``IDCODE`` marks the revision with its version field, 2 on release 1.3 (0x20A7_0001) and 1 on release 1.2 (0x10A7_0001).
 
-On release 1.3 these 17 flops are clocked by one clock inverter below the TAP's leaf of the ``tck`` tree. From the ECO's third round on (not yet signed off as a whole), the inverter takes ``tck`` from the tree's first level, ahead of the leaf buffer, so that the 17 flops stay within the port registers' 30 ps bound (see `Clock structure`_). Paths between them and the TAP's rising-edge flops are half-cycle paths inside ``tck`` (10 ns in ``func``, ``capture`` and ``bist``, 5 ns in ``shift``) and carry no exception. ``trst_n`` keeps its input budget of half a ``tck`` period. Its release cannot be timed at the next falling edge for the 17 flops, because that check keeps only the inverter's delay less the port's own path, which is negative (design review E1). From ``trst_n`` to their clear pins the ECO's constraint file (``eco/tap_update.sdc``) therefore carries ``set_multicycle_path -setup 2`` and ``-hold 1``, so recovery is checked at the falling edge after next and removal at the falling edge before the release. A late release cannot change these flops. The state flops change only at a rising edge, so at the first falling edge after the release the state is still Test-Logic-Reset and the flops' inputs already equal their cleared values. ``tap_tdo`` is still launched at the rising edge, and the register map, the register lengths and the crossings into ``clk`` are those of release 1.2.
+On release 1.3 these 17 flops are clocked by one clock inverter that takes ``tck`` from the tree's first level, ahead of the TAP's leaf buffer, so that the 17 flops stay within the port registers' 30 ps bound (see `Clock structure`_). Paths between them and the TAP's rising-edge flops are half-cycle paths inside ``tck`` (10 ns in ``func``, ``capture`` and ``bist``, 5 ns in ``shift``) and carry no exception. ``trst_n`` keeps its input budget of half a ``tck`` period. Its release cannot be timed at the next falling edge for the 17 flops, because that check keeps only the inverter's delay less the port's own path, which is negative (design review E1). From ``trst_n`` to their clear pins the ECO's constraint file (``eco/tap_update.sdc``) therefore carries ``set_multicycle_path -setup 2`` and ``-hold 1``, so recovery is checked at the falling edge after next and removal at the falling edge before the release. A late release cannot change these flops. The state flops change only at a rising edge, so at the first falling edge after the release the state is still Test-Logic-Reset and the flops' inputs already equal their cleared values. ``tap_tdo`` is still launched at the rising edge, and the register map, the register lengths and the crossings into ``clk`` are those of release 1.2.
 
 The write-back stages have no reset, because their traffic belongs to the loop filter.
 
@@ -567,7 +567,7 @@ Clock structure
 
 ``clk`` enters at the south edge, and its root stands near the middle of that edge. The tree builder would give the macros a tree of their own. Instead the macros' clock pins are hung on the register tree about 50 ps ahead of their input registers at SS, which covers most of the hold at the macro inputs without delay cells (see `Hold at the macros`_). The registers at the ports are clocked within the tree's 30 ps skew bound of its mean arrival, because the port budgets count from it. The registers that an input port feeds through buffers alone (the write-back input stage) have leaves of their own, hung about 15 ps ahead of the mean at SS and no further ahead than 20 ps. An input's minimum delay of 0 ps counts from an early-derated register near the mean, while the port register's clock is late-derated, so at FF an input needs about 14 ps of delay for the derates alone, and the earlier clock gives back about 9 ps of that.
 
-``pclk`` and ``tck`` have small trees of their own in the south-west, beside the APB registers and the TAP. On release 1.3 one clock inverter below the TAP's leaf of the ``tck`` tree clocks the TAP's 17 update flops. The tree passes the falling edge about 25 ps after the rising one at SS and the inverter adds 20 ps, so from the leaf the 17 flops stand up to 42 ps after ``tck``'s mean arrival, over the 30 ps bound that the port budgets rest on (``trst_n`` reaches them). From the ECO's third round on, the inverter takes ``tck`` from the first level of the tree, which puts them at about +20 ps. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with their ``SE`` pin driven by ``scan_en``. Signals cross between the clocks only through ``sync_cell`` and ``reset_sync``, or as data that stays static while the other side reads it (the configuration, the BIST mask and the BIST results).
+``pclk`` and ``tck`` have small trees of their own in the south-west, beside the APB registers and the TAP. On release 1.3 one clock inverter clocks the TAP's 17 update flops, and it takes ``tck`` from the first level of the tree, ahead of the TAP's leaf buffer. The tree passes the falling edge about 25 ps after the rising one at SS and the inverter adds 20 ps, so hung below the leaf the 17 flops would stand up to 42 ps after ``tck``'s mean arrival, over the 30 ps bound that the port budgets rest on (``trst_n`` reaches them); from the first level they stand at +19.8 ps at SS and +2.9 ps at FF. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with their ``SE`` pin driven by ``scan_en``. Signals cross between the clocks only through ``sync_cell`` and ``reset_sync``, or as data that stays static while the other side reads it (the configuration, the BIST mask and the BIST results).
 
 Test
 ----

@@ -67,7 +67,7 @@ The cone copy found the same 19 changed pins and again 7 cells. One cell differs
 The flow's own equivalence checker
 ----------------------------------
 
-``make eco-equiv`` now takes the stages of the patched copy's synthesis as hints. On the rebuilt ECO layout's routed netlist against the patched RTL it again used up its 600 s budget and ended inconclusive (exit 2): it paired 7,402 of the reference's registers with none, at the scan flops of the routed netlist. No own check proves the ECO's routed netlist against the RTL; the sign-off's ``rtl`` and ``equiv`` checks do.
+``make eco-equiv`` now takes the stages of the patched copy's synthesis as hints. On the rebuilt ECO layout's routed netlist against the patched RTL it again used up its 600 s budget and ended inconclusive (exit 2): it paired 7,402 of the reference's registers with none, at the scan flops of the routed netlist. No own check proves the ECO's routed netlist against the RTL; the sign-off's ``rtl`` and ``equiv`` checks do. The cause, and ``make eco-equiv`` made two chained proofs that pass, are in release record "Release 1.3".
 
 Port-register skew
 ------------------
@@ -122,4 +122,4 @@ The sign-off command on that layout, ``--only frozen,equiv,slack,clocks`` at 4 t
            pass port_skew/func/SS/tck: 0.017997 ns (at most 1), u_tap_controller.mask_q[2]$_DFFE_PN0P_/CLK at 0.2675, mean 0.2495; 0 of 28 port registers over
    figures: setup_slack_ns 0.046004, hold_slack_ns 0.007431, port_skew_ns 0.021281, cells_added 7, cells_removed 6, cells_moved 0, nets_rerouted 35
 
-Setup and hold are those of the release's ECO layout, and sign-off's port-register skew is back at release 1.2's 21.3 ps (``clk``). The change is committed as the ECO's third round (commit 1ba66a3). Its whole closing run, with every own check and both full sign-off runs, has not been made; commit 4c6648d, whose ECO layout misses the 30 ps bound at SS, is not release 1.3.
+Setup and hold are those of the release's ECO layout, and sign-off's port-register skew is back at release 1.2's 21.3 ps (``clk``). The change is committed as the ECO's third round (commit 1ba66a3). Its whole closing run, with every own check and both full sign-off runs, was not made in this round; commit 4c6648d, whose ECO layout misses the 30 ps bound at SS, is not release 1.3. The closing run of the third round, at commit fae26f1, is in release record "Release 1.3".

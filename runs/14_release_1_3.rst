@@ -1,7 +1,7 @@
 Release 1.3, second closing run (not signed off)
 ================================================
 
-This is the record of the second closing run of release 1.3, at commit 4c6648d. Both sign-off runs passed, but the release run of the ECO configuration did not complete, and the project's port-register skew report, once it counted falling-edge registers, failed on this commit's ECO layout (see "Found after the closing run"). Release 1.3 is therefore not this commit; the next candidate is the ECO's third round, described in run record "ECO 1, second round: the patched RTL synthesized like release 1.2". What follows is the record as it stood for commit 4c6648d.
+This is the record of the second closing run of release 1.3, at commit 4c6648d. Both sign-off runs passed, but the release run of the ECO configuration did not complete, and the project's port-register skew report, once it counted falling-edge registers, failed on this commit's ECO layout (see "Found after the closing run"). Release 1.3 is therefore not this commit but the ECO's third round, described in run record "ECO 1, second round: the patched RTL synthesized like release 1.2", whose closing run is in release record "Release 1.3". What follows is the record as it stood for commit 4c6648d.
 
 Commit 4c6648d's hand-off is the ECO layout of run records "ECO 1: TAP update at the falling edge" and "ECO 1, second round: the patched RTL synthesized like release 1.2", made on release 1.2's routed layout, which the same commit still rebuilds byte for byte. It differs from the first closing attempt, commit 152f872 (record "Release 1.3, first closing run (not signed off)"), in the synthesis of the patched RTL, which is now built like release 1.2's netlist, and in the ECO's patch, whose AO32 for bit 29 became the LVT flavour. The commits after it add the run records, ``runs/signoff.csv`` and the README, and a change of the project's port-register skew report that is described below; none of them changes a built file of the release.
 

@@ -213,3 +213,12 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 on the whole die
      - 0 router violations, DRC pass, SIGNOFF PASS on both layouts; release bars PASS for release 1.2's layout only
      - 8,630 um2 routed, 51.6%; 7 cells added, 6 removed, none moved
+   * - :doc:`15_release_1_3`
+     - fae26f1 (release 1.3), both layouts
+     - one ``make signoff`` from an empty build folder in a clean clone, both layouts, with the hand-off views, then the release bars of both configurations in the same clone; ``make eco-equiv`` at 5ccfaf8 on a copy of its build; release 1.2 built from its own checkout
+     - +46.0 / +46.0 / +46.0
+     - 0
+     - +7.4 (FF, every mode; release 1.2's layout +7.0)
+     - 0 on the whole die
+     - 0 router violations, DRC pass, SIGNOFF PASS on both layouts, every own check passing on both
+     - 8,630 um2 routed, 51.6%; 7 cells added, 6 removed, none moved; tck port registers within +19.8 ps at SS

@@ -33,4 +33,4 @@ inter_pred_eco,power_mw,79.8312
 inter_pred_eco,setup_slack_ns,0.046004
 inter_pred_eco,synth_cells,46599
 inter_pred_eco,timed_endpoints,115739
-inter_pred_eco,wire_length_um,495022
+inter_pred_eco,wire_length_um,495020

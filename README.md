@@ -4,13 +4,13 @@
 
 <img src="runs/images/eco_final.png" width="420" alt="Routed layout of the ECO: reference macro row at the north, accumulation pair at the south-east">
 
-Release 1.3 is not yet closed. It is an ECO of release 1.2's routed layout that moves the TAP's instruction register and `BIST_CTRL` to the falling edge of `tck`, as IEEE 1149.1 gives it, and reads IDCODE 0x20A7_0001 ([ECO record](runs/11_eco_tap_update.rst), [second and third rounds](runs/13_eco_like_synthesis.rst)). Seven cells are added and six removed, and no other cell moves. Its second closing run, at commit 4c6648d ([record](runs/14_release_1_3.rst)), gave SIGNOFF PASS for release 1.2's layout (`signoff/inter_pred.toml`) and for the ECO layout (`signoff/inter_pred_eco.toml`) from one `make signoff` in a clean clone, with every own check of that commit passing on both; the release bars passed for release 1.2's layout, and the ECO configuration's release run was cut off by a machine stop. After that run the project's port-register skew report was found to leave out registers clocked by a falling edge; counted in full, that ECO layout's 17 TAP update flops stand 41.7 ps after `tck`'s mean arrival at SS, over the project's 30 ps bound (sign-off's own bound for `tck` is 1 ns, and it passes). The ECO's third round (commit 1ba66a3) takes the added clock inverter's input one level up the `tck` tree and brings them to +19.8 ps; its closing run in a clean clone has not yet been made, and until it is, release 1.3 is open.
+Release 1.3 is commit fae26f1 ([release record](runs/15_release_1_3.rst); ECO records: [first round](runs/11_eco_tap_update.rst), [second and third rounds](runs/13_eco_like_synthesis.rst)). It is an ECO of release 1.2's routed layout that moves the TAP's instruction register and `BIST_CTRL` to the falling edge of `tck`, as IEEE 1149.1 gives it, and reads IDCODE 0x20A7_0001. Seven cells are added and six removed, and no other cell moves. One `make signoff` from an empty build folder in a clean clone of that commit gives SIGNOFF PASS for release 1.2's layout (`signoff/inter_pred.toml`) and for the ECO layout (`signoff/inter_pred_eco.toml`), with every own check passing on both, and in the same clone `signoff run --release` passes for both configurations. Two earlier closing runs were not signed off: commit 152f872 left the ECO layout's `equiv` check open ([record](runs/12_release_1_3.rst)), and commit 4c6648d's ECO layout put the TAP's 17 update flops 41.7 ps after `tck`'s mean arrival at SS, over the project's 30 ps bound for port registers, which the project's clock report showed only once it counted falling-edge registers ([record](runs/14_release_1_3.rst)).
 
-Release 1.2 is commit 349c54c ([release record](runs/10_release_1_2.rst)), signed off, and `make` still rebuilds its routed DEF and netlist byte for byte. Release 1.1 is commit c04a5b7 ([release record](runs/08_release_1_1.rst)), and release 1.0 is commit 80d1168 ([release record](runs/06_release_1_0.rst)). All three stay buildable from their own checkouts.
+Release 1.2 is commit 349c54c ([release record](runs/10_release_1_2.rst)), signed off. Built from its own checkout, it gives the same synthesized netlist, routed DEF and routed netlist, byte for byte, as `make` at release 1.3. Release 1.1 is commit c04a5b7 ([release record](runs/08_release_1_1.rst)), and release 1.0 is commit 80d1168 ([release record](runs/06_release_1_0.rst)). All three stay buildable from their own checkouts: each was built there, with an empty build folder, as far as its routed DEF, beside release 1.3's release bars; releases 1.0 and 1.1 gave the routed and hold cell counts that their READMEs give ([release record](runs/15_release_1_3.rst)).
 
 ## Targets
 
-Figures come from the closing sign-off run of commit 4c6648d on the ECO layout (`make signoff` in a clean clone, [record](runs/14_release_1_3.rst)) unless a row says otherwise, and release 1.2's figures from the same run are named where they differ. Slack is sign-off's, with extracted parasitics and 5% derates. Every figure that rests on the fakeram macros' typical-only timing and power views is an estimate.
+Figures come from the closing sign-off run of commit fae26f1, release 1.3, on the ECO layout (`make signoff` in a clean clone, [release record](runs/15_release_1_3.rst)) unless a row says otherwise, and release 1.2's figures from the same run are named where they differ. Slack is sign-off's, with extracted parasitics and 5% derates. Every figure that rests on the fakeram macros' typical-only timing and power views is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -30,11 +30,11 @@ Figures come from the closing sign-off run of commit 4c6648d on the ECO layout (
 | Power at the sustained workload | no limit; the grid is planned for 90 to 100 mW | 79.8 mW at TT, 59.6 mW of it in the macros (80.0 mW in release 1.1) | sign-off `power`, estimate |
 | Scan | 16 chains within one flop, lockup latches | 14 chains of 750 and 2 of 749 flops, ordered by clock leaf after the tree, 2 DLLx1 lockup latches; 29 hold cells on scan links (1,260 in release 1.1); shift simulation of the routed netlist passes | `make check-floorplan-routed`, `make shift-sim` |
 | Memory BIST | March on all twelve macros through the TAP, passing on the routed netlist | passes on the routed netlist | `make bist-sim` |
-| Clock skew at port registers | within the tree's 30 ps skew bound | clk: -22.3 to +20.1 ps from the mean at SS, -12.3 to +11.9 ps at FF; insertion 240 ps. tck on the ECO layout: **missed**, the 17 TAP update flops at up to +41.7 ps at SS (+15.1 ps at FF); release 1.2's layout within 1 ps. Sign-off's own bound for tck (1 ns) passes | `make clock-report` at 7648e1f, in the working build folder |
+| Clock skew at port registers | within the tree's 30 ps skew bound | clk: -22.3 to +20.1 ps from the mean at SS, -12.3 to +11.9 ps at FF; insertion 240 ps. tck on the ECO layout: 29 port registers, the TAP's 17 update flops among them, at -4.4 to +19.8 ps at SS and -1.4 to +2.9 ps at FF | `make clock-report` |
 | Hand-off views | Liberty within 3 ps of flat timing at every port; LEF and SCANDEF true to the layout | LEF and SCANDEF pass; Liberty within 2.58 ps in slack and 1.31 ps in arcs at every port, every mode, SS and FF | `make check-views` |
 | DRC, LVS | no class of error beyond a stock block's | pass | sign-off `drc`, `lvs` |
 | ECO 1 | no start cell moved, only the patch's cells added; LEF pins, scan chains and SCANDEF of release 1.2; hold at FF +5 ps; setup within 2 ps of +46.0 ps | cells_moved 0, cells_added 7 (6 removed); pins, chains and SCANDEF compared equal; +7.4 ps and +46.0 ps | sign-off `frozen`, `goals`; `make check-eco-views` |
-| Equivalence of the ECO layout | proved against the resynthesized netlist | 12,026 of 12,026 registers proved, with the patched RTL synthesized like release 1.2's netlist | sign-off `equiv` |
+| Equivalence of the ECO layout | proved against the resynthesized netlist | 12,026 of 12,026 registers proved, with the patched RTL synthesized like release 1.2's netlist; the routed netlist also proved equal to the patched RTL by the flow's own checker in two chained proofs, and a netlist with one patch gate changed found different (at 5ccfaf8, on a copy of the closing build) | sign-off `equiv`; `make eco-equiv` |
 | Coverage | 90% of lines and branches | 100% and 100% (one reasoned exclusion) | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
 
@@ -50,17 +50,17 @@ Closed at this commit:
 - Global route with no overflow on the whole die, and detailed routing with no violations.
 - The hand-off views (`make views`) and their checks: Liberty against flat timing of the ports, LEF against the DEF, SCANDEF against a shift of the routed netlist. Every output that the block also reads is driven by a buffer of its own, so that the chip's load never reaches the block's own paths.
 - The stream figure is accounted for (`make stream-account`): it is reported against 849, not held to it, and the specification says what the chip would have to give for 849.
-- ECO 1 (release 1.3, not yet closed): the TAP's 17 update flops on the falling edge of `tck` and IDCODE version 2, as patches in `eco/` on copies of the locked RTL and testbench, the patched RTL synthesized like release 1.2's netlist, the functional cone copy (`scripts/eco_cones.py`), the layout ECO (`flow/eco.tcl`) with no start cell moved, and its sign-off configuration with the `[frozen]` table. SIGNOFF PASS on both layouts from one `make signoff` at commit 4c6648d ([record](runs/14_release_1_3.rst)).
+- ECO 1 (release 1.3): the TAP's 17 update flops on the falling edge of `tck` and IDCODE version 2, as patches in `eco/` on copies of the locked RTL and testbench, the patched RTL synthesized like release 1.2's netlist, the functional cone copy (`scripts/eco_cones.py`), the layout ECO (`flow/eco.tcl`) with no start cell moved and the added clock inverter fed from the first level of the `tck` tree, and its sign-off configuration with the `[frozen]` table. SIGNOFF PASS on both layouts from one `make signoff` at commit fae26f1, every own check passing on both, and the release bars ([release record](runs/15_release_1_3.rst)).
+- The flow's own proof of the ECO's routed netlist against the patched RTL (`make eco-equiv`), in two chained proofs with a fault that it finds. It is not one of the checks of `make signoff`.
 
 Open:
 
-- Port-register skew of the ECO layout: the project's clock report, which counts falling-edge registers since commit 7648e1f, fails on commit 4c6648d's ECO layout at SS. The 17 TAP update flops stand up to 41.7 ps after `tck`'s mean arrival, over the 30 ps bound, because the tree passes the falling edge about 25 ps after the rising one and the added inverter adds 20 ps. Sign-off's own port-register bound for `tck` is 1 ns and its timing of those flops passes. A change of the ECO that takes the inverter's input one level up the `tck` tree brings them to +19.8 ps at SS in the working build folder ([third round](runs/13_eco_like_synthesis.rst)), with sign-off's `frozen`, `equiv`, `slack` and `clocks` passing there; the whole closing run of that commit has not been made.
-- The flow's own equivalence checker (`make eco-equiv`) does not prove the ECO's routed netlist against the patched RTL within its budget (inconclusive); the sign-off's `rtl` and `equiv` checks do.
-- Releases 1.0 to 1.2 were not rebuilt from their own checkouts in this round; their checkouts lack the ECO's locked limits file, so `signoff lock` there reports it missing.
+- Nothing of the specification's targets or of release 1.3's; `signoff/pending` is empty.
+- `make eco-equiv` is not among the checks of `make signoff`; it ran at commit 5ccfaf8 on a copy of release 1.3's closing build folder, not in the closing run.
+- Releases 1.0 and 1.1 were rebuilt from their own checkouts only as far as the routed DEF; their sign-off was not run again.
 
 Noticed and left alone:
 
-- Sign-off's port-register skew figure is 38.4 ps on the ECO layout against 21.3 ps on release 1.2's: it is the `tck` update flops' figure (bound 1 ns), which the open item above explains.
 - The 17 update flops keep their release 1.2 names, whose suffix names the rising edge, and the ECO's sign-off reads a copy of the new netlist renamed to match.
 - The port inputs now hold 1,230 of the 1,456 hold cells, at 1.6 cells an end. The registers of `cmd_data`, `axi_rdata` and `tpl_data` stand behind clock gates, so the tree stage does not clock them early, and the 0 ps minimum budgets count from an early-derated register against a late-derated port register ([run record](runs/09_hold_recovery.rst)).
 - The input registers of reference bank a1 stand 20 ps after the mean at SS, within the 30 ps bound, under the branch that now also carries the macros' clock buffers.
@@ -82,7 +82,7 @@ The whole sign-off, outside CI, is:
 
 It rebuilds release 1.2's layout from the committed files (about 35 minutes on 8 cores), applies the ECO to it (`make eco`, about 3 minutes with its final views and GDS), and then checks both layouts side by side with `scripts/signoff.sh release` and `scripts/signoff.sh eco`: the project's own checks on each layout, the hand-off views (release 1.2's in `build/views_1_2`, the ECO's in `build/views`), and `signoff run --record` with `signoff/inter_pred.toml` and with `signoff/inter_pred_eco.toml`. It ends with the comparison of the ECO's LEF pins and SCANDEF with release 1.2's, the check of the patch's cell count against the sign-off goal, the TAP's own testbench and the patched testbench's stopped-clock BIST request on the frozen RTL. It prints one line for each check. Only SIGNOFF PASS from the command for both configurations, with every own check passing, signs the design off.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make stitch`, `make cts`, `make route`, `make final`, `make eco-source`, `make eco-synth`, `make eco`, `make views`, `make check-views`, `make check-eco-views`, `make eco-tap-sim`, `make eco-bench-unpatched`, `make eco-pictures`, `make timing-final`, `make clock-report`, `make check-congestion`, `make hold-account`, `make power-modes`, `make stream-account`, `make shift-sim`, `make bist-sim`, `make reset-sim`, `make pictures`, `make pictures-routed`, `make early`, `make equiv-placed`. Each layout stage saves a database and a DEF under `build/layout/` (the ECO under `build/eco/layout/`) and runs again when the content of its inputs changes. Synthesis, too, is keyed on content.
+Other targets: `make synth`, `make floorplan`, `make place`, `make stitch`, `make cts`, `make route`, `make final`, `make eco-source`, `make eco-synth`, `make eco`, `make views`, `make check-views`, `make check-eco-views`, `make eco-tap-sim`, `make eco-bench-unpatched`, `make eco-pictures`, `make eco-equiv`, `make timing-final`, `make clock-report`, `make check-congestion`, `make hold-account`, `make power-modes`, `make stream-account`, `make shift-sim`, `make bist-sim`, `make reset-sim`, `make pictures`, `make pictures-routed`, `make early`, `make equiv-placed`. Each layout stage saves a database and a DEF under `build/layout/` (the ECO under `build/eco/layout/`) and runs again when the content of its inputs changes. Synthesis, too, is keyed on content.
 
 ## Tools
 
