@@ -33,7 +33,7 @@ SYNTH_SDC = $(filter-out constraints/shift.sdc constraints/capture.sdc constrain
 define synthesis
 $(1)/synth.sum: tools/synth.tcl $(2) $(SYNTH_SDC) design.json $(3) FORCE
 	@mkdir -p $$(@D)
-	@new=$$@.$$$$$$$$; { sha256sum tools/synth.tcl $(2) $(SYNTH_SDC) design.json $(3); echo COLUMNS=$(COLUMNS); } > $$$$new; \
+	@new=$$@.$$$$$$$$; { sha256sum tools/synth.tcl $(2) $(SYNTH_SDC) design.json $(3); echo COLUMNS=$(COLUMNS) GRADE=$(GRADE); } > $$$$new; \
 	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(1)/inter_pred.v $(1)/choices.txt &: $(1)/synth.sum
