@@ -16,6 +16,9 @@ include $(FLOW_INCLUDE)
 export DESIGN := inter_pred
 export NETLIST ?= build/synth/inter_pred.v
 export CONSTRAINTS ?= constraints
+# Speed grade in MHz whose core period the constraints take. The layout is built and closed at the
+# faster grade, 1200 (0.833 ns); sign-off and the hand-off views take each grade in turn.
+export GRADE ?= 1200
 export LAYOUT ?= build/layout
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -54,7 +57,7 @@ export TIMING_MODES := func capture bist
 
 # Sum each stage's inputs
 # A stage runs again when the content of its scripts, inputs or settings changes, whatever the dates.
-FLOORPLAN_SETTINGS := DESIGN UTILIZATION ASPECT_RATIO CELL_AREA NORTH_BAND EDGE_CLEARANCE \
+FLOORPLAN_SETTINGS := DESIGN GRADE UTILIZATION ASPECT_RATIO CELL_AREA NORTH_BAND EDGE_CLEARANCE \
   CHANNEL_WIDTH ACCUMULATION_CHANNEL MACRO_HALO TAP_DISTANCE SIGNAL_LAYERS WRITEBACK SCAN_ENABLE SCAN_EXEMPT TAP_INSTANCE
 PLACE_SETTINGS := PLACE_THREADS PLACE_DENSITY BAND_DENSITY LINKS_OVER_ROW TIMING_MODES
 FLOORPLAN_INPUTS := $(NETLIST) $(CONSTRAINTS)/*.sdc flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl \

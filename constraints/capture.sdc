@@ -2,7 +2,8 @@
 
 set constraints [file dirname [info script]]
 
-set clk_period 909
+source $constraints/grade.sdc
+set clk_period $core_period
 set pclk_period 5000
 set tck_period 20000
 source $constraints/clocks.sdc

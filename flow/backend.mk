@@ -27,6 +27,9 @@ export MACRO_CLOCK_LEAD := 50
 export PORT_REGISTER_LEAD := 15
 export PORT_SKEW_GUARD := 10
 
+# The inverter that clocks the TAP's 17 update flops at the falling edge of tck
+export UPDATE_CLOCK_INVERTER := INVx4_ASAP7_75t_L
+
 # Scan order after the tree
 # A link may run to a leaf whose clock arrives up to the allowance later, in ps at FF. Each ps beyond
 # it costs as much as the weight in um of link.
@@ -58,7 +61,7 @@ BACKEND_SCRIPTS := flow/backend_setup.tcl
 CTS_INPUTS := $(LAYOUT)/stitch.sum $(CONSTRAINTS)/*.sdc $(BACKEND_SCRIPTS) flow/cts.tcl flow/scan_common.tcl \
   flow/scan_order.tcl
 CTS_SETTINGS := BACKEND_THREADS REPAIR_MODES CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_BALANCE_WINDOW \
-  MACRO_CLOCK_LEAD PORT_REGISTER_LEAD PORT_SKEW_GUARD SETUP_MARGIN HOLD_MARGIN MACRO_HALO SCAN_CLOCK \
+  MACRO_CLOCK_LEAD PORT_REGISTER_LEAD PORT_SKEW_GUARD UPDATE_CLOCK_INVERTER SETUP_MARGIN HOLD_MARGIN MACRO_HALO SCAN_CLOCK \
   SCAN_END_LOADS SCAN_ORDER_ALLOWANCE SCAN_ORDER_WEIGHT
 ROUTE_INPUTS := $(LAYOUT)/cts.sum $(BACKEND_SCRIPTS) flow/route.tcl
 ROUTE_SETTINGS := BACKEND_THREADS REPAIR_MODES SETUP_MARGIN ROUTE_HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS \

@@ -65,6 +65,54 @@ insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_L \
   -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.0}]] \
   -buffer_name clk_port -net_name clk_port
 
+# Clock the TAP's update flops from an early level of the tck tree
+# The instruction register, RUN and the BIST mask load at the falling edge of tck through the inverter
+# that synthesis put ahead of them, and the tree builder hangs that inverter below a leaf like any sink.
+# At SS the tree's buffers pass the falling edge some 25 ps after the rising one and the inverter adds
+# about 20 ps, so from a leaf the 17 flops stand about 42 ps after tck's mean arrival, over the 30 ps bound
+# of the port registers, which trst_n reaches. The inverter takes its input one level up instead, ahead
+# of the leaf buffer, and a clock buffer's threshold and a drive of four keep its edge as sharp as the
+# leaves'.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+set update_inverters {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_tap_controller\.(instruction|run_q|mask_q)} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set driver [net_driver $net]
+  while {$driver ne {} && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  if {$driver eq {} || ![regexp {^INV} [[$driver getMaster] getName]]} {
+    error "no clock inverter ahead of [$inst getName]"
+  }
+  dict incr update_inverters [$driver getName]
+}
+if {[dict size $update_inverters] != 1 || [lindex [dict values $update_inverters] 0] != 17} {
+  error "expected one inverter clocking the 17 TAP update flops, found $update_inverters"
+}
+set update_inverter [$block findInst [lindex [dict keys $update_inverters] 0]]
+$update_inverter swapMaster [[ord::get_db] findMaster $::env(UPDATE_CLOCK_INVERTER)]
+set input [$update_inverter findITerm A]
+set leaf_net [$input getNet]
+set leaf_buffer [net_driver $leaf_net]
+if {$leaf_buffer eq {} || ![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+  error "the TAP's clock inverter hangs on [$leaf_net getName], which no tree buffer drives"
+}
+set upper_net [[$leaf_buffer findITerm A] getNet]
+$input disconnect
+$input connect $upper_net
+puts "TAP update clock: [$update_inverter getName] as $::env(UPDATE_CLOCK_INVERTER) takes tck from\
+  [$upper_net getName], ahead of [$leaf_buffer getName]"
+
 # Measure a clock's register leaves
 # The mean is taken as the port budgets take it, over edge-triggered registers alone.
 estimate_parasitics -placement

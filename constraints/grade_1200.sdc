@@ -1,0 +1,4 @@
+# 1.2 GHz speed grade
+
+# Core clock period in ps
+set core_period 833
