@@ -81,9 +81,11 @@ proc net_driver {net} {
   }
   return {}
 }
+set update_flops {}
 set update_inverters {}
 foreach inst [$block getInsts] {
-  if {![regexp {^u_tap_controller\.(instruction|run_q|mask_q)} [$inst getName]]} {
+  if {![regexp {^u_tap_controller\.(instruction|run_q|mask_q)} [$inst getName]]
+      || ![regexp {^DFF} [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
@@ -91,15 +93,59 @@ foreach inst [$block getInsts] {
   while {$driver ne {} && [regexp {^BUF} [[$driver getMaster] getName]]} {
     set driver [net_driver [[$driver findITerm A] getNet]]
   }
-  if {$driver eq {} || ![regexp {^INV} [[$driver getMaster] getName]]} {
+  if {$driver eq {} || ![regexp {^(CK)?INV} [[$driver getMaster] getName]]} {
     error "no clock inverter ahead of [$inst getName]"
   }
+  lappend update_flops $inst
   dict incr update_inverters [$driver getName]
 }
-if {[dict size $update_inverters] != 1 || [lindex [dict values $update_inverters] 0] != 17} {
-  error "expected one inverter clocking the 17 TAP update flops, found $update_inverters"
+if {[llength $update_flops] != 17} {
+  error "expected 17 TAP update flops, found [llength $update_flops]"
 }
-set update_inverter [$block findInst [lindex [dict keys $update_inverters] 0]]
+
+# Gather the 17 flops on one inverter
+# The tree builder splits a clock inverter's sinks between clones of it. The first inverter keeps them
+# all, and the clones and any buffers below them are removed.
+set update_inverter {}
+foreach name [dict keys $update_inverters] {
+  if {![string match clone_* $name]} {
+    set update_inverter [$block findInst $name]
+  }
+}
+if {$update_inverter eq {}} {
+  error "no synthesized inverter among $update_inverters"
+}
+set update_net [[$update_inverter findITerm Y] getNet]
+foreach inst $update_flops {
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] ne $update_net} {
+    $clock_pin disconnect
+    $clock_pin connect $update_net
+  }
+}
+set removed 1
+while {$removed} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {$inst eq $update_inverter || ![regexp {^(clone_|clkbuf)} [$inst getName]]
+        || ![regexp {^(BUF|(CK)?INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    if {$output_net eq "NULL" || ([llength [$output_net getITerms]] == 1 && ![llength [$output_net getBTerms]])} {
+      lappend dead $inst
+    }
+  }
+  foreach inst $dead {
+    set output_net [[$inst findITerm Y] getNet]
+    puts "TAP update clock: removed [$inst getName], which drives nothing now"
+    odb::dbInst_destroy $inst
+    if {$output_net ne "NULL"} {
+      odb::dbNet_destroy $output_net
+    }
+  }
+  set removed [llength $dead]
+}
 $update_inverter swapMaster [[ord::get_db] findMaster $::env(UPDATE_CLOCK_INVERTER)]
 set input [$update_inverter findITerm A]
 set leaf_net [$input getNet]
