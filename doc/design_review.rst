@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan, which is now the :doc:`specification`, was reviewed before any design work, by reviewers who had no part in it and were given only the requirements and the plan. Concrete cases were worked through it step by step, in ordinary operation, at limits, errors and mode changes, and against its budgets, and a fault was reported only where a failing case could be shown. Each fault was then fixed in the plan. A later review of the same kind found two more cases (S1 and S2). The plan of the ECO that makes release 1.3 (TAP update at the falling edge) was reviewed in the same way by a reviewer with no part in it, given the requirements, the plan with the ECO's section, and release 1.2's TAP and BIST RTL, constraints and limits. It found E1 to E3, and each was fixed in the plan's ECO section. The status of each finding gives the last run of its cover, by commit. A finding stays open until that run or check has passed on the routed design. The figures of routed timing come from the whole sign-off run recorded in run record 04.
+The architecture plan, which is now the :doc:`specification`, was reviewed before any design work, by reviewers who had no part in it and were given only the requirements and the plan. Concrete cases were worked through it step by step, in ordinary operation, at limits, errors and mode changes, and against its budgets, and a fault was reported only where a failing case could be shown. Each fault was then fixed in the plan. A later review of the same kind found two more cases, numbered on as R13 and R14. The plan of the ECO that makes release 1.3 (TAP update at the falling edge) was reviewed in the same way by a reviewer with no part in it, given the requirements, the plan with the ECO's section, and release 1.2's TAP and BIST RTL, constraints and limits. It found E1 to E3, and each was fixed in the plan's ECO section. The status of each finding gives the last run of its cover, by commit. A finding stays open until that run or check has passed on the routed design. The figures of routed timing come from the whole sign-off run recorded in run record 04.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
    * - R5. Core reset in mid-burst, and handshakes in the cycle that reset falls
      - With 27 read beats outstanding when ``rst_n`` falls, the first read after release on the same ID receives the old beats and an early RLAST, and every later burst is misframed. Synchronously reset ready and valid outputs also stay high at the first edge after ``rst_n`` falls, so a transfer completes into logic in reset.
      - high
-     - ``rst_n`` is the ARESETn of the AXI port, and the chip resets the fabric's port with it. The handshake outputs are closed around a core reset, from the third edge at which ``rst_n`` is seen low since S1.
+     - ``rst_n`` is the ARESETn of the AXI port, and the chip resets the fabric's port with it. The handshake outputs are closed around a core reset, from the third edge at which ``rst_n`` is seen low since R13.
      - ``+test=reset_core``, with the AXI responder reset alongside, handshake outputs low from the third edge, no transfer from the fourth, and a fetch in the first cycle after release
      - bench passes at 086b7e9
    * - R6. Clearing the write-back in a core reset loses the loop filter's data
@@ -85,13 +85,13 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - The corner's top words are read into a register during the first strip's row refill.
      - ``+test=workload``, ``+test=random`` and ``+test=obmc_far``, corner samples of CUs with both boundaries compared with the model
      - bench passes at 086b7e9
-   * - S1. Reset timing at the handshake outputs
+   * - R13. Reset timing at the handshake outputs
      - ``rst_n`` is timed as an input arriving 455 ps into the cycle. Gating ``cmd_ready`` through the asynchronous clear of the reset synchronizer leaves about 67 ps of the 909 - 360 - 27 = 522 ps for the path to the port, so ``cmd_ready`` can fall inside the sender's setup window while the command logic still runs. In ``capture`` the bypassed path from ``rst_n`` to ``axi_arvalid`` needs 455 + 500 + 27 = 982 ps.
      - high
      - ``rst_n`` and ``presetn`` are sampled by their clocks through three flops without an asynchronous clear. A copy of the second and third stages at each edge of the block closes the handshake outputs from the third edge at which the reset is seen low, the internal reset is asserted after the third, and a transfer taken at the first three edges is discarded (Resets in :doc:`interface`). No path runs from a reset port to an output. This replaces the asynchronous assertion of R5's fix.
      - ``+test=reset_core``, and sign-off timing of the handshake outputs in ``func`` and ``capture``
      - met: bench passes, and the handshake outputs meet timing in ``func`` and ``capture`` in the sign-off run of 086b7e9
-   * - S2. Template matching ties
+   * - R14. Template matching ties
      - No rule said which offset wins when template SADs are equal, as they are on flat sky, black borders and periodic texture. Raster-first, centre-first and raster-last readings give different predictions, and random tests would not notice.
      - high
      - The tie-break is least SAD, then least ``|dx| + |dy|``, then raster order, stated in Template matching in :doc:`datapath` and followed by the reference model.

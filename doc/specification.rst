@@ -46,7 +46,7 @@ Clocks, resets and modes
 
 The block has three clocks (``clk``, ``pclk`` and ``tck``), listed with the logic they serve in :doc:`interface`. They are asynchronous to one another. A path between two of them carries ``set_max_delay -ignore_clock_latency`` of one period of the faster clock and ``set_false_path -hold``. No clock groups are used.
 
-A reset of one domain alone leaves the other domains running, and no port accepts a transfer while the logic behind it is in reset. ``rst_n`` and ``presetn`` are sampled by their clocks through three flops without an asynchronous clear, so that no path runs from a reset port to an output (design review S1). The second and third stages, copied into a register at each edge of the block, close the handshake outputs from the third edge at which the reset is seen low, and the third stage resets the logic behind them. A transfer taken at the first three edges is discarded. For ``presetn`` the APB slave's ``apb_pready`` is closed by the second and third stages directly. The other flops have a synchronous reset or none, because the kit's scan flop (SDFH) has no asynchronous reset. While ``test_mode`` is high, the internal reset is taken from its port and the handshake outputs are left open, so that scan controls both. The edge-by-edge sequence is in the Resets section of :doc:`interface`.
+A reset of one domain alone leaves the other domains running, and no port accepts a transfer while the logic behind it is in reset. ``rst_n`` and ``presetn`` are sampled by their clocks through three flops without an asynchronous clear, so that no path runs from a reset port to an output (design review R13). The second and third stages, copied into a register at each edge of the block, close the handshake outputs from the third edge at which the reset is seen low, and the third stage resets the logic behind them. A transfer taken at the first three edges is discarded. For ``presetn`` the APB slave's ``apb_pready`` is closed by the second and third stages directly. The other flops have a synchronous reset or none, because the kit's scan flop (SDFH) has no asynchronous reset. While ``test_mode`` is high, the internal reset is taken from its port and the handshake outputs are left open, so that scan controls both. The edge-by-edge sequence is in the Resets section of :doc:`interface`.
 
 ``trst_n`` follows IEEE 1149.1. It clears the TAP state, the instruction register and the BIST request bits asynchronously, with ``tck`` stopped if need be, and it has no release synchronizer, because the first ``tck`` edge after release must count. These flops are DFFASRHQNx1, the kit's only flop with an asynchronous clear. They are not scanned, and their recovery and removal are timed against ``tck``. ``trst_n`` is held low in ``shift`` and ``capture``.
 
