@@ -3,9 +3,9 @@ Specification
 
 ``inter_pred`` forms the inter prediction of one 16x16 coding unit (CU) from up to four motion hypotheses. You give it CU commands and the CU's reconstructed template. It fetches reference windows over its AXI read master, refines each extra hypothesis by template matching, interpolates each hypothesis with an 8-tap separable filter, blends the hypotheses in command order, blends the top and left boundary with the neighbors' predictions (OBMC) and returns 10-bit 4:2:0 luma and chroma prediction. It also carries the loop filter's 512-bit write-back across the chip in two register stages.
 
-The block serves an 8K60 video decoder chip that carries six copies of it. At 16x16 CUs, 8K60 is 7680 x 4320 / 256 = 129,600 CUs a frame, or 7,776,000 CUs a second. Each copy must therefore take 1,296,000 CUs a second, which is one CU every 1.1e9 / 1,296,000 = 849 cycles.
+The block serves an 8K60 video decoder chip that carries six copies of it. At 16x16 CUs, 8K60 is 7680 x 4320 / 256 = 129,600 CUs a frame, or 7,776,000 CUs a second. Each copy must therefore take 1,296,000 CUs a second, which is one CU every 1.1e9 / 1,296,000 = 849 cycles at 1.1 GHz and every 926 cycles at 1.2 GHz.
 
-The block is built flat, as one level, in ASAP7 with the kit's SS, TT and FF corners. It holds twelve single-port SRAM macros from the kit's fakeram set and about 50,000 standard cells. The interpolator's column count ``COLUMNS`` sets its size. It is 4 as planned, and it may be set to 2 after the first synthesis if that brings the cell count nearer 50,000. Five and six columns are not used (see `Cycle budget`_). If the count is still far off, the planned size is corrected, and the design is neither padded nor cut.
+The block is built flat, as one level, in ASAP7 with the kit's SS, TT and FF corners. One layout serves two speed grades, 1.1 GHz and 1.2 GHz (see `Speed grades`_). It holds twelve single-port SRAM macros from the kit's fakeram set and about 50,000 standard cells. The interpolator's column count ``COLUMNS`` sets its size. It is 4 as planned, and it may be set to 2 after the first synthesis if that brings the cell count nearer 50,000. Five and six columns are not used (see `Cycle budget`_). If the count is still far off, the planned size is corrected, and the design is neither padded nor cut.
 
 Targets
 -------
@@ -17,7 +17,7 @@ Targets
    * - Item
      - Target
    * - Core clock
-     - 1.1 GHz (909 ps) at SS, 0.63 V, 100 C with 5% OCV, hold also at FF
+     - 1.1 GHz (909 ps), and 1.2 GHz (833 ps) for the faster grade of the same layout, at SS, 0.63 V, 100 C with 5% OCV, hold also at FF
    * - Clock uncertainty
      - 27 ps for setup, 8 ps for hold
    * - Other clocks
@@ -41,18 +41,53 @@ Targets
    * - Memory test
      - March BIST on all twelve macros, run and read through an IEEE 1149.1 TAP, passing in simulation of the routed netlist
 
+Speed grades
+------------
+
+The block has two speed grades, which share one layout, netlist, RTL and testbench. They differ only in the period of ``clk`` in ``func``, ``capture`` and ``bist``, and the March test runs at the grade's core clock. ``shift``, ``pclk`` and ``tck`` are the same in both. The layout is placed, repaired, clocked and routed with the 1.2 GHz constraints, and it is then signed off at each grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+     - ``GRADE``
+     - Core period set in
+     - Sign-off configuration
+     - Locked limits
+   * - 1.1 GHz
+     - 909 ps
+     - 1100
+     - ``constraints/grade_1100.sdc``
+     - ``signoff/inter_pred.toml``
+     - ``signoff/inter_pred.limits.toml``
+   * - 1.2 GHz
+     - 833 ps
+     - 1200
+     - ``constraints/grade_1200.sdc``
+     - ``signoff/inter_pred_1200.toml``
+     - ``signoff/inter_pred_1200.limits.toml``
+
+``constraints/grade.sdc`` takes the grade from the environment variable ``GRADE`` and sources that grade's file, which sets the core period once. It stops with an error when ``GRADE`` is unset or names no grade. The constraints of ``func``, ``capture`` and ``bist`` source it and are otherwise the same for both grades, and those of ``shift`` do not read it. ``make`` builds the layout with ``GRADE`` at 1200, and each sign-off configuration gives its modes its own grade.
+
+The port budgets are the neighbors' share of each path, so they are the same absolute time at both grades: 360 ps for commands, 410 ps for templates and prediction, 500 ps for AXI and 455 ps for the write-back, and half their clock's period for the APB, TAP and scan ports. At 1.2 GHz the block's own share of each interface path on ``clk`` is therefore 76 ps smaller. A command input, for example, keeps 833 - 360 - 27 = 446 ps inside the block, against 522 ps at 1.1 GHz. ``rst_n``, and the scan ports outside ``shift``, are budgeted at half the core period (454.5 ps or 416.5 ps). A path between two clocks is bounded by one core period of the grade, because ``clk`` is the faster clock of every pair. The clock uncertainty is 27 ps for setup and 8 ps for hold at both grades.
+
+Release 1.3's layout had +46.0 ps of setup slack at 909 ps, so its worst path would stand near -30 ps at 833 ps. The layout is therefore built at 833 ps from its first run, and the 1.1 GHz sign-off of the same layout sees the same hold checks and 76 ps more room for setup. The means of closure are SLVT cells on the failing cones (8.8% of the cells of release 1.3, against the limit of 35%), the tree's skew at the worst paths, and the write-back link and the macros' read paths, which are checked first after placement (see `Reference read`_ and `Write-back link`_). Hold at FF must stay at +5 ps or better in every mode. The hold cells should stay near release 1.2's 1,456 (117 um2), and a rise is explained in the run record. The utilization after the clock tree must stay at or under 52.5%, and the static drop under 2.4% per rail at the power of the 1.2 GHz workload (see `Power and static drop`_).
+
 Clocks, resets and modes
 ------------------------
 
-The block has three clocks (``clk``, ``pclk`` and ``tck``), listed with the logic they serve in :doc:`interface`. They are asynchronous to one another. A path between two of them carries ``set_max_delay -ignore_clock_latency`` of one period of the faster clock and ``set_false_path -hold``. No clock groups are used.
+The block has three clocks (``clk``, ``pclk`` and ``tck``), listed with the logic they serve in :doc:`interface`. They are asynchronous to one another. A path between two of them carries ``set_max_delay -ignore_clock_latency`` of one period of the faster clock, which is ``clk`` at its grade's period, and ``set_false_path -hold``. No clock groups are used.
 
 A reset of one domain alone leaves the other domains running, and no port accepts a transfer while the logic behind it is in reset. ``rst_n`` and ``presetn`` are sampled by their clocks through three flops without an asynchronous clear, so that no path runs from a reset port to an output (design review R13). The second and third stages, copied into a register at each edge of the block, close the handshake outputs from the third edge at which the reset is seen low, and the third stage resets the logic behind them. A transfer taken at the first three edges is discarded. For ``presetn`` the APB slave's ``apb_pready`` is closed by the second and third stages directly. The other flops have a synchronous reset or none, because the kit's scan flop (SDFH) has no asynchronous reset. While ``test_mode`` is high, the internal reset is taken from its port and the handshake outputs are left open, so that scan controls both. The edge-by-edge sequence is in the Resets section of :doc:`interface`.
 
 ``trst_n`` follows IEEE 1149.1. It clears the TAP state, the instruction register and the BIST request bits asynchronously, with ``tck`` stopped if need be, and it has no release synchronizer, because the first ``tck`` edge after release must count. These flops are DFFASRHQNx1, the kit's only flop with an asynchronous clear. They are not scanned, and their recovery and removal are timed against ``tck``. ``trst_n`` is held low in ``shift`` and ``capture``.
 
-The TAP updates at the falling edge of ``tck``, as IEEE 1149.1 gives it. The instruction register (4 flops) loads the shifted instruction at the falling edge in Update-IR. ``RUN`` and the mask of ``BIST_CTRL`` (13 flops) load from the data shift register at the falling edge in Update-DR while ``BIST_CTRL`` is selected. At the falling edge in Test-Logic-Reset the instruction register loads ``IDCODE`` and ``RUN`` and the mask are cleared. This is release 1.3, an ECO of release 1.2's routed layout. Release 1.2 makes the same updates half a period later, at the next rising edge. ``IDCODE`` marks the revision with its version field, 2 on release 1.3 (0x20A7_0001) and 1 on release 1.2 (0x10A7_0001).
+The TAP updates at the falling edge of ``tck``, as IEEE 1149.1 gives it. The instruction register (4 flops) loads the shifted instruction at the falling edge in Update-IR. ``RUN`` and the mask of ``BIST_CTRL`` (13 flops) load from the data shift register at the falling edge in Update-DR while ``BIST_CTRL`` is selected. At the falling edge in Test-Logic-Reset the instruction register loads ``IDCODE`` and ``RUN`` and the mask are cleared. The state flops, the shift registers and the ``tap_tdo`` register work at the rising edge. These 17 update flops are DFFASRHQNx1 like the other flops that ``trst_n`` clears, and one clock inverter on the ``tck`` tree clocks them (see `Clock structure`_).
 
-On release 1.3 these 17 flops are clocked by one clock inverter that takes ``tck`` from the tree's first level, ahead of the TAP's leaf buffer, so that the 17 flops stay within the port registers' 30 ps bound (see `Clock structure`_). Paths between them and the TAP's rising-edge flops are half-cycle paths inside ``tck`` (10 ns in ``func``, ``capture`` and ``bist``, 5 ns in ``shift``) and carry no exception. ``trst_n`` keeps its input budget of half a ``tck`` period. Its release cannot be timed at the next falling edge for the 17 flops, because that check keeps only the inverter's delay less the port's own path, which is negative (design review E1). From ``trst_n`` to their clear pins the ECO's constraint file (``eco/tap_update.sdc``) therefore carries ``set_multicycle_path -setup 2`` and ``-hold 1``, so recovery is checked at the falling edge after next and removal at the falling edge before the release. A late release cannot change these flops. The state flops change only at a rising edge, so at the first falling edge after the release the state is still Test-Logic-Reset and the flops' inputs already equal their cleared values. ``tap_tdo`` is still launched at the rising edge, and the register map, the register lengths and the crossings into ``clk`` are those of release 1.2.
+Paths between the 17 flops and the TAP's rising-edge flops are half-cycle paths inside ``tck`` (10 ns in ``func``, ``capture`` and ``bist``, 5 ns in ``shift``) and carry no exception. ``trst_n`` keeps its input budget of half a ``tck`` period. Its release cannot be timed at the next falling edge for the 17 flops, because that check keeps only the inverter's delay less the port's own path, which is negative (design review E1). ``constraints/tap.sdc`` therefore carries ``set_multicycle_path -setup 2`` and ``-hold 1`` from ``trst_n`` to their clear pins, and to the set pin of bit 0 of the instruction, which resets to 1. Recovery is then checked at the falling edge after next, and removal at the falling edge before the release. The reason is written beside the exception. A late release cannot change these flops, because the state flops change only at a rising edge, and at the first falling edge after the release the state is still Test-Logic-Reset, where the flops' inputs equal their cleared values. The reset simulation releases ``trst_n`` at a falling edge and asserts that the 17 flops keep those values (see :doc:`verification`).
+
+``IDCODE`` reads 0x20A7_0001. Its version field marks the TAP and BIST function as seen at the ports, 2 for the update at the falling edge and 1 for the update at the rising edge that releases 1.0 to 1.2 made. It marks neither the layout nor the speed grade, so releases 1.3 and 2.0 read the same value (design review S4). A chip knows which layout it carries from its own revision.
 
 The write-back stages have no reset, because their traffic belongs to the loop filter.
 
@@ -67,7 +102,7 @@ The write-back stages have no reset, because their traffic belongs to the loop f
      - Held by case analysis
      - Use
    * - ``func``
-     - 909 ps
+     - 909 or 833 ps
      - 5 ns
      - 20 ns
      - ``test_mode`` 0, ``scan_en`` 0, BIST select 0
@@ -79,17 +114,17 @@ The write-back stages have no reset, because their traffic belongs to the loop f
      - ``test_mode`` 1, ``trst_n`` 0
      - scan shift at 100 MHz, with the three clocks in phase and ``scan_en`` timed as an input
    * - ``capture``
-     - 909 ps
+     - 909 or 833 ps
      - 5 ns
      - 20 ns
      - ``test_mode`` 1, ``scan_en`` 0, ``trst_n`` 0
      - at-speed capture
    * - ``bist``
-     - 909 ps
+     - 909 or 833 ps
      - 5 ns
      - 20 ns
      - ``test_mode`` 0, ``scan_en`` 0, BIST select 1
-     - March test of all twelve macros at 1.1 GHz
+     - March test of all twelve macros at the core clock
 
 Units and data flow
 -------------------
@@ -176,20 +211,26 @@ A reference read takes one cycle, from the macro input register to the read data
 
 .. list-table::
    :header-rows: 1
-   :widths: 80 20
+   :widths: 60 20 20
 
    * - Item
-     - ps
-   * - Period less setup uncertainty (909 - 27)
-     - 882
+     - 1.1 GHz (ps)
+     - 1.2 GHz (ps)
+   * - Period less setup uncertainty
+     - 909 - 27 = 882
+     - 833 - 27 = 806
    * - Macro clock to output, 218 ps with a 10% derate
+     - 240
      - 240
    * - Wire from the farthest macro, up to 110 um
      - 80
+     - 80
    * - Group select (2:1) and setup of the read data register
      - 70
-   * - Slack (882 - 240 - 80 - 70)
+     - 70
+   * - Slack
      - 492
+     - 416
 
 The early clock of the macros (see `Hold at the macros`_) adds about 50 ps to this slack. The BIST select is folded into the D side of the macro input registers, and no gate stands between a register and a macro pin. The read data feeds the BIST comparators and the read data register alike.
 
@@ -298,7 +339,7 @@ For 8K60 the next CU's windows are filled over AXI while the current CU runs, in
      - 788
      - 1,059
 
-The read data channel delivers at most one beat a cycle. A run of back-to-back CUs of this kind therefore needs between 788 and 1,059 cycles of read data a CU, about 920 when the two alignments are evenly mixed, against the 849 cycles of 8K60. CUs with fewer hypotheses or without OBMC need fewer beats. The testbench prints ``FIGURE stream_cycles`` for back-to-back CUs fetched over AXI, and the figure is reported against 849, not held to it.
+The read data channel delivers at most one beat a cycle. A run of back-to-back CUs of this kind therefore needs between 788 and 1,059 cycles of read data a CU, about 920 when the two alignments are evenly mixed, against the 849 cycles of 8K60. CUs with fewer hypotheses or without OBMC need fewer beats. The testbench prints ``FIGURE stream_cycles`` for back-to-back CUs fetched over AXI, and the figure is reported against 849 (926 at 1.2 GHz), not held to it.
 
 Fill of a CU stream
 ~~~~~~~~~~~~~~~~~~~
@@ -405,9 +446,9 @@ For 849 cycles a CU, at most 849 - 655 = 194 cycles of fill may follow the runni
      - 636
      - 773
 
-The second set of windows meets 849 only while a CU needs about 800 beats or fewer. A full CU away from the picture edges needs 788 to 1,059 (see `Window fill`_), about 920 mixed, so reuse of reference samples between neighboring CUs would have to cut the beats by 13% on average and by 24% at the worst alignment. Reuse alone, with the windows and the write port as they are, would have to save 560 cycles, more than half of the beats and their padding. A CU beside one with the same vector shares only 16 of the 32 columns of a luma region, so reuse cannot give that alone. Two beats a cycle also change the read port, which is 128 bits wide by the requirements.
+The second set of windows meets 849 only while a CU needs about 800 beats or fewer. A full CU away from the picture edges needs 788 to 1,059 (see `Window fill`_), about 920 mixed, so reuse of reference samples between neighboring CUs would have to cut the beats by 13% on average and by 24% at the worst alignment. Reuse alone, with the windows and the write port as they are, would have to save 560 cycles, more than half of the beats and their padding. A CU beside one with the same vector shares only 16 of the 32 columns of a luma region, so reuse cannot give that alone. Two beats a cycle also change the read port, which is 128 bits wide by the requirements. At 1.2 GHz a copy has 926 cycles a CU, which only the last two changes of the table meet.
 
-The chip must also carry the reads. At 796 beats of 16 bytes and one CU every 849 cycles, each copy reads 16.5 GB/s and the six copies 99 GB/s. At 920 beats a CU a copy would need 1.08 beats a cycle, more than its read data channel carries. The 284 bursts of a CU average 2.8 beats, so the 16 bursts allowed in flight hold about 45 beats, which keeps one beat a cycle flowing only while the fabric's read latency is under about 45 cycles (41 ns). A longer latency L needs about L / 2.8 bursts in flight, 36 at 100 cycles.
+The chip must also carry the reads. At 796 beats of 16 bytes and one CU every 849 cycles, each copy reads 16.5 GB/s and the six copies 99 GB/s. At 920 beats a CU a copy would need 1.08 beats a cycle at 1.1 GHz, more than its read data channel carries, and 0.99 at 1.2 GHz. The 284 bursts of a CU average 2.8 beats, so the 16 bursts allowed in flight hold about 45 beats, which keeps one beat a cycle flowing only while the fabric's read latency is under about 45 cycles (41 ns at 1.1 GHz, 38 ns at 1.2 GHz). A longer latency L needs about L / 2.8 bursts in flight, 36 at 100 cycles.
 
 Accumulation tiles
 ~~~~~~~~~~~~~~~~~~
@@ -445,21 +486,21 @@ The links do not run at their pins' heights. At that spacing, eight to the micro
 Write-back link
 ~~~~~~~~~~~~~~~
 
-The first register stage stands in a fenced column at the west end of the row (WB1) and the second at the east end (WB2). The link between them is about 200 um of M6, about 36 fF. The kit's slow-corner table gives an SDFHx1 about 530 ps of rising slew into this load, against the limit of 320 ps (design review R9). Each bit is therefore driven by an INVx4 inside the fence and repeated by a BUFx4 in the channel of pair a2 and a3 and again in that of pair b0 and b1, at the link's height, because no buffer can stand over the macros. The pieces are at most about 70 um long and run straight over the macros on M6. Repeaters left to the placer's repair gathered in the middle of the band, where the two groups meet, and crowded the window fill's wires there (design review R8). The link is one cycle of 909 ps.
+The first register stage stands in a fenced column at the west end of the row (WB1) and the second at the east end (WB2). The link between them is about 200 um of M6, about 36 fF. The kit's slow-corner table gives an SDFHx1 about 530 ps of rising slew into this load, against the limit of 320 ps (design review R9). Each bit is therefore driven by an INVx4 inside the fence and repeated by a BUFx4 in the channel of pair a2 and a3 and again in that of pair b0 and b1, at the link's height, because no buffer can stand over the macros. The pieces are at most about 70 um long and run straight over the macros on M6. Repeaters left to the placer's repair gathered in the middle of the band, where the two groups meet, and crowded the window fill's wires there (design review R8). The link is one core cycle, 833 ps at 1.2 GHz, of which it needs about 200 ps.
 
 The WB1 fence holds 512 SDFHx1 (0.36 um2 each) and 512 strong buffers (0.26 um2 for a BUFx12f), about 320 um2, and WB2 holds less. A column beside the macros needs to be at least 14 um wide for its rows to get taps, which gives 14 x 42 = 588 um2 and a density of about 55%. Four facing pairs of reference macros take 4 x (2 x 16.72 + 12) = 182 um, and with the two fences 210 um of the 225 um core width.
 
 Hold at the macros
 ~~~~~~~~~~~~~~~~~~
 
-The macros need 50 ps of hold at every corner, and the hold uncertainty adds 8 ps. An SDFHx1 gives about 36 ps from clock to output at FF into a light load, and a register that feeds a macro pin directly is about 22 ps short. With 1,266 macro inputs, fixing that with delay cells would cost 2,500 to 6,300 cells (design review R10). The macros' clock pins are therefore clocked about 50 ps ahead of their own input registers at SS, and by the same share of the insertion delay at FF, about 29 ps. The hold check at FF sets the register's early-derated clock against the macro's late-derated one, and the macro's typical-only view takes a 10% derate, so of a 19 ps lead at FF the check kept only about 10 ps after the common-path credit. The lead of 29 ps keeps about 20 ps, and 36 + 20 = 56 ps then stands against the 58 ps needed before any wire delay, which the channel wire and a few delay cells make up. The read path gains the same 50 ps. The path into the macro inputs loses it and keeps 909 - 27 - 50 - 55 = 777 ps for the register's clock to output and the channel wire, with the derated setup of 55 ps. These figures rest on the macros' typical-only view and are estimates.
+The macros need 50 ps of hold at every corner, and the hold uncertainty adds 8 ps. An SDFHx1 gives about 36 ps from clock to output at FF into a light load, and a register that feeds a macro pin directly is about 22 ps short. With 1,266 macro inputs, fixing that with delay cells would cost 2,500 to 6,300 cells (design review R10). The macros' clock pins are therefore clocked about 50 ps ahead of their own input registers at SS, and by the same share of the insertion delay at FF, about 29 ps. The hold check at FF sets the register's early-derated clock against the macro's late-derated one, and the macro's typical-only view takes a 10% derate, so of a 19 ps lead at FF the check kept only about 10 ps after the common-path credit. The lead of 29 ps keeps about 20 ps, and 36 + 20 = 56 ps then stands against the 58 ps needed before any wire delay, which the channel wire and a few delay cells make up. The read path gains the same 50 ps. The path into the macro inputs loses it and keeps 833 - 27 - 50 - 55 = 701 ps at 1.2 GHz for the register's clock to output and the channel wire, with the derated setup of 55 ps. These figures rest on the macros' typical-only view and are estimates.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
 Static drop must stay under 3% per rail at 1.25 times the sustained-workload power. Because drop scales with current, the limit at the workload's power is 3% / 1.25 = 2.4%, which is 16.8 mV of 0.7 V. The block is flat and one level, and the whole limit belongs to it.
 
-Sign-off adds 2.0 mW to each 256x64 and 64x256 macro and 1.2 mW to each 128x64 macro, 8 x 2.0 + 2 x 2.0 + 2 x 1.2 = 22.4 mW in all, on top of the power that each macro's Liberty gives. The kit's fakeram view gives about 3 mW for a macro clocked every cycle (2 x 1.345 pJ a cycle at 1.1 GHz, and 0.13 mW of leakage). The grid is therefore designed for about 5 mW on each reference macro, which is 40 mW over the 8 x 16.72 x 42 = 5,618 um2 of the macro row, about 7 W/mm2. The grid is designed for a block total of 90 to 100 mW, about 2.8 W/mm2 over a core of 33,750 um2, or up to about 140 mA per rail. All these power figures are estimates.
+Sign-off adds 2.0 mW to each 256x64 and 64x256 macro and 1.2 mW to each 128x64 macro, 8 x 2.0 + 2 x 2.0 + 2 x 1.2 = 22.4 mW in all, on top of the power that each macro's Liberty gives. The kit's fakeram view gives about 3 mW for a macro clocked every cycle (2 x 1.345 pJ a cycle at 1.1 GHz, and 0.13 mW of leakage), and about 3.4 mW at 1.2 GHz. The grid is therefore designed for about 5 mW on each reference macro, which is 40 mW over the 8 x 16.72 x 42 = 5,618 um2 of the macro row, about 7 W/mm2. The grid is designed for a block total of 90 to 100 mW, about 2.8 W/mm2 over a core of 33,750 um2, or up to about 140 mA per rail. The workload's power rises with the clock and with the leakage of any SLVT cells added for timing. Release 1.3 drew 79.8 mW at 1.1 GHz, with a drop of 1.78% on VSS, and the same layout scaled to 1.2 GHz comes to about 1.9%. All these power figures are estimates.
 
 Cells and area
 ~~~~~~~~~~~~~~
@@ -562,23 +603,65 @@ The write-back stages stand in the fenced columns WB1 and WB2 at the two ends of
 
 Signals are routed on M1 to M7. M8 and M9 carry power alone. Power comes from VDD and VSS bumps, each rail's bumps on a 50 um pitch in x and y and the two rails offset by half a pitch, each bump a 16 um landing on M9. The grid has M1 and M2 rails, M5 and M6 straps (M5 over the macros meets their M4 pins), M7 straps, and M8 and M9 straps. The drop analysis is fed at points on the M9 straps under each bump.
 
+Release 2.0 keeps release 1.3's die, pins and pin order, bumps and power grid, so the chip's six placements and its grid stay as they are. ``make signoff`` compares the LEF's pins with release 1.3's. The macros keep their places unless a path report shows that their placement limits timing at 833 ps.
+
 Clock structure
 ---------------
 
 ``clk`` enters at the south edge, and its root stands near the middle of that edge. The tree builder would give the macros a tree of their own. Instead the macros' clock pins are hung on the register tree about 50 ps ahead of their input registers at SS, which covers most of the hold at the macro inputs without delay cells (see `Hold at the macros`_). The registers at the ports are clocked within the tree's 30 ps skew bound of its mean arrival, because the port budgets count from it. The registers that an input port feeds through buffers alone (the write-back input stage) have leaves of their own, hung about 15 ps ahead of the mean at SS and no further ahead than 20 ps. An input's minimum delay of 0 ps counts from an early-derated register near the mean, while the port register's clock is late-derated, so at FF an input needs about 14 ps of delay for the derates alone, and the earlier clock gives back about 9 ps of that.
 
-``pclk`` and ``tck`` have small trees of their own in the south-west, beside the APB registers and the TAP. On release 1.3 one clock inverter clocks the TAP's 17 update flops, and it takes ``tck`` from the first level of the tree, ahead of the TAP's leaf buffer. The tree passes the falling edge about 25 ps after the rising one at SS and the inverter adds 20 ps, so hung below the leaf the 17 flops would stand up to 42 ps after ``tck``'s mean arrival, over the 30 ps bound that the port budgets rest on (``trst_n`` reaches them); from the first level they stand at +19.8 ps at SS and +2.9 ps at FF. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with their ``SE`` pin driven by ``scan_en``. Signals cross between the clocks only through ``sync_cell`` and ``reset_sync``, or as data that stays static while the other side reads it (the configuration, the BIST mask and the BIST results).
+``pclk`` and ``tck`` have small trees of their own in the south-west, beside the APB registers and the TAP.
+
+Synthesis puts one inverter ahead of the TAP's 17 update flops, and the tree builder hangs it below a leaf of the ``tck`` tree like any other sink. At SS the tree's buffers pass the falling edge about 25 ps after the rising one and the inverter adds about 20 ps, so below a leaf the 17 flops would stand about 42 ps after ``tck``'s mean arrival. That is over the 30 ps bound that the port budgets rest on, and ``trst_n`` reaches these flops (design review S2). The tree stage (``flow/cts.tcl``) therefore makes the inverter an INVx4 of the clock buffers' LVT threshold and connects its input to the net that drives its leaf buffer, one level above the leaf, so that the inverted edge skips that buffer. It stops with an error unless exactly one inverter clocks the 17 flops. ``make clock-report`` counts each register from the edge that clocks it and holds the 17 flops to the 30 ps bound at SS and FF. In ECO 1 of release 1.3 the same arrangement put them at +19.8 ps at SS, against +41.7 ps below the leaf.
+
+Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with their ``SE`` pin driven by ``scan_en``. Signals cross between the clocks only through ``sync_cell`` and ``reset_sync``, or as data that stays static while the other side reads it (the configuration, the BIST mask and the BIST results).
 
 Test
 ----
 
 Every flop is a scan flop except those of the reset synchronizers and the TAP flops that ``trst_n`` clears. The flops are stitched into 16 chains of equal length within one flop, in placement order after the first global placement, and ordered again once the clock tree stands. The second order keeps the flops of one leaf together in placement order, and goes from leaf to leaf by the cheapest link, in which each picosecond by which the next leaf is clocked more than 2 ps after the present one at FF costs as much as 5 um of wire. A link therefore rarely needs a hold cell. At about 8,000 flops a chain holds about 500, which takes 5 us to load at 100 MHz (estimate). Where a chain passes from one clock domain to another, a DLLx1 lockup latch clocked by the launching domain is inserted. A shift simulation of the routed netlist flushes every chain.
 
-``memory_bist`` runs March C- on all twelve macros in parallel at 1.1 GHz. March C- takes ten operations a word. A 256-word macro needs 10 x 256 x 2 = 5,120 cycles for the solid and the checkerboard background, about 5,200 with the controller's overhead, or about 4.7 us. The TAP's instructions start the run, poll it and read a pass or fail bit and the first failing address of each macro. The register map is in :doc:`interface`, and a simulation of the routed netlist runs the March test through the TAP.
+``memory_bist`` runs March C- on all twelve macros in parallel at the core clock. March C- takes ten operations a word. A 256-word macro needs 10 x 256 x 2 = 5,120 cycles for the solid and the checkerboard background, about 5,200 with the controller's overhead, or about 4.7 us at 1.1 GHz and 4.3 us at 1.2 GHz. The TAP's instructions start the run, poll it and read a pass or fail bit and the first failing address of each macro. The register map is in :doc:`interface`, and a simulation of the routed netlist runs the March test through the TAP.
 
 Sign-off
 --------
 
-``inter_pred`` is one level, configured in ``signoff/inter_pred.toml``, which includes the locked ``signoff/inter_pred.limits.toml``. That file gives the clocks by mode, the port budgets by interface and mode, the drop limit, the macro powers, the top signal layer, the cell ceiling and the throughput goal (``bench_cu_cycles * bench_columns`` at most 3200). The block is flat, and there is no hierarchy to time flat. The project's own scripts measure utilization, the outline, the SLVT share, the scan chains, the clock skew and the gate-level shift and BIST simulations. :doc:`verification` lists them.
+``inter_pred`` is one level, and its one layout is signed off at both speed grades. ``signoff/inter_pred.toml`` includes the locked ``signoff/inter_pred.limits.toml`` (1.1 GHz), and ``signoff/inter_pred_1200.toml`` includes the locked ``signoff/inter_pred_1200.limits.toml``, which holds the same limits with ``clk`` at 833 ps. Both read the same layout, netlist, RTL and testbench, and each gives its modes the constraints of its grade. The limits give the clocks by mode, the port budgets by interface and mode, the drop limit, the macro powers, the top signal layer, the cell ceiling and the throughput goal (``bench_cu_cycles * bench_columns`` at most 3200). The block is flat, and there is no hierarchy to time flat. The project's own scripts measure utilization, the outline, the SLVT share, the scan chains, the clock skew and the gate-level shift, BIST and reset simulations once for the layout, and check the hand-off views' timing at each grade. :doc:`verification` lists them.
 
-Release 1.3 is built by an ECO on release 1.2's routed database, which stays frozen. The ECO copies the fan-in cones of the changed registers from the resynthesized netlist, which is built like release 1.2's netlist from the record of that synthesis's choices, removes the gates left dead, places the new cells with every other cell fixed and reroutes only the touched nets. It adds seven cells, six gates for bits 28 and 29 of ``IDCODE`` in the data register's capture and the clock inverter. The ECO layout has its own configuration, ``signoff/inter_pred_eco.toml``, which includes the locked ``signoff/inter_pred_eco.limits.toml`` with the same limits. Its ``[frozen]`` table starts from release 1.2's routed database and keeps the ports, pins, pin order, outline, placement and clock tree. Its exceptions are only what those items report as changed (the removed gates, the added clock inverter and the 17 flops' sinks in the clock tree), each with its reason (design review E2).
+Later changes
+-------------
+
+The layout carries no spare cells, because every cell must serve the function (design review S1). A later change is made as an ECO on release 2.0's routed database (``build/layout/final.odb``), with every other cell fixed. Its RTL and testbench changes are patches in ``eco/``, which make applies to copies under ``build/eco/source`` while the locked sources stay as they are. The patched copy is synthesized by the same rule as the RTL, ``scripts/eco_cones.py`` finds the registers whose inputs changed and copies their fan-in cones, and the ECO stage (``flow/eco.tcl``) adds the new cells, removes the gates left dead, places the new cells, reroutes only the touched nets and writes the ECO's database, netlist and GDS. Such a change has its own sign-off configuration with the same limits, a ``[frozen]`` table that starts from release 2.0's routed database, and exceptions only for what its items report as changed, each with its reason (design review E2).
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Layout
+     - TAP update
+     - ``IDCODE``
+     - Grades
+   * - 1.0, 1.1, 1.2
+     - 80d1168, c04a5b7, 349c54c
+     - a base layout each
+     - rising edge that leaves Update-IR or Update-DR
+     - 0x10A7_0001
+     - 1.1 GHz
+   * - 1.3
+     - fae26f1
+     - release 1.2's layout with ECO 1 (7 cells added, 6 removed)
+     - falling edge
+     - 0x20A7_0001
+     - 1.1 GHz
+   * - 2.0
+     - [[R20: release commit]]
+     - new base layout, built at 1.2 GHz
+     - falling edge
+     - 0x20A7_0001
+     - 1.1 and 1.2 GHz
+
+Release 1.3 made the falling-edge update as ECO 1 on release 1.2's routed layout. It had its own sign-off configuration and kept the exception from ``trst_n`` in a constraint file of the ECO. Its RTL and testbench changes are part of the sources from release 2.0 on. Release 1.3 is built from its own commit, and the head no longer rebuilds release 1.2's layout or the ECO 1 configuration.
