@@ -13,7 +13,7 @@ Clocks and resets
      - Frequency
      - Logic it serves
    * - ``clk``
-     - 1.1 GHz (909 ps)
+     - 1.1 GHz (909 ps) or 1.2 GHz (833 ps), by speed grade
      - datapath, sequencer, window fetch, memory BIST, write-back stages
    * - ``pclk``
      - 200 MHz (5 ns)
@@ -367,14 +367,12 @@ TAP and BIST registers
 
 The TAP is an IEEE 1149.1 controller with the 16 standard states, a 4-bit instruction register and the data registers below, selected by the instruction. The Capture-IR value is ``0001``. Test-Logic-Reset selects ``IDCODE``. An instruction not listed selects ``BYPASS``. Every register shifts from ``tap_tdi`` towards ``tap_tdo``, least significant bit first out. The block has no boundary-scan register.
 
-The instruction register takes the shifted instruction at the falling edge of ``tck`` in Update-IR. ``BIST_CTRL`` takes the shifted value at the falling edge in Update-DR while ``BIST_CTRL`` is selected. At the falling edge in Test-Logic-Reset the instruction register loads ``IDCODE`` and ``BIST_CTRL`` is cleared. ``trst_n`` low clears both at once, without a clock. This is the timing of release 1.3, an ECO of release 1.2's layout. Release 1.2 makes each of these updates half a period later, at the next rising edge. You can tell the two releases apart by the version field of ``IDCODE``, which reads 0x20A7_0001 on release 1.3 and 0x10A7_0001 on release 1.2.
+The instruction register takes the shifted instruction at the falling edge of ``tck`` in Update-IR. ``BIST_CTRL`` takes the shifted value at the falling edge in Update-DR while ``BIST_CTRL`` is selected. At the falling edge in Test-Logic-Reset the instruction register loads ``IDCODE`` and ``BIST_CTRL`` is cleared. ``trst_n`` low clears both at once, without a clock. A new instruction or ``BIST_CTRL`` value therefore acts while ``tck`` is low in Update-IR or Update-DR, and stays in effect if ``tck`` stops there.
 
 The TAP differs from IEEE 1149.1 in two ways, which the chip's test description must allow for:
 
 - ``tap_tdo`` is launched on the rising edge of ``tck``, not the falling edge (see :doc:`integration`).
 - The manufacturer field of ``IDCODE`` is 0, which is no JEDEC code.
-
-On release 1.2 the late update described above is a third difference.
 
 Instructions
 ~~~~~~~~~~~~
@@ -431,7 +429,7 @@ Data registers
      - 31:28
      - version
      - 2
-     - constant (1 on release 1.2)
+     - constant, the TAP and BIST function (see below)
    * -
      - 27:12
      - part
@@ -487,6 +485,8 @@ Data registers
      -
      - 0
      - captures 0
+
+``IDCODE`` reads 0x20A7_0001. Its version field marks the TAP and BIST function as you see it at the ports. Version 2 updates the instruction register and ``BIST_CTRL`` at the falling edge of ``tck``, as described above. Version 1 (0x10A7_0001, releases 1.0 to 1.2) updates them at the rising edge that leaves Update-IR or Update-DR, half a period later. The field does not mark the layout or the speed grade, so you cannot tell through the TAP which layout a block carries or at which core clock it may run its March test.
 
 ``trst_n`` and Test-Logic-Reset clear ``BIST_CTRL`` and select ``IDCODE``. The ``BIST_STATUS`` and ``BIST_ADDR`` fields are those of the ``clk`` domain, cleared by ``rst_n``. ``DONE`` and ``BUSY`` reach ``tck`` through two-flop synchronizers, so a capture shows them two ``tck`` edges late. ``PASS``, ``FAIL`` and ``BIST_ADDR`` are captured as 0 until the synchronized ``DONE`` is 1, and hold from then until ``RUN`` is cleared. While a run is in progress they therefore read 0, even after a macro has failed.
 
@@ -563,7 +563,7 @@ A run tests every macro whose ``MASK`` bit is set, all in parallel at the ``clk`
 
 A read that differs from the expected word in any bit fails its macro. Operation i of a background (counted from 0) is issued in the i-th cycle of the March test, so a bit that always reads 1 fails first in element 1, at operation 256 + 2a for address a, and a bit that always reads 0 fails first in element 2, at operation 768 + 2a.
 
-With the core idle, ``DONE`` rises in the ``clk`` domain 5,133 ``clk`` cycles (4.67 us) after the ``tck`` edge that sets ``RUN``, give or take one cycle of synchronizer phase: 7 cycles to synchronize ``RUN`` and let the core's last transfers land, 5,120 cycles of operations, 5 cycles for the last compares and 1 for the result register. ``tpl_ready`` is low for 5,126 of them, while the macros are under test. With the core busy, the run first waits until the core is idle.
+With the core idle, ``DONE`` rises in the ``clk`` domain 5,133 ``clk`` cycles (4.67 us at 1.1 GHz, 4.28 us at 1.2 GHz) after the ``tck`` edge that sets ``RUN``, give or take one cycle of synchronizer phase: 7 cycles to synchronize ``RUN`` and let the core's last transfers land, 5,120 cycles of operations, 5 cycles for the last compares and 1 for the result register. ``tpl_ready`` is low for 5,126 of them, while the macros are under test. With the core busy, the run first waits until the core is idle.
 
 Running the test
 ~~~~~~~~~~~~~~~~
@@ -582,7 +582,7 @@ Start a run only with no template outstanding, because the macros' contents are 
      - selects ``BIST_CTRL`` and sets the mask with ``RUN`` 0
    * - 2
      - DR ``{MASK, 1}``
-     - requests the run at the falling edge of ``tck`` in Update-DR (on release 1.2, the rising edge that leaves it)
+     - requests the run at the falling edge of ``tck`` in Update-DR
    * - 3
      - IR ``1001``, then DR of 15 bits, repeated
      - polls ``BIST_STATUS`` until ``DONE`` is 1; each poll takes about 20 ``tck`` periods, so a run with the core idle ends within about 12 polls at 50 MHz
@@ -653,7 +653,7 @@ Each domain has its own reset, and a reset of one domain alone leaves the others
 
 ``presetn`` behaves alike on ``pclk``: ``apb_pready`` is low from the second ``pclk`` edge at which ``presetn`` is seen low until the third at which it is seen high again.
 
-``trst_n`` acts at once, without a clock, and is released without a synchronizer, so that the first ``tck`` edge after release counts. It also clears the ``tap_tdo`` register, which is low outside the Shift-IR and Shift-DR states. Reaching Test-Logic-Reset through ``tap_tms`` clears ``BIST_CTRL`` as ``trst_n`` does.
+``trst_n`` acts at once, without a clock, and is released without a synchronizer, so that the first ``tck`` edge after release counts. It also clears the ``tap_tdo`` register, which is low outside the Shift-IR and Shift-DR states. A release in the time step of a falling edge of ``tck`` leaves ``IDCODE`` selected and ``BIST_CTRL`` clear, because the TAP is still in Test-Logic-Reset at that edge. Reaching Test-Logic-Reset through ``tap_tms`` clears ``BIST_CTRL`` as ``trst_n`` does.
 
 Order where requests meet
 -------------------------
