@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The decoder chip carries six copies of ``inter_pred``. Each copy is a flat hard block of 236.52 x 157.68 um (core 230.04 x 153.36 um, 1.5:1) with its own twelve SRAM macros, three clocks, scan chains, memory BIST, TAP and power grid up to M9. The outline was fixed at RTL freeze and will not change. Pin positions, timing, power and drop figures below come from the routed layout of the release, and each figure names the run it comes from (see `Sources of the figures`_). Figures that rest on the fakeram macros' typical-only timing and power views are marked as estimates. The figures named from commit 2a2d80c are release 1.2's. The closing run of release 1.3 (commit 152f872) gave the same figures on the ECO layout except hold at FF, +7.4 ps in place of +7.0 ps, and 53,286 placed cells in place of 53,285.
+The decoder chip carries six copies of ``inter_pred``. Each copy is a flat hard block of 236.52 x 157.68 um (core 230.04 x 153.36 um, 1.5:1) with its own twelve SRAM macros, three clocks, scan chains, memory BIST, TAP and power grid up to M9. The outline was fixed at RTL freeze and will not change. One layout serves two speed grades, 1.1 GHz and 1.2 GHz, which differ only in the core clock. Release 2.0 is a new layout of release 1.3's function in the same die, with the same pins and bumps (see `Changes from release 1.3`_). Timing, power and drop figures below come from the routed layout of release 2.0, and each figure names the run it comes from (see `Sources of the figures`_). Figures that rest on the fakeram macros' typical-only timing and power views are marked as estimates.
 
 The ports and registers are specified in :doc:`interface`, and the floorplan and clocking in :doc:`specification`.
 
@@ -43,7 +43,7 @@ The block uses every metal layer, with signals on M2 to M7 and power on M8 and M
      - M5
      - x 0.8 to 117.0 (the west half)
 
-The hand-off LEF gives every pin exactly (see `Hand-off views`_).
+The hand-off LEF gives every pin exactly (see `Hand-off views`_). The pins and their order are those of release 1.3, and ``make signoff`` compares the LEF's pins with release 1.3's.
 
 Write-back feed-through
 -----------------------
@@ -86,28 +86,28 @@ Clocks
      - Insertion delay, FF (mean)
      - Logic it serves
    * - ``clk``
-     - 1.1 GHz (909 ps)
-     - 240.2 ps
-     - 148.1 ps
+     - 1.1 GHz (909 ps) or 1.2 GHz (833 ps), by grade
+     - [[R20: clk insertion delay, SS]]
+     - [[R20: clk insertion delay, FF]]
      - datapath, window fetch, BIST, write-back stages
    * - ``pclk``
      - 200 MHz (5 ns)
-     - 249.8 ps
-     - 132.8 ps
+     - [[R20: pclk insertion delay, SS]]
+     - [[R20: pclk insertion delay, FF]]
      - APB registers
    * - ``tck``
      - 50 MHz (20 ns)
-     - 266.1 ps
-     - 140.8 ps
+     - [[R20: tck insertion delay, SS]]
+     - [[R20: tck insertion delay, FF]]
      - TAP and its data registers
 
-Source: clock report on the routed layout of the closing sign-off run of commit 2a2d80c.
+Source: clock report (``make clock-report``) on the routed layout of release 2.0's closing run. The tree is the same at both grades.
 
 Each clock port drives a single buffer beside its pin, a BUFx12f for ``clk`` and the first buffer of the delay chain for ``pclk`` and ``tck``, so that the load on the chip's clock driver is a short wire and one buffer input (2.5 fF on ``clk``, 0.8 fF on the others, as the Liberty views give them).
 
-The three clocks are asynchronous to one another in ``func``, ``capture`` and ``bist``, and every signal between them passes a synchronizer inside the block. The port budgets count from the mean arrival of each clock at the block's registers. Drive each clock port earlier than the neighbors' register clocks by the insertion delay above, so that the block's registers are clocked with the registers of its neighbors, or time the chip with the hand-off Liberty views, which carry the insertion delay in their arcs.
+The three clocks are asynchronous to one another in ``func``, ``capture`` and ``bist``, and every signal between them passes a synchronizer inside the block. The port budgets count from the mean arrival of each clock at the block's registers. Drive each clock port earlier than the neighbors' register clocks by the insertion delay above, so that the block's registers are clocked with the registers of its neighbors, or time the chip with the hand-off Liberty views of the copy's grade, which carry the insertion delay in their arcs.
 
-In scan shift the three clock ports are driven by one tester clock, in phase, at up to 100 MHz. Inside the block the slow clocks are delayed to meet the core clock's mean, so that the three trees end within about 27 ps of each other at SS. The block's shift timing takes the three ports in phase, so drive them with as little skew as the chip's test clock tree allows, and time shift at the chip with the ``shift`` views. In at-speed capture each clock runs at its functional frequency.
+In scan shift the three clock ports are driven by one tester clock, in phase, at up to 100 MHz. Inside the block the slow clocks are delayed to meet the core clock's mean, so that the three trees end close together. The block's shift timing takes the three ports in phase, so drive them with as little skew as the chip's test clock tree allows, and time shift at the chip with the ``shift`` views. In at-speed capture each clock runs at its functional frequency, ``clk`` at the copy's grade.
 
 Resets
 ------
@@ -123,7 +123,7 @@ Resets
    * - ``rst_n``
      - ``clk``
      - sampled by a three-flop synchronizer, which closes the handshake outputs from the third edge and resets the core at the fourth
-     - ``clk`` running, low for at least four ``clk`` cycles, released synchronously to ``clk`` (input budget 454.5 ps)
+     - ``clk`` running, low for at least four ``clk`` cycles, released synchronously to ``clk`` (input budget half a ``clk`` period, 454.5 ps at 1.1 GHz and 416.5 ps at 1.2 GHz)
    * - ``presetn``
      - ``pclk``
      - sampled by a three-flop synchronizer on ``pclk``, which closes ``apb_pready`` from the second edge
@@ -131,7 +131,7 @@ Resets
    * - ``trst_n``
      - ``tck``
      - clears the TAP state, the instruction register and ``BIST_CTRL`` at once, with no synchronizer, so that the first ``tck`` edge after release counts
-     - may be asserted with ``tck`` stopped, and its release must meet recovery and removal against ``tck`` (input budget 10 ns)
+     - may be asserted with ``tck`` stopped, and its release must meet recovery and removal against ``tck`` (input budget 10 ns). The 17 flops that load at the falling edge check recovery at the second falling edge after the release (:doc:`specification`, Clocks, resets and modes).
 
 While ``test_mode`` is high, ``rst_n`` and ``presetn`` bypass their synchronizers so that scan controls them. ``rst_n`` is also the ARESETn of the block's AXI port. You must reset the fabric's port with the same ``rst_n``, so that no read response from before a core reset reaches the block after it, and the fabric's port must ignore the block while it is itself in reset. The edge-by-edge sequence of each reset is in the Resets section of :doc:`interface`.
 
@@ -148,7 +148,7 @@ At power-up, in this order:
 Port budgets
 ------------
 
-Each budget is the input or output delay outside the block, counted from the mean clock arrival at the block's registers. The minimum delay is 0 on every port. Sign-off times each port driven by a BUFx4 (RVT) and loading 10 fF. In sign-off every port meets its budget in every mode at SS and FF. Hold inside the block and at the inputs is met by +7.0 ps or more at FF in every mode, with 1,456 delay cells, 1,230 of them behind input ports to meet the 0 ps minimum budgets (closing sign-off run of commit 2a2d80c). Every output that meets logic is driven by a buffer of its own that drives nothing else, so the load that the chip puts on ``pred_valid`` or ``apb_pready`` does not reach the block's own paths that read them.
+Each budget is the input or output delay outside the block, counted from the mean clock arrival at the block's registers. The minimum delay is 0 on every port. The budgets are the same absolute time at both grades, except those of ``rst_n`` and the scan ports outside ``shift``, which are half the core period. At 1.2 GHz the block therefore keeps 76 ps less of each interface path on ``clk`` than at 1.1 GHz, and the neighbors keep their share. Sign-off times each port driven by a BUFx4 (RVT) and loading 10 fF, and holds every port to its budget in every mode at SS and FF, at both grades. Hold inside the block and at the inputs is met by [[R20: worst hold slack at FF]] or more at FF in every mode, with [[R20: hold cell count, and how many stand behind input ports]] delay cells (closing run of release 2.0). The hold checks are the same at both grades. Every output that meets logic is driven by a buffer of its own that drives nothing else, so the load that the chip puts on ``pred_valid`` or ``apb_pready`` does not reach the block's own paths that read them.
 
 .. list-table::
    :header-rows: 1
@@ -187,12 +187,12 @@ Each budget is the input or output delay outside the block, counted from the mea
    * - Core reset
      - ``rst_n``
      - ``clk``
-     - 454.5 ps
+     - 454.5 ps at 1.1 GHz, 416.5 ps at 1.2 GHz
      - 5 ns
    * - Scan
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - ``clk``
-     - 454.5 ps
+     - 454.5 ps at 1.1 GHz, 416.5 ps at 1.2 GHz
      - 5 ns
    * - APB
      - ``apb_*``, ``presetn``
@@ -207,7 +207,7 @@ Each budget is the input or output delay outside the block, counted from the mea
 
 Outside ``shift`` the scan ports carry no test data, and only their shift budgets matter to the tester.
 
-Every port goes through a register placed at its edge. Those registers are clocked within the tree's skew bound of 30 ps of their clock's mean arrival. On release 1.3's ECO layout this holds for the TAP's 17 update flops too, which ``trst_n`` reaches and which take the falling edge of ``tck`` through the ECO's inverter: they stand up to 19.8 ps after ``tck``'s mean arrival at SS and 2.9 ps at FF (closing run of release 1.3). The ECO's first two rounds, whose inverter hung below the leaf buffer, put them at up to 41.7 ps. The registers that ``wb_in`` feeds directly are clocked about 15 ps ahead of the mean at SS, which saves delay cells at their inputs, and the input registers of the reference banks behind the window fill stand late in the same bound:
+Every port goes through a register placed at its edge. Those registers are clocked within the tree's skew bound of 30 ps of their clock's mean arrival. This holds for the TAP's 17 update flops too, which ``trst_n`` reaches and which take the falling edge of ``tck`` through one inverter fed one level above their leaf of the ``tck`` tree (:doc:`specification`, Clock structure). The registers that ``wb_in`` feeds directly are clocked about 15 ps ahead of the mean at SS, which saves delay cells at their inputs.
 
 .. list-table::
    :header-rows: 1
@@ -217,19 +217,19 @@ Every port goes through a register placed at its edge. Those registers are clock
      - From the mean, SS
      - From the mean, FF
    * - ``clk``
-     - 1,379
-     - -22.3 to +20.1 ps
-     - -12.3 to +11.9 ps
+     - [[R20: clk port register count]]
+     - [[R20: clk port registers from the mean, SS]]
+     - [[R20: clk port registers from the mean, FF]]
    * - ``pclk``
-     - 526
-     - -1.6 to +1.6 ps
-     - -1.9 to +1.1 ps
+     - [[R20: pclk port register count]]
+     - [[R20: pclk port registers from the mean, SS]]
+     - [[R20: pclk port registers from the mean, FF]]
    * - ``tck``
-     - 29
-     - -0.9 to +0.6 ps
-     - -0.7 to +0.6 ps
+     - [[R20: tck port register count, with the 17 update flops]]
+     - [[R20: tck port registers from the mean, SS]]
+     - [[R20: tck port registers from the mean, FF]]
 
-Source: clock report (``make clock-report``) on the routed layout of the closing sign-off run of commit 2a2d80c.
+Source: clock report (``make clock-report``) on the routed layout of release 2.0's closing run. It counts each register from the edge that clocks it, the 17 update flops from the falling edge of ``tck``.
 
 Power
 -----
@@ -260,118 +260,98 @@ Coordinates are from the die's lower-left corner, and the sign-off drop analysis
 Static drop
 ~~~~~~~~~~~
 
-The limit is 3% per rail at 1.25 times the sustained-workload power, and the chip's package, bump and grid drops add to the block's own. The block's own drop, from the closing sign-off run of commit 2a2d80c at the workload's power of 79.8 mW (TT), is:
+The limit is 3% per rail at 1.25 times the sustained-workload power, and the chip's package, bump and grid drops add to the block's own. The workload draws more at 1.2 GHz than at 1.1 GHz, so the figures below are those of the faster grade. The block's own drop, from the closing run of release 2.0 at the 1.2 GHz workload's power of [[R20: workload power at 1.2 GHz, TT]] (TT), is:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - At 79.8 mW
-     - At 1.25 times (99.8 mW)
+     - At the workload's power
+     - At 1.25 times
      - Left to the chip of the 3%
    * - VDD
-     - 1.37% (9.6 mV)
-     - 1.71%
-     - 1.29% (9.0 mV)
+     - [[R20: VDD drop at the 1.2 GHz workload]]
+     - [[R20: VDD drop at 1.25 times]]
+     - [[R20: VDD share left to the chip]]
    * - VSS
-     - 1.78% (12.5 mV)
-     - 2.23%
-     - 0.77% (5.4 mV)
+     - [[R20: VSS drop at the 1.2 GHz workload]]
+     - [[R20: VSS drop at 1.25 times]]
+     - [[R20: VSS share left to the chip]]
 
-These are estimates, because the macro power rests on the typical-only views. At 100.0 mW a copy draws about 143 mA at 0.7 V. The chip's path from the package to one copy's 12 VSS bumps must therefore stay under about 38 mOhm in all, and to its 15 VDD bumps under about 63 mOhm.
+These are estimates, because the macro power rests on the typical-only views. At 1.25 times the workload's power a copy draws [[R20: current at 0.7 V]], so the chip's path from the package to one copy's 12 VSS bumps must stay under about [[R20: VSS path resistance]] in all, and to its 15 VDD bumps under about [[R20: VDD path resistance]].
 
 Power by mode
 ~~~~~~~~~~~~~
 
-The figures below were measured on the routed layout of the closing sign-off run of commit 2a2d80c with ``make power-modes``. One router session a mode read the routed database and its SPEF, the TT Liberty of the standard cells as the back-end setup reads it, the macros' typical views, and the mode's constraints. It set the activity of every input and every register output as stated, held the resets, ``test_mode`` and ``scan_en`` steady, and ran ``report_power`` at TT (0.7 V). As the sign-off power check does, the table then adds the requirements' macro allowance of 2.0 mW for each 256x64 and 64x256 macro and 1.2 mW for each 128x64 macro (22.4 mW in all at 1.1 GHz), scaled to 100 MHz in ``shift``. Static drop is scaled from the sign-off figure of 1.78% (VSS) at 79.8 mW, and was not analyzed in each mode. Every figure here is an estimate, because about two thirds of the functional power rests on the macros' typical-only views.
+The figures below were measured on the routed layout of release 2.0 with ``make power-modes`` and the 1.2 GHz constraints. One router session a mode read the routed database and its SPEF, the TT Liberty of the standard cells as the back-end setup reads it, the macros' typical views, and the mode's constraints. It set the activity of every input and every register output as stated, held the resets, ``test_mode`` and ``scan_en`` steady, and ran ``report_power`` at TT (0.7 V). As the sign-off power check does, the table then adds the requirements' macro allowance of 2.0 mW for each 256x64 and 64x256 macro and 1.2 mW for each 128x64 macro (22.4 mW in all), scaled to 100 MHz in ``shift``. Static drop is scaled from the sign-off figure on VSS above, and was not analyzed in each mode. Every figure here is an estimate, because most of the functional power rests on the macros' typical-only views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 36 12 10 10 10 10
+   :widths: 12 40 48
 
    * - Mode
      - Clocks and activity (toggles a cycle of the fastest clock)
-     - Measured (mW)
-     - of it macros (mW)
-     - Allowance (mW)
-     - Total (mW)
-     - Drop, VSS
+     - Measured, of it macros, allowance, total (mW), and drop on VSS
    * - ``func``
-     - 1.1 GHz, inputs and registers 0.1
-     - 69.9
-     - 37.3
-     - 22.4
-     - 92.3
-     - 2.1%
+     - 1.2 GHz, inputs and registers 0.1
+     - [[R20: func at activity 0.1]]
    * - ``func``
-     - sign-off's figure with the workload's own activity (2a2d80c)
-     - 57.4
-     - 37.2
-     - 22.4
-     - 79.8
-     - 1.78%
+     - sign-off's figure with the workload's own activity
+     - [[R20: func at the workload's activity, from sign-off]]
    * - ``shift``
      - all three at 100 MHz, inputs and registers 0.5
-     - 15.4
-     - 4.9
-     - 2.0
-     - 17.4
-     - 0.4%
+     - [[R20: shift at activity 0.5]]
    * - ``capture``
      - at speed, inputs and registers 0.5 (random fill)
-     - 152.0
-     - 38.3
-     - 22.4
-     - 174.4
-     - 3.9%
+     - [[R20: capture at activity 0.5]]
    * - ``capture``
      - at speed, inputs and registers 0.2
-     - 90.4
-     - 37.6
-     - 22.4
-     - 112.8
-     - 2.5%
+     - [[R20: capture at activity 0.2]]
    * - ``bist``
-     - 1.1 GHz, BIST and macro input registers 0.5, other registers 0.02, inputs 0
-     - 59.3
-     - 38.3
-     - 22.4
-     - 81.7
-     - 1.8%
+     - 1.2 GHz, BIST and macro input registers 0.5, other registers 0.02, inputs 0
+     - [[R20: bist]]
 
-The six copies draw about 0.48 W at the workload and about 0.55 W at the ``func`` activity of 0.1. At-speed capture with random fill would draw about twice the functional power and exceed the drop limit on its own, if it lasted. A capture lasts only the few ``clk`` cycles of a pattern, and its dynamic drop was not analyzed. Fill the don't-care bits of capture patterns with a low-toggle fill. At an activity of 0.2 a capture draws about 113 mW and the block's own drop is about 2.5%, which leaves 0.5% of the 3% to the chip.
+The six copies draw about [[R20: six copies' power at the 1.2 GHz workload]] at the workload. At-speed capture with random fill drew about twice the functional power on release 1.2's layout at 1.1 GHz (174 mW against 92 mW at an activity of 0.1) and would exceed the drop limit on its own if it lasted. A capture lasts only the few ``clk`` cycles of a pattern, and its dynamic drop was not analyzed. Fill the don't-care bits of capture patterns with a low-toggle fill.
 
 Reference reads
 ---------------
 
-For 8K60 each copy must finish one 16x16 CU every 849 cycles. A stream of four-hypothesis CUs with OBMC on both sides fetches 796 read beats of 16 bytes a CU, and needs this bandwidth from the fabric:
+For 8K60 each copy must finish one 16x16 CU every 849 cycles at 1.1 GHz, or every 926 cycles at 1.2 GHz. A stream of four-hypothesis CUs with OBMC on both sides fetches 796 read beats of 16 bytes a CU, and needs this bandwidth from the fabric:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - One copy
-     - Six copies
-   * - A CU every 849 cycles (8K60)
+     - One copy, 1.1 GHz
+     - Six copies, 1.1 GHz
+     - One copy, 1.2 GHz
+     - Six copies, 1.2 GHz
+   * - 8K60, a CU every 849 or 926 cycles
+     - 16.5 GB/s
+     - 99 GB/s
      - 16.5 GB/s
      - 99 GB/s
    * - A CU every 1,409 cycles, as the block runs now
      - 9.9 GB/s
      - 60 GB/s
+     - 10.8 GB/s
+     - 65 GB/s
    * - Read data channel's limit, one beat a cycle
      - 17.6 GB/s
      - 106 GB/s
+     - 19.2 GB/s
+     - 115 GB/s
 
-Source: ``make stream-account`` at commit 146cc56 (:doc:`specification`, Fill of a CU stream). The block does not yet reach 849 cycles a CU, so six copies do not yet reach 8K60. The second row is derived from the first.
+Source: ``make stream-account`` at commit 146cc56 (:doc:`specification`, Fill of a CU stream). The workload gives the same 1,409 cycles on the RTL of release 2.0, and a figure in cycles holds at both grades. The block does not yet reach 849 or 926 cycles a CU, so six copies do not yet reach 8K60. The second row is derived from the first.
 
-A CU's 284 bursts average 2.8 beats, and the block keeps at most 16 bursts outstanding, about 45 beats in flight. It can therefore take one beat a cycle only while the fabric's read latency stays under about 45 ``clk`` cycles (41 ns). A longer latency L would need about L / 2.8 bursts in flight, which the block does not issue. Every burst is INCR with ID 0, at most eight beats, and does not cross a 4 KB boundary. ``axi_rready`` falls while the fill's three-beat queue is full, because the reference store takes one fill write a cycle. That holds the read data channel for about 334 cycles a CU, so the fabric must accept back-pressure on R.
+A CU's 284 bursts average 2.8 beats, and the block keeps at most 16 bursts outstanding, about 45 beats in flight. It can therefore take one beat a cycle only while the fabric's read latency stays under about 45 ``clk`` cycles (41 ns at 1.1 GHz, 38 ns at 1.2 GHz). A longer latency L would need about L / 2.8 bursts in flight, which the block does not issue. Every burst is INCR with ID 0, at most eight beats, and does not cross a 4 KB boundary. ``axi_rready`` falls while the fill's three-beat queue is full, because the reference store takes one fill write a cycle. That holds the read data channel for about 334 cycles a CU, so the fabric must accept back-pressure on R.
 
 TAP
 ---
 
 Each copy has its own TAP, and the block has no boundary-scan register. ``tap_tdo`` is driven low outside Shift-IR and Shift-DR and is never high impedance, so the chip's TAP linking must select it with a multiplexer, not a shared wire.
 
-Release 1.3 is an ECO of release 1.2's routed layout that moves the TAP's updates to the falling edge of ``tck``, as the standard gives them, and leaves the pins, the register map and ``tap_tdo`` as they were. On release 1.3 the TAP differs from IEEE 1149.1 in two ways, given in the first and last rows below. The middle row applies to release 1.2's layout alone.
+The TAP loads its instruction register and ``BIST_CTRL`` at the falling edge of ``tck`` in Update-IR and Update-DR, as the standard gives them. It differs from IEEE 1149.1 in two ways:
 
 .. list-table::
    :header-rows: 1
@@ -381,12 +361,12 @@ Release 1.3 is an ECO of release 1.2's routed layout that moves the TAP's update
      - What it means at the ports
    * - ``tap_tdo`` is launched on the rising edge of ``tck``, not the falling edge, so that it meets the half-period budget (10 ns at 50 MHz)
      - ``tap_tdo`` changes just after each rising edge. Capture it on the next rising edge, because a falling-edge capture leaves no time within the block's budget. The chip's TAP linking must retime it, and the rising-edge stage adds one bit to the length of every instruction and data register as seen from the chip's TDO, which the chip's test description must count.
-   * - Release 1.2 only. The instruction register and ``BIST_CTRL`` take their new values at the rising edge of ``tck`` that leaves Update-IR or Update-DR, not at the falling edge inside those states
-     - A new instruction or ``BIST_CTRL`` value acts half a ``tck`` period later than the standard gives. It is in place before the next Capture-DR, so an ordinary sequence sees no difference. Do not stop ``tck`` in Update-IR or Update-DR, because the update needs the rising edge that leaves the state.
    * - The manufacturer field of ``IDCODE`` (bits 11:1) is 0, which is no JEDEC code
-     - Every copy returns 0x20A7_0001 on release 1.3 (version 2, part 0x0A70) and 0x10A7_0001 on release 1.2 (version 1). The version field is how the chip's test tells the two releases apart. The chip must set the manufacturer code in its own IDCODE or supply it in its test description, and must tell the six copies apart by their position in the TAP linking.
+     - Every copy returns 0x20A7_0001 (version 2, part 0x0A70). The chip must set the manufacturer code in its own IDCODE or supply it in its test description, and must tell the six copies apart by their position in the TAP linking.
 
-The BIST and TAP register map and the procedure of a March run are in :doc:`interface`. A run takes about 5,200 ``clk`` cycles (4.7 us), with ``clk`` at 1.1 GHz, ``test_mode`` and ``scan_en`` low and the core idle.
+The version field of ``IDCODE`` marks the TAP and BIST function, 2 for the update at the falling edge and 1 for the update at the rising edge of releases 1.0 to 1.2. It does not mark the layout or the speed grade. Releases 1.3 and 2.0 both return 0x20A7_0001, at either grade, so the speed grade cannot be read through the TAP. The chip must know the layout and grade of its copies from its own revision, and its test program must take the clock of the March test from that record and not from ``IDCODE``. A release 1.3 block run at 1.2 GHz would have its worst path near -30 ps.
+
+The BIST and TAP register map and the procedure of a March run are in :doc:`interface`. A run takes about 5,200 ``clk`` cycles (4.7 us at 1.1 GHz, 4.3 us at 1.2 GHz), with ``test_mode`` and ``scan_en`` low and the core idle.
 
 Scan test
 ---------
@@ -401,17 +381,17 @@ Every flop is a scan flop except those of the reset synchronizers and the TAP fl
    * - Chains
      - 16, ``scan_in[k]`` to ``scan_out[k]``
    * - Lengths
-     - 14 chains of 750 flops and 2 of 749
+     - [[R20: chain lengths]]
    * - Lockup latches
-     - 2 DLLx1, one at each change of clock domain, clocked by the launching domain
+     - [[R20: lockup latch count]] DLLx1, one at each change of clock domain, clocked by the launching domain
    * - Polarity
      - the kit's scan flop has only an inverted output, so a chain with an odd number of flops unloads its pattern inverted
    * - Clock gates
      - ICGx1, enabled by ``scan_en``
    * - Load time
-     - 750 shifts, 7.5 us at 100 MHz
+     - [[R20: shifts of the longest chain, and the time at 100 MHz]]
 
-Source: closing sign-off run of commit 2a2d80c. The chains are stitched after placement and ordered again by clock leaf once the clock tree stands, so the order in the scan definition (``inter_pred.scandef``) is that of the routed netlist and not that of the stitched one. The scan definition gives each chain's order, its domains and its latches.
+Source: closing run of release 2.0. The chains are stitched after placement and ordered again by clock leaf once the clock tree stands, so the order in the scan definition (``inter_pred.scandef``) is that of the routed netlist and not that of the stitched one. The scan definition gives each chain's order, its domains and its latches. Release 2.0's placement is new, so its chains and scan definition differ from release 1.3's, and patterns must be generated again from its netlist and scan definition.
 
 A pattern runs in this order:
 
@@ -421,37 +401,89 @@ A pattern runs in this order:
 #. Pulse the capture clock. Paths between the clock domains are not timed for hold in ``capture``, so pulse one clock a capture, or mask the flops that take data from another domain.
 #. Raise ``scan_en`` and unload while the next pattern loads.
 
-The shift simulation of the routed netlist passes through all 16 chains (closing sign-off run of commit 2a2d80c).
+``make signoff`` runs a shift simulation of the routed netlist through all 16 chains.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views into ``build/views`` from the ECO's routed database (``build/eco/layout``), which is the layout of release 1.3. It reads the layout as it lies and never rebuilds it. The LEF pins and the SCANDEF are those of release 1.2, which ``make check-eco-views`` compares. You can write release 1.2's views with ``make views VIEW_LAYOUT=build/layout VIEWS=build/views_1_2``.
+``make views`` writes the hand-off views from the routed layout (``build/layout``). It reads the layout as it lies and never rebuilds it. The views that depend on the layout alone are written once, into ``build/views``. The timing views depend on the constraints and are written once for each grade [[R20: folders of the two grades' timing views]]. Use the timing views of the grade at which a copy runs. ``make signoff`` compares the LEF's pins with release 1.3's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 28 14 58
 
    * - View
+     - Written
      - Content
    * - ``inter_pred.gds``
+     - once
      - the routed layout merged with the kit's standard cells. The fakeram cells ``fakeram_256x64``, ``fakeram7_64x256`` and ``fakeram7_128x64`` are empty references, and the chip's GDS must supply their layouts.
    * - ``inter_pred.lef``
+     - once
      - abstract with the outline, every signal pin, obstructions over all layers in use, and the VDD and VSS pins on the M9 straps under the bump landings
    * - ``inter_pred.v``
+     - once
      - routed netlist with the scan chains, without taps, fill and decap cells, for timing and simulation
    * - ``inter_pred_supplies.v``
+     - once
      - routed netlist with every cell and its supply connections, for the chip's LVS
    * - ``inter_pred_<corner>.spef``
+     - once
      - parasitics of the routed layout for each RC corner (slow, typical, fast). The kit has one set of extraction rules, so the three hold the same values.
+   * - ``inter_pred.scandef``
+     - once
+     - the 16 chains in shift order, with their lockup latches
    * - ``inter_pred_<mode>_<corner>.lib``
+     - for each grade
      - timing model of each mode (``func``, ``shift``, ``capture``, ``bist``) at SS and FF, written one corner a session from the mode's constraints with the driving cells taken off, so that the chip's own drivers time the ports. Arcs through the macros rest on their typical-only views and are estimates.
    * - ``inter_pred_<mode>.sdc``
+     - for each grade
      - constraints of the block's ports for each mode: clocks, case values and port budgets, counted from the block's clock ports
-   * - ``inter_pred.scandef``
-     - the 16 chains in shift order, with their lockup latches
    * - BIST and TAP register map
+     -
      - in :doc:`interface`
+
+Changes from release 1.3
+------------------------
+
+Release 2.0 is a new base layout of release 1.3's function, closed at 1.2 GHz and signed off at both grades. For the chip it changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Item
+     - Release 1.3
+     - Release 2.0
+   * - Function, register map, ``IDCODE``
+     - TAP update at the falling edge, 0x20A7_0001
+     - the same
+   * - Die, pins and pin order
+     - 236.52 x 157.68 um
+     - the same, and the LEF's pins are compared with release 1.3's
+   * - Bumps and power grid
+     - as in `Bumps`_
+     - the same
+   * - Layout
+     - release 1.2's placement, tree and routing with seven cells of ECO 1
+     - new placement, clock tree and routing, built at 1.2 GHz
+   * - Speed grade
+     - 1.1 GHz
+     - 1.1 GHz and 1.2 GHz, not readable through the TAP
+   * - Netlist, parasitics, GDS, scan definition
+     - those of the ECO layout
+     - new, so scan patterns are generated again
+   * - Liberty and SDC views
+     - one set
+     - one set for each grade
+   * - Insertion delay, port-register skew, hold, power and drop
+     - release 1.2's layout's figures
+     - new, given in the sections above
+   * - Spare cells
+     - none
+     - none
+
+The layout carries no spare cells, because every cell serves the function. A later change is made as an ECO on release 2.0's routed layout, by copying the changed registers' cones into it with every other cell fixed (:doc:`specification`, Later changes). The pins, the outline and the placement of the cells that the change does not touch then stay as they are.
 
 Sources of the figures
 ----------------------
@@ -463,16 +495,18 @@ Sources of the figures
    * - Figures
      - Run
    * - Outline, pin spans, fences, bump positions
-     - routed layout of the closing sign-off run of commit 2a2d80c
+     - the floorplan and power grid scripts, unchanged since release 1.2, as measured on the routed layout of commit 2a2d80c; release 2.0's LEF pins compared with release 1.3's in its closing run
    * - Port budgets
-     - constraints by mode and the locked limits
+     - constraints by mode and grade, and the locked limits of both grades
    * - Insertion delay and skew at the port registers
-     - clock report on the layout of 2a2d80c, SS and FF
+     - clock report on the layout of release 2.0's closing run, SS and FF
+   * - Hold slack and hold cells
+     - sign-off in release 2.0's closing run
    * - Workload power and static drop
-     - closing sign-off run of commit 2a2d80c (run record "Hold and scan recovery"), estimates
+     - sign-off with the 1.2 GHz configuration in release 2.0's closing run, estimates
    * - Power by mode
-     - ``make power-modes`` on the routed layout of commit 2a2d80c at TT, estimates
+     - ``make power-modes`` on the routed layout of release 2.0 at TT with the 1.2 GHz constraints, estimates
    * - Read bandwidth
-     - ``make stream-account`` at commit 146cc56
+     - ``make stream-account`` at commit 146cc56, and the workload's figure in release 1.3's sign-off of the same RTL
    * - Scan chains, shift and BIST simulations
-     - closing sign-off run of commit 2a2d80c
+     - release 2.0's closing run [[R20: closing run commit]]
