@@ -92,9 +92,9 @@ A macro model holds cells at a fixed value when you give it four plusargs, each 
    * - ``+test=reset_apb``
      - An APB reset in the access phase of a read while CUs run. The registers return to their reset values, ``cmd_ready`` stays low while ``CTRL.ENABLE`` is 0, the accepted CUs complete, and an access in the first cycle after release completes.
    * - ``+test=reset_tap``
-     - First ``trst_n`` is pulsed and released with ``tck`` stopped. TMS 0, 1, 1, 0, 0 from the first edge must reach Shift-IR and capture ``0001``. A second reset with BYPASS loaded must select IDCODE. Then BYPASS is loaded with Pause-IR in the middle of the shift, an Update-IR straight from Capture-IR must select IDCODE, IDCODE is read in two halves around Pause-DR, and an Update-DR straight from Capture-DR must leave ``BIST_CTRL`` as it was. Then, while CUs run, come a TAP reset in the middle of a BYPASS shift and another during a BIST run. IDCODE is selected after each, the BIST run is aborted, ``BIST_CTRL`` is clear, and the CUs go on.
+     - First ``trst_n`` is pulsed and released with ``tck`` stopped. TMS 0, 1, 1, 0, 0 from the first edge must reach Shift-IR and capture ``0001``. A second reset with BYPASS loaded must select IDCODE. Then BYPASS is loaded with Pause-IR in the middle of the shift, an Update-IR straight from Capture-IR must select IDCODE, IDCODE is read in two halves around Pause-DR, and an Update-DR straight from Capture-DR must leave ``BIST_CTRL`` as it was. Then, while CUs run, come a TAP reset in the middle of a BYPASS shift and another during a BIST run. IDCODE is selected after each, the BIST run is aborted, ``BIST_CTRL`` is clear, and the CUs go on. Last, with a mask and ``BYPASS`` loaded, ``trst_n`` is asserted with ``tck`` running and released in the time step of a falling edge of ``tck``. A data scan without an instruction must then read ``IDCODE``, ``BIST_STATUS`` and ``BIST_CTRL`` must read 0, and a new ``BIST_CTRL`` value must read back.
    * - ``+test=bist``
-     - The March test on all twelve macros through the TAP. ``BIST_CTRL`` captures its own value, ``BUSY`` is seen, ``DONE`` does not come before 5,120 cycles, ``PASS`` is set with no ``FAIL`` bit, ``BIST_ADDR`` reads 0 and clearing ``RUN`` clears ``DONE``. The first request comes while a CU is still fetching its windows, and the run must wait for it; a second request comes behind the next CU. A third request waits behind a CU whose prediction is held back, and clearing ``RUN`` there must leave ``DONE`` and ``BUSY`` at 0 and the CU intact. With the core idle, a whole run is timed by ``tpl_ready``, and the next run is aborted by ``trst_n`` six cycles before that end. The remaining CUs of the ``obmc_far`` set follow.
+     - The March test on all twelve macros through the TAP. ``BIST_CTRL`` captures its own value, ``BUSY`` is seen, ``DONE`` does not come before 5,120 cycles, ``PASS`` is set with no ``FAIL`` bit, ``BIST_ADDR`` reads 0 and clearing ``RUN`` clears ``DONE``. The first request comes while a CU is still fetching its windows, and the run must wait for it; a second request comes behind the next CU. A third request waits behind a CU whose prediction is held back, and clearing ``RUN`` there must leave ``DONE`` and ``BUSY`` at 0 and the CU intact. With the core idle, a whole run is timed by ``tpl_ready``, and the next run is aborted by ``trst_n`` six cycles before that end. Then ``RUN`` is written as 1 and ``tck`` is stopped low just after its falling edge in Update-DR, for the time of two March tests while ``clk`` runs. The March test must run while ``tck`` is stopped, and the first ``BIST_STATUS`` read after ``tck`` resumes must show ``DONE`` and ``PASS``, or the run fails with ``RUN did not load at the falling edge``. The remaining CUs of the ``obmc_far`` set follow.
    * - ``+test=bist_faults`` with ``+fault_macro=u_bank_a3,u_bank_b1,u_bank1,u_boundary_ram``, ``+fault_addr=200,255,63,100``, ``+fault_bit=5,63,255,0``, ``+fault_value=0,1,0,0``
      - March tests through the TAP with four faulty macros (3, 5, 9 and 11), between CUs of the ``obmc_far`` set. In each, ``PASS`` and ``FAIL`` must read 0 until ``DONE``, and then ``FAIL`` must name exactly the failing tested macros and ``BIST_ADDR`` give each one's faulty address. The masks test macro 3 alone of the four, then none of them (``PASS`` set). Then ``MASK`` is loaded with ``RUN`` kept at 1, about 400 cycles into the March test and before either fault is reached, to test macro 3 instead of macro 5, and the result must follow the first mask. Next, ``RUN`` is cleared 1,500 cycles into a run, after every fault has been found: ``tpl_ready`` must rise within four ``clk`` cycles, every field must read 0 and a CU must run. Next, the core is reset 1,500 cycles into a run: every field must read 0, a CU must run with ``RUN`` kept at 1, and ``DONE`` must still be 0 past the end of the aborted run. Last, ``RUN`` is cleared and set again with every macro tested, ``BIST_ADDR`` is read as 0 while the run goes on, and the result names all four faulty macros.
    * - ``+test=obmc_far``
@@ -136,9 +136,9 @@ Sign-off reads lines of the form ``FIGURE name value``. The workload run prints 
    * - ``stream_cycles``
      - the mean interval between the last prediction beats of back-to-back CUs whose windows are fetched over AXI
 
-The goal ``cu_cycles_times_columns`` (``bench_cu_cycles * bench_columns``) must not exceed 3200. ``stream_cycles`` is reported against the 849 cycles of 8K60 and is not held to it.
+The goal ``cu_cycles_times_columns`` (``bench_cu_cycles * bench_columns``) must not exceed 3200 at either grade. ``stream_cycles`` is reported against the 849 cycles of 8K60 at 1.1 GHz (926 at 1.2 GHz) and is not held to it.
 
-With the testbench as it stands the workload run gives ``cu_cycles`` 671, ``columns`` 4 and ``stream_cycles`` 1,409, made with:
+The workload run gives ``cu_cycles`` 671, ``columns`` 4 and ``stream_cycles`` 1,409. Release 1.3's sign-off gave these figures for its patched RTL and testbench, which release 2.0's sources now are, and for release 1.2's sources alike. You can make them with:
 
 .. code-block:: sh
 
@@ -149,7 +149,9 @@ Mutants, coverage and netlists
 
 Mutants are drawn from the first landing whose testbench passes. The runs must catch 26 of 30 mutants over all modules and 14 of 20 in control logic, and a survivor is answered with a better test. Coverage is required from RTL freeze on, when all runs together must reach 90% of the RTL's lines and branches. An exclusion states its reason. Sign-off also runs every testbench run on the synthesized and the routed netlist, from three random start states and from all ones.
 
-Continuous integration runs the design and testbench checks of sign-off on each landing, with mutants once they apply and coverage from RTL freeze. It also runs the flow through global placement, the equivalence check of that netlist against the RTL and the early sign-off checks of the placed design.
+Both sign-off configurations, ``signoff/inter_pred.toml`` at 1.1 GHz and ``signoff/inter_pred_1200.toml`` at 1.2 GHz, run the same testbench on the same RTL, synthesized netlist and routed netlist, and the simulations do not depend on the grade. The two differ in timing and in what follows from the clock, such as power and drop.
+
+Continuous integration runs the design and testbench checks of sign-off on each landing, with mutants once they apply and coverage from RTL freeze. It also runs the TAP's own testbench (``make tap-sim``), the flow through global placement, the equivalence check of that netlist against the RTL and the early sign-off checks of the placed design.
 
 Project scripts
 ---------------
@@ -173,17 +175,20 @@ The project's own scripts cover the targets that sign-off does not measure, and 
      - no gcell edge over the global router's adjusted capacity anywhere on the die (design review R8)
      - global route of the routed layout
    * - Hand-off views
-     - the Liberty views time every port within 3 ps of flat timing of the routed netlist with its parasitics, in every mode at SS and FF; the LEF's pins match the DEF's and its supply pins lie on the M9 straps; the SCANDEF's chains are those that a shift of the routed netlist passes through
-     - views written from the routed layout in ``make signoff``
+     - the Liberty views of each grade time every port within 3 ps of flat timing of the routed netlist with its parasitics and that grade's constraints, in every mode at SS and FF; the LEF's pins match the DEF's and equal release 1.3's, and its supply pins lie on the M9 straps; the SCANDEF's chains are those that a shift of the routed netlist passes through
+     - views written from the routed layout in ``make signoff``, the timing views once for each grade
    * - Skew at the port registers
-     - every register behind a port's logic is clocked within 30 ps of its clock's mean arrival, with the insertion delay, the macros' lead and the clock pins' slew reported, at SS and at FF; a register that the falling edge clocks counts from that edge (since the ECO's second round: before it, such registers were left out, which hid the ECO's 17 update flops)
+     - every register behind a port's logic is clocked within 30 ps of its clock's mean arrival, with the insertion delay, the macros' lead and the clock pins' slew reported, at SS and at FF; a register that the falling edge clocks, such as the TAP's 17 update flops, counts from that edge (design review S2)
      - routed layout with extracted parasitics
    * - Bump points
      - the committed drop-analysis feed points are those of the frozen floorplan
      - floorplan
    * - Reset simulation
-     - no handshake or status output is unknown after reset, with ``tck`` stopped, in a four-state simulation
+     - no handshake or status output is unknown after reset, with ``tck`` stopped, in a four-state simulation; then, with ``tck`` running, the TAP's 17 update flops keep their cleared values when ``trst_n`` is released at a falling edge of ``tck`` (design review E1)
      - synthesized netlist in continuous integration, routed netlist in ``make signoff``
+   * - TAP testbench
+     - the 17 update flops load at the falling edge in Update-IR and Update-DR, and keep their cleared values around a release of ``trst_n`` at a falling edge
+     - RTL in continuous integration
    * - Scan shift
      - a pattern shifted through each of the 16 chains comes out unchanged and after the right number of shifts
      - stitched netlist with the stitch stage's chain record in continuous integration, routed netlist with the clock tree stage's record in ``make signoff``
@@ -191,7 +196,7 @@ The project's own scripts cover the targets that sign-off does not measure, and 
      - the March test run through the TAP passes on all twelve macros, with IDCODE, BYPASS, the run length and the result registers checked
      - stitched netlist in continuous integration, routed netlist in ``make signoff``
 
-Each is seen to fail on a bad input: the floorplan check on a layout with one reference macro turned round, on one with a bank register moved out of its channel, and after the clock tree on a copy with a taller die and on one whose small buffers and delay cells are swapped for BUFx16f to go over 52.5% (``make check-floorplan-cts-fault``), the congestion check on a route of the layout without M6 and M7 and on an empty report, the view checks on a Liberty view with one arc removed, on one with a wrong pin capacitance, on a LEF with one pin moved and on a SCANDEF with two flops swapped, the reset check on a netlist whose TDO register has lost its clear, the shift simulation on a chain cut at flop 300 of chain 5, the BIST simulation on a copy of the 256x64 model with bit 17 of word 0x5a stuck at 1 in macro 6 alone (which must fail with that macro and address only), and the skew check at a bound of 5 ps. The bump check fails on a copy of the points with one point moved (``make check-bumps-fault``). The drop analysis itself found the stale points of the earlier outline on no strap.
+Each is seen to fail on a bad input: the floorplan check on a layout with one reference macro turned round, on one with a bank register moved out of its channel, and after the clock tree on a copy with a taller die and on one whose small buffers and delay cells are swapped for BUFx16f to go over 52.5% (``make check-floorplan-cts-fault``), the congestion check on a route of the layout without M6 and M7 and on an empty report, the view checks on a Liberty view with one arc removed, on one with a wrong pin capacitance, on a LEF with one pin moved, on a comparison of the LEF's pins with release 1.3's after one pin is moved by a track, and on a SCANDEF with two flops swapped, the reset check on a netlist whose TDO register has lost its clear and on one whose ``RUN`` flop's data input is tied to 1 (both in ``make reset-sim``), the TAP testbench on a copy of ``tap_controller`` with the update moved back to the rising edge (in ``make tap-sim``), the shift simulation on a chain cut at flop 300 of chain 5, the BIST simulation on a copy of the 256x64 model with bit 17 of word 0x5a stuck at 1 in macro 6 alone (which must fail with that macro and address only), and the skew check at a bound of 5 ps. The bump check fails on a copy of the points with one point moved (``make check-bumps-fault``). The drop analysis itself found the stale points of the earlier outline on no strap.
 
 The block is flat, with one level, so there is no hierarchy to time flat. Its own Liberty views are checked against flat timing of the block as above. Two ports are compared in a stated way: ``rst_n`` and ``scan_in[0]`` reach registers of another clock under ``set_max_delay -ignore_clock_latency``, whose latency a view's check arc holds, so their arcs alone are compared, and a recovery check from an unbuffered input can read up to the chip driver's delay into a lumped pin capacitance pessimistic in the view, which the check prints.
 
@@ -200,63 +205,25 @@ Gaps
 
 Faults are injected only by holding single cells of the macro models at a fixed value on read, so coupling and address-decoder faults are not modelled, and macros 0 to 2, 4, 6 to 8 and 10 never fail in the testbench (macro 6 fails in the gate-level BIST simulation's fault case). The bounds on macro accesses are checked only in the runs without a BIST run or a core reset, because a March test and a refill after a reset break the tie between read phases and CUs. The ``trst_n`` abort at the end of a run in ``+test=bist`` reaches the abort of the last compares, but its results at the ports are the same as those of a run that completes and is cleared at once, so no check tells the two apart. The workload's picture is 96x64 samples, and several of its CUs touch the border and need fewer read beats than a CU inside a large picture. Its ``stream_cycles`` is therefore lower than such a stream would give.
 
-Two differences between the TAP of release 1.2 and IEEE 1149.1, beside the rising-edge ``tap_tdo``, were found while the gate-level BIST testbench was written. :doc:`interface` states them:
-
-- On release 1.2 the instruction register and ``BIST_CTRL`` take their new values at the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a period after the falling edge inside those states that IEEE 1149.1 gives. The ECO of release 1.3 removes this difference, and its runs below check the falling-edge update.
-- The manufacturer field of ``IDCODE`` (0x20A7_0001 on release 1.3, 0x10A7_0001 on release 1.2) is 0, which is no JEDEC code.
+Besides the rising-edge ``tap_tdo``, the TAP differs from IEEE 1149.1 in the manufacturer field of ``IDCODE``, which is 0 and no JEDEC code (:doc:`interface`). Releases 1.0 to 1.2 also loaded the instruction register and ``BIST_CTRL`` at the rising edge that leaves Update-IR or Update-DR. That difference was found while the gate-level BIST testbench was written, and release 1.3 removed it.
 
 In the testbench and the zero-delay gate-level simulations, a release of ``trst_n`` at a falling edge of ``tck`` only tests the order of events within one time step. The recovery margin itself rests on the multicycle path from ``trst_n`` and on sign-off timing.
 
-ECO 1
------
+TAP update at the falling edge
+------------------------------
 
-The TAP update at the falling edge is an ECO of release 1.2's routed layout. The RTL and the testbenches stay as they are, and their changes are patches in ``eco/`` that make applies to copies in ``build/eco/source``: ``eco/tap_controller.patch`` for the RTL and ``eco/bench.patch`` for ``tb/inter_pred_tb.sv``, ``tests/bist/bist_tb.sv`` and ``tests/reset/reset_tb.sv``. ``tests/shift/shift_tb.sv`` holds ``trst_n`` low and reads no TAP register, so it is unchanged. The ECO's sign-off, ``signoff/inter_pred_eco.toml``, runs the patched testbench on the patched RTL, on its synthesized netlist and on the ECO's routed netlist.
+The instruction register, ``RUN`` and the mask load at the falling edge of ``tck``. Release 1.3 made this change as an ECO, with the RTL and testbench changes as patches on copies. From release 2.0 on they are in ``rtl/tap_controller.sv``, ``tb/inter_pred_tb.sv``, ``tests/bist/bist_tb.sv`` and ``tests/reset/reset_tb.sv``, and the testbenches expect ``IDCODE`` 0x20A7_0001 and count each ``BIST_CTRL`` update from its falling edge. ``tests/shift/shift_tb.sv`` holds ``trst_n`` low and reads no TAP register. Two runs of the sign-off testbench check the update edge at the ports: ``+test=bist`` with ``tck`` stopped in Update-DR, and ``+test=reset_tap`` with ``trst_n`` released at a falling edge (see `Testbench runs`_).
 
-The patched testbench keeps the twelve runs. Two of them gain a step:
+The TAP's own testbench, ``tests/tap/tap_tb.sv``, runs ``tap_controller`` alone and looks inside it, which the sign-off testbench may not. It stops ``tck`` after the falling edge in Update-IR and checks that the new instruction is in effect, stops it in Update-DR and checks ``RUN`` and the mask, and releases ``trst_n`` at a falling edge of ``tck`` and a few picoseconds either side, asserting at each falling edge that the 17 flops keep their cleared values until the next update. That assertion is the reason behind the multicycle path from ``trst_n`` to their clear pins in ``constraints/tap.sdc``. ``make tap-sim`` runs it on ``rtl/`` and expects ``TAP PASS``. It then runs it on a copy of ``rtl/tap_controller.sv`` under ``build/`` whose update is moved back to the rising edge, and fails unless the copy differs from the RTL and the testbench fails on it. Continuous integration runs ``make tap-sim``.
 
-- ``+test=bist`` writes ``RUN`` as 1, stops ``tck`` low just after its falling edge in Update-DR for twice a March run while ``clk`` runs, and then expects ``DONE`` and ``PASS`` at the first ``BIST_STATUS`` read after ``tck`` resumes. On the frozen RTL this read gives ``BUSY``, because ``RUN`` loads only at the rising edge that leaves Update-DR, and ``make eco-bench-unpatched`` checks that it fails there with ``RUN did not load at the falling edge``.
-- ``+test=reset_tap`` releases ``trst_n`` in the time step of a falling edge of ``tck``, after a mask and ``BYPASS`` were loaded, and then checks at the ports that a data scan without an instruction reads ``IDCODE``, that ``BIST_STATUS`` and ``BIST_CTRL`` read 0 and that a new ``BIST_CTRL`` value reads back.
+The reset simulation adds the same case on the netlists. After the check with ``tck`` stopped, it finds the 17 flops by name, loads them away from their cleared values through the TAP, asserts ``trst_n`` with ``tck`` running and releases it at a falling edge, and asserts that each flop keeps its cleared value and its cleared input. ``make reset-sim`` sees it fail on a copy of the netlist whose ``RUN`` flop's data input is tied to 1 (``run_q holds ... with D 1``), besides the copy whose TDO register has lost its clear.
 
-These expectations move with the update edge and were changed in the patch:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bench
-     - Expectation
-     - Release 1.2
-     - ECO
-   * - ``tb/inter_pred_tb.sv``
-     - ``IDCODE`` value in every read
-     - 0x10A7_0001
-     - 0x20A7_0001
-   * - ``tb/inter_pred_tb.sv``
-     - cycle of the ``BIST_CTRL`` update in the TAP model
-     - rising edge that leaves Update-DR
-     - falling edge in Update-DR
-   * - ``tb/inter_pred_tb.sv``
-     - in ``+test=bist_faults``, the bound on a mask change into a March test and ``tpl_ready`` within 4 ``clk`` cycles of ``RUN`` cleared
-     - counted from the rising edge
-     - counted from the falling edge, same bounds
-   * - ``tb/inter_pred_tb.sv``
-     - in ``+test=bist``, the request cycle of a run behind a CU
-     - one ``tck`` after the update
-     - the update's own cycle
-   * - ``tests/bist/bist_tb.sv``
-     - ``IDCODE`` value, and the request time that bounds the run length
-     - 0x10A7_0001, the next rising edge
-     - 0x20A7_0001, the falling edge in Update-DR
-
-The TAP's own testbench, ``eco/tap_tb.sv``, runs ``tap_controller`` alone and looks inside it, which the sign-off testbench may not. It stops ``tck`` after the falling edge in Update-IR and checks that the new instruction is in effect, stops it in Update-DR and checks ``RUN`` and the mask, and releases ``trst_n`` at a falling edge of ``tck`` and a few picoseconds either side, asserting at each falling edge that the 17 flops keep their cleared values until the next update. That assertion is the reason behind the multicycle path from ``trst_n`` to their clear pins. ``make eco-tap-sim`` runs it on the patched RTL and sees it fail on the frozen RTL. The gate-level reset check adds the same case on the netlists, with the 17 flops found by name, and ``make eco-reset-fault`` sees it fail on a copy whose ``RUN`` flop loads 1.
-
-Every check of the project that judges a layout also runs on the ECO layout (``scripts/signoff.sh eco``), and each log begins with the layout that it read. ``make check-eco-views`` compares the ECO's LEF pins and SCANDEF with release 1.2's and ``make check-eco-views-fault`` sees the comparison fail on a LEF with one pin moved. ``make check-eco-count`` holds the sign-off goal ``cells_added`` to the patch's cell count.
-
-The patched RTL is synthesized like release 1.2's netlist, from the record of that synthesis's choices (``tools/README.rst``), so that the new netlist keeps release 1.2's datapath structure and the sign-off's ``equiv`` check proves the ECO layout against it register by register. Drawn anew, the same RTL gave a netlist of another structure, and the check left 435 datapath registers undecided. ``make eco-equiv`` proves the ECO's routed netlist equal to the patched RTL with the flow's own equivalence checker, in two proofs that chain: the patched RTL's synthesized netlist against the patched RTL, and the routed netlist against that synthesized netlist. It then sees the second proof find a copy of the routed netlist different whose patch OR2 (``eco_3``) is made an AND2, and fails if that copy is found equal or left undecided. A single proof from the patched RTL to the routed netlist ended undecided within its 600 s budget, because the routed netlist is release 1.2's outside the patch and no one synthesis's stages guide the proof through all of it (run record "Release 1.3"). ``make eco-equiv`` is not among the checks of ``make signoff``; it ran on a copy of release 1.3's closing build and passed there.
+The ECO stage (``flow/eco.tcl`` and the cone copy ``scripts/eco_cones.py``) stays in the flow for the next change, which starts from release 2.0's routed database (:doc:`specification`, Later changes). Release 2.0 has no ECO, so ``make signoff`` runs none of the ECO's checks. A later change brings its own sign-off configuration with a ``[frozen]`` table, and its own comparisons of the LEF pins and the scan definition with release 2.0's. ``make eco-equiv`` proves an ECO's routed netlist equal to its patched RTL in two proofs that chain, the patched RTL's synthesized netlist against the patched RTL and the routed netlist against that synthesized netlist, because a single proof from the RTL to a routed netlist that is mostly the earlier layout's ended undecided at release 1.3 (run record "Release 1.3"). Release 1.3's checks of ECO 1 stay at its commit fae26f1.
 
 Mutant survivors
 ----------------
 
-The mutant check of the testbench as it stands, made with the command below, catches 28 of 30 mutants over all modules and 18 of 20 in control logic. The RTL is unchanged since commit 4a4ef9e, so the draw is the same as then, when 26 and 17 were caught.
+The mutant check of the testbench, made with the command below, caught 28 of 30 mutants over all modules and 18 of 20 in control logic on the RTL of releases 1.0 to 1.2, which was unchanged from commit 4a4ef9e on, so the draw was the same as then, when 26 and 17 were caught. The RTL of release 2.0 differs from it in ``tap_controller`` alone (the update edge and the ``IDCODE`` version). Its figures are [[R20: mutants caught over all modules and in control logic, and whether the survivors below are still the same]]. The survivors below are those of the earlier RTL.
 
 .. code-block:: sh
 
@@ -299,7 +266,7 @@ The other four survivors are those of commit 4a4ef9e. Each was then applied by h
 Coverage
 --------
 
-Sign-off measures the line and branch coverage of the RTL over the twelve runs together, with every instance of a module counted as one. The figures below were made with:
+Sign-off measures the line and branch coverage of the RTL over the twelve runs together, with every instance of a module counted as one. The figures below were made on the RTL of releases 1.0 to 1.2 with the command below. Release 2.0's figures are [[R20: lines and branches covered on the RTL of release 2.0]].
 
 .. code-block:: sh
 
