@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan, which is now the :doc:`specification`, was reviewed before any design work, by reviewers who had no part in it and were given only the requirements and the plan. Concrete cases were worked through it step by step, in ordinary operation, at limits, errors and mode changes, and against its budgets, and a fault was reported only where a failing case could be shown. Each fault was then fixed in the plan. A later review of the same kind found two more cases, numbered on as R13 and R14. The plan of the ECO that makes release 1.3 (TAP update at the falling edge) was reviewed in the same way by a reviewer with no part in it, given the requirements, the plan with the ECO's section, and release 1.2's TAP and BIST RTL, constraints and limits. It found E1 to E3, and each was fixed in the plan's ECO section. The status of each finding gives the last run of its cover, by commit. A finding stays open until that run or check has passed on the routed design. The figures of routed timing come from the whole sign-off run recorded in run record 04.
+The architecture plan, which is now the :doc:`specification`, was reviewed before any design work, by reviewers who had no part in it and were given only the requirements and the plan. Concrete cases were worked through it step by step, in ordinary operation, at limits, errors and mode changes, and against its budgets, and a fault was reported only where a failing case could be shown. Each fault was then fixed in the plan. A later review of the same kind found two more cases, numbered on as R13 and R14. The plan of the ECO that makes release 1.3 (TAP update at the falling edge) was reviewed in the same way by a reviewer with no part in it, given the requirements, the plan with the ECO's section, and release 1.2's TAP and BIST RTL, constraints and limits. It found E1 to E3, and each was fixed in the plan's ECO section. The plan of release 2.0 (the 1.2 GHz speed grade on a new base layout) was reviewed in the same way, given the requirements, the whole plan, and release 1.3's constraints, ECO patches, run records and limits. It found S1 to S4, and the plan was fixed as each row states. The status of each finding gives the last run of its cover, by commit. A finding stays open until that run or check has passed on the routed design. The figures of routed timing come from the whole sign-off run recorded in run record 04.
 
 .. list-table::
    :header-rows: 1
@@ -100,9 +100,9 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
    * - E1. ``trst_n`` release has no recovery margin at the falling-edge flops
      - In ``func`` or ``bist`` at SS the locked budget puts the release of ``trst_n`` 10 ns after the mean rising arrival of ``tck``. The 17 re-clocked flops check recovery at the falling edge, 10 ns after the rise plus only the added inverter's delay, so the slack is about that delay less the port buffer, the wire, the recovery time and the 27 ps of setup uncertainty, which is negative. Taking the input delay against the falling edge moves the same zero margin to the rising-edge state and TDO flops.
      - high
-     - The budget stays. The ECO's constraints (``eco/tap_update.sdc``) carry ``set_multicycle_path -setup 2`` and ``-hold 1`` from ``trst_n`` to the clear pins of the 17 flops, with the reason beside them. At the first falling edge after the release the state is still Test-Logic-Reset, so the flops' inputs equal their cleared values and a late release changes nothing.
-     - sign-off ``slack`` and ``exceptions`` on the ECO layout (``signoff/inter_pred_eco.toml``), ``+test=reset_tap``, which releases ``trst_n`` at a falling edge of ``tck``, the TAP testbench ``eco/tap_tb.sv`` (``make eco-tap-sim``), which asserts the values of the 17 flops, and the reset simulation of the ECO's routed netlist
-     - sign-off slack, exceptions and frozen pass on the ECO layout at fae26f1 (release 1.3's closing run), bench and TAP and reset simulations pass there
+     - The budget stays. ``set_multicycle_path -setup 2`` and ``-hold 1`` run from ``trst_n`` to the clear pins of the 17 flops, with the reason beside them, in the ECO's constraints (``eco/tap_update.sdc``) at release 1.3 and in ``constraints/tap.sdc`` from release 2.0 on. At the first falling edge after the release the state is still Test-Logic-Reset, so the flops' inputs equal their cleared values and a late release changes nothing.
+     - sign-off ``slack`` and ``exceptions`` at both grades, ``+test=reset_tap``, which releases ``trst_n`` at a falling edge of ``tck``, the TAP testbench ``tests/tap/tap_tb.sv`` (``make tap-sim``), which asserts the values of the 17 flops, and the reset simulation of the routed netlist
+     - at release 1.3: sign-off slack, exceptions and frozen pass on the ECO layout at fae26f1 (release 1.3's closing run), bench and TAP and reset simulations pass there; at release 2.0: [[R20: slack and exceptions at both grades, the bench, make tap-sim and the reset simulation in release 2.0's closing run]]
    * - E2. The frozen table's exceptions named flops that nothing reports as changed
      - With the ports, pins, pin order, outline and placement kept, the 17 re-clocked flops neither move nor change cell, so no kept item reports them, and an ``except`` name that matches no change fails the ``frozen`` check. The added clock inverter was not listed at all.
      - medium
@@ -115,5 +115,29 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - ``make eco-synth`` synthesizes the patched copy with the synthesis rule in ``tools/``, built like release 1.2's netlist from the record of its choices. ``scripts/eco_cones.py`` compares that netlist with release 1.2's routed netlist and writes the cones of the changed registers as a patch, and ``flow/eco.tcl``, which holds OpenROAD commands only, applies it to release 1.2's routed database, places, routes and writes the ECO layout.
      - reading ``flow/`` and ``tools/`` at release 1.3
      - read at 152f872; at fae26f1 no file of ``flow/``, ``eco/``, ``constraints/`` or ``scripts/`` names a tool of ``tools/`` (searched), and the ECO synthesizes only through the rule in ``tools/flow.mk``
+   * - S1. Spare cells serve no function of the block
+     - About 20 groups of ten spare cells, with a tie cell for each tied input, put a few hundred cells into the routed netlist that drive nothing. The requirements ask that every cell serve the function and ask for no metal-only ECO, and the ECO stage already makes a change by cone copy with every other cell fixed.
+     - medium
+     - Release 2.0 carries no spare cells. Later changes use the ECO stage.
+     - nothing to run; :doc:`specification` (Later changes) and :doc:`integration` (Changes from release 1.3) state that the layout has no spare cells
+     - taken: no file of ``flow/``, ``scripts/`` or ``constraints/`` adds a spare cell (searched at 3a28c7b), and both documents say so
+   * - S2. The TAP's update flops leave the port-register skew bound in a fresh tree
+     - Synthesis puts a clock inverter ahead of the 17 falling-edge flops, and a fresh ``tck`` tree hangs it below a leaf like any sink. At SS the falling edge passes the tree about 25 ps after the rising one and the inverter adds about 20 ps, so the flops stand near +42 ps from ``tck``'s mean, over the 30 ps bound of the port registers (``trst_n`` reaches them). ECO 1's second round measured +41.7 ps in that arrangement.
+     - medium
+     - The tree stage (``flow/cts.tcl``) makes the inverter an INVx4 (LVT) and takes its input from the net one level above its leaf, as ECO 1's third round did (+19.8 ps at SS).
+     - ``make clock-report`` on the release 2.0 layout at SS and FF, with the 17 flops counted from the falling edge, in release 2.0's closing run
+     - [[R20: make clock-report result for the 17 update flops at SS and FF in release 2.0's closing run]]
+   * - S3. A spare flop cannot join the scan chains, and a protected spare flop stops the tree
+     - A metal-only change that uses a non-scan spare flop leaves a functional flop outside the 16 chains, and a spare flop protected with ``dont_touch`` stops the tree builder.
+     - low
+     - Falls with S1.
+     - not applicable once S1 is taken
+     - not applicable
+   * - S4. ``IDCODE`` does not tell release 1.3 from release 2.0
+     - A test program that chose the March clock by the block's ``IDCODE`` would run a release 1.3 block at 1.2 GHz, where its worst path stands near -30 ps.
+     - low
+     - None in the RTL. The version field marks the TAP and BIST function at the ports (1 for the update at the rising edge, 2 at the falling edge), which release 2.0 does not change, and a chip knows which layout it carries from its own revision. :doc:`specification` and :doc:`interface` state this meaning of the field, and :doc:`integration` says that the speed grade cannot be read through the TAP.
+     - the testbench's ``IDCODE`` read (0x20A7_0001) on the RTL and the routed netlist in release 2.0's closing run
+     - [[R20: IDCODE read on the RTL and the routed netlist in release 2.0's closing run]]
 
-The review also corrected the time of the March test, which takes about 5,200 cycles on the 256-word macros, not 2,600. The ECO's review noted that ``MASK`` can be rewritten while ``RUN`` is 1, which is no fault, because ``memory_bist`` samples the mask at the rise of ``RUN``.
+The review also corrected the time of the March test, which takes about 5,200 cycles on the 256-word macros, not 2,600. The ECO's review noted that ``MASK`` can be rewritten while ``RUN`` is 1, which is no fault, because ``memory_bist`` samples the mask at the rise of ``RUN``. The review of release 2.0 also checked, and found no fault in, a worst path near -30 ps at 833 ps on release 1.3's layout, a reference read keeping about 416 ps plus the macros' lead, the write-back link needing about 200 ps of its cycle, a drop of about 1.9% at the 1.2 GHz workload, and the same hold checks in the 1.1 GHz sign-off of the same layout.
