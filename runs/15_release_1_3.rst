@@ -41,6 +41,8 @@ The ECO layout, with ``signoff/inter_pred_eco.toml`` (excerpt):
 
 ``signoff/pending`` was empty. The ``frozen`` check's items were ports, pins, pin order, outline, placement and clock tree with 0 changes each beyond the listed ones, and 0 listed names that match no change; its figures were cells_added 7, cells_removed 6, cells_resized 0, cells_moved 0 and nets_rerouted 35.
 
+Note that the reason given with those names in ``signoff/inter_pred_eco.toml`` at this commit still calls ``eco_7`` the added clock inverter below the TAP's leaf of the ``tck`` tree, which was the arrangement of the ECO's first two rounds. Since commit 1ba66a3, and in this layout, the inverter takes ``tck`` from the first level of the tree (``clknet_1_1__f_tck``), ahead of the leaf buffer. The wording did not affect the check, and the configuration stays as released.
+
 Every own check passed on both layouts, with the sign-off run counted beside them: ``build/layout: 22 passed, 0 failed`` and ``build/eco/layout: 21 passed, 0 failed``. The port-register skew report, which now counts each register from the edge that clocks it, gives on the ECO layout:
 
 .. code-block:: text
