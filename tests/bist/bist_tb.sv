@@ -21,7 +21,7 @@ module bist_tb;
   localparam logic [3:0] IR_BIST_ADDR = 4'b1010;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h10A7_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h20A7_0001;
   localparam logic [11:0] ALL_MACROS = 12'hFFF;
 
   // Run length
@@ -284,10 +284,9 @@ module bist_tb;
                         {pattern[14:0], 1'b0}));
     end
 
-    // Set the mask, then RUN
+    // Set the mask, then RUN, which loads at the falling edge in Update-DR where bist_control returns
     bist_control(1'b0, ALL_MACROS, 13'd0);
     bist_control(1'b1, ALL_MACROS, {ALL_MACROS, 1'b0});
-    @(posedge tck);
     request_time = $realtime;
     request_cycle = cycle;
     $display("%10.1f ns  BIST requested on all %0d macros", $realtime, MACROS);
