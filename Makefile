@@ -140,19 +140,26 @@ check-floorplan-cts-fault: $(LAYOUT)/cts.def
 	  || { cat build/ci/over_target.log; exit 1; }
 	@echo "The floorplan check fails on a utilization over 52.5% after the tree, as it must"
 
-# Check that no control output is unknown after reset, in four states with tck stopped
-# The netlist's LVT and SLVT cells are simulated by the RVT models of the same function. A copy
-# whose TDO register has lost its clear must fail.
+# Check that no control output is unknown after reset, in four states with tck stopped, and that the
+# TAP's 17 update flops keep their cleared values when trst_n is released at a falling edge of tck
+# The netlist's LVT and SLVT cells are simulated by the RVT models of the same function. Two faulty
+# copies must fail: one whose TDO register has lost its clear, and one whose RUN flop has D tied to 1.
+# Synthesis appends the flop kind to a register's name, so each flop is found by the start of its name.
 RESET_NETLIST ?= $(NETLIST)
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 RESET_DIR ?= build/reset
 RESET_SIM = $(call GATE_SIM_CMD,reset_tb,$(CELL_MODELS),$(wildcard tb/models/*.sv) $(TESTS)/reset/reset_tb.sv)
+TAP_FLOP = /^ *[A-Za-z0-9_]+ +\\u_tap_controller\.$(1)/,/\);/
 
 reset-sim: $(RESET_NETLIST)
 	@mkdir -p $(RESET_DIR)
 	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(RESET_NETLIST) > $(RESET_DIR)/netlist.v
-	$(RESET_SIM) $(RESET_DIR)/netlist.v 2>&1 | tee $(RESET_DIR)/netlist.log | grep -E 'RESET CHECK'
-	@sed -E '/u_tap_controller\.tdo_q/,/\);/s/\.(SETN|RESETN)\([^)]*\)/.\1(1'"'"'b1)/' $(RESET_DIR)/netlist.v \
+	@echo "Reset simulation of $(RESET_NETLIST), log in $(RESET_DIR)/netlist.log"
+	$(RESET_SIM) $(RESET_DIR)/netlist.v 2>&1 | tee $(RESET_DIR)/netlist.log | grep -E 'RESET CHECK|trst_n released'
+	@test "$$(grep -c '^RESET CHECK PASS' $(RESET_DIR)/netlist.log)" = 2 || { echo "the reset simulation did not finish"; exit 1; }
+
+	@echo "Reset simulation with the TDO register's clear cut, log in $(RESET_DIR)/fault.log"
+	@sed -E '$(call TAP_FLOP,tdo_q)s/\.(SETN|RESETN)\([^)]*\)/.\1(1'"'"'b1)/' $(RESET_DIR)/netlist.v \
 	  > $(RESET_DIR)/fault.v
 	@if cmp -s $(RESET_DIR)/netlist.v $(RESET_DIR)/fault.v; then echo "no TDO register to cut"; exit 1; fi
 	@if $(RESET_SIM) $(RESET_DIR)/fault.v > $(RESET_DIR)/fault.log 2>&1; then \
@@ -160,6 +167,15 @@ reset-sim: $(RESET_NETLIST)
 	fi
 	@grep -q 'tap_tdo is unknown' $(RESET_DIR)/fault.log || { tail -5 $(RESET_DIR)/fault.log; exit 1; }
 	@echo "The reset check fails on a TDO register without trst_n, as it must"
+
+	@echo "Reset simulation with the RUN flop's D tied to 1, log in $(RESET_DIR)/run_fault.log"
+	@sed -E '$(call TAP_FLOP,run_q)s/\.D\([^)]*\)/.D(1'"'"'b1)/' $(RESET_DIR)/netlist.v > $(RESET_DIR)/run_fault.v
+	@if cmp -s $(RESET_DIR)/netlist.v $(RESET_DIR)/run_fault.v; then echo "no RUN flop to change"; exit 1; fi
+	@if $(RESET_SIM) $(RESET_DIR)/run_fault.v > $(RESET_DIR)/run_fault.log 2>&1; then \
+	  echo "the reset check passed a RUN flop that loads 1 after trst_n"; exit 1; \
+	fi
+	@grep -m 1 'run_q holds . with D 1' $(RESET_DIR)/run_fault.log || { tail -5 $(RESET_DIR)/run_fault.log; exit 1; }
+	@echo "The reset check fails on a RUN flop that loads 1 after trst_n, as it must"
 
 # Draw the placed layout
 pictures: $(LAYOUT)/place.png

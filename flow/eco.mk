@@ -1,7 +1,7 @@
 # ECO 1: TAP update at the falling edge
 
 .PHONY: eco eco-source eco-synth eco-final eco-tap-sim eco-tap-sim-unpatched eco-bench-unpatched \
-  check-eco-count check-eco-views check-eco-views-fault eco-reset-fault eco-bench-unpatched
+  check-eco-count check-eco-views check-eco-views-fault eco-bench-unpatched
 
 ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/source
@@ -135,17 +135,6 @@ eco-tap-sim: $(ECO_SOURCE)/design.json
 	  echo "the TAP bench passed the frozen RTL"; exit 1; fi
 	@grep -E '^TAP FAIL' $(ECO_DIR)/tap/frozen.log | head -3
 	@echo "The TAP bench fails on the frozen RTL, as it must"
-
-# See the reset check fail where RUN would load a 1 at the falling edge after trst_n is released
-eco-reset-fault:
-	@test -s $(RESET_DIR)/netlist.v || { echo "$(RESET_DIR)/netlist.v is missing: run make reset-sim first"; exit 1; }
-	sed -E '/u_tap_controller\.run_q/,/\);/s/\.D\([^)]*\)/.D(1'"'"'b1)/' $(RESET_DIR)/netlist.v > $(RESET_DIR)/run_fault.v
-	@if cmp -s $(RESET_DIR)/netlist.v $(RESET_DIR)/run_fault.v; then echo "no RUN flop to change"; exit 1; fi
-	@if $(RESET_SIM) $(RESET_DIR)/run_fault.v > $(RESET_DIR)/run_fault.log 2>&1; then \
-	  echo "the reset check passed a RUN flop that loads 1 after trst_n"; exit 1; \
-	fi
-	@grep -m 1 'run_q holds . with D 1' $(RESET_DIR)/run_fault.log || { tail -5 $(RESET_DIR)/run_fault.log; exit 1; }
-	@echo "The reset check fails on a RUN flop that loads 1 after trst_n, as it must"
 
 # See the patched bench's stopped-clock BIST request fail on the frozen RTL
 # The run stops tck in Update-DR after its falling edge and expects DONE at the first status read.
