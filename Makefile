@@ -4,7 +4,7 @@ SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all ci synth floorplan place early check-floorplan check-floorplan-fault check-floorplan-cts-fault reset-sim pictures bumps clean FORCE
+.PHONY: all ci synth floorplan place early check-floorplan check-floorplan-fault check-floorplan-cts-fault reset-sim tap-sim pictures bumps clean FORCE
 
 all: place
 
@@ -176,6 +176,31 @@ reset-sim: $(RESET_NETLIST)
 	fi
 	@grep -m 1 'run_q holds . with D 1' $(RESET_DIR)/run_fault.log || { tail -5 $(RESET_DIR)/run_fault.log; exit 1; }
 	@echo "The reset check fails on a RUN flop that loads 1 after trst_n, as it must"
+
+# Run the TAP's own testbench on the RTL, and see it fail with the update back at the rising edge
+TAP_DIR ?= build/tap
+TAP_SOURCES = rtl/inter_pred_pkg.sv rtl/sync_cell.sv
+TAP_SIM = $(SIM_CMD) --timescale 1ns/1ps --top tap_tb $(TAP_SOURCES) $(1) $(TESTS)/tap/tap_tb.sv
+
+tap-sim:
+	@mkdir -p $(TAP_DIR)/rising
+	@echo "TAP testbench on rtl/tap_controller.sv, log in $(TAP_DIR)/rtl.log"
+	$(call TAP_SIM,rtl/tap_controller.sv) > $(TAP_DIR)/rtl.log 2>&1 || { tail -20 $(TAP_DIR)/rtl.log; exit 1; }
+	@grep -E '^ +[0-9.]+ ns|^TAP' $(TAP_DIR)/rtl.log
+	@grep -qx 'TAP PASS' $(TAP_DIR)/rtl.log
+
+	@echo "TAP testbench on a copy with the update at the rising edge, log in $(TAP_DIR)/rising.log"
+	sed -E '/^ *\/\/ Update /,/always_ff/s/@\(negedge tck /@(posedge tck /' rtl/tap_controller.sv \
+	  > $(TAP_DIR)/rising/tap_controller.sv
+	@if cmp -s rtl/tap_controller.sv $(TAP_DIR)/rising/tap_controller.sv \
+	    || grep -q 'negedge tck' $(TAP_DIR)/rising/tap_controller.sv; then \
+	  echo "the copy still updates at the falling edge"; exit 1; fi
+	@if $(call TAP_SIM,$(TAP_DIR)/rising/tap_controller.sv) > $(TAP_DIR)/rising.log 2>&1 \
+	    || grep -qx 'TAP PASS' $(TAP_DIR)/rising.log; then \
+	  echo "the TAP testbench passed an update at the rising edge"; exit 1; fi
+	@grep -q '^TAP FAIL' $(TAP_DIR)/rising.log || { tail -20 $(TAP_DIR)/rising.log; exit 1; }
+	@grep -m 3 '^TAP FAIL' $(TAP_DIR)/rising.log
+	@echo "The TAP testbench fails on an update at the rising edge, as it must"
 
 # Draw the placed layout
 pictures: $(LAYOUT)/place.png

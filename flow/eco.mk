@@ -1,6 +1,6 @@
 # ECO 1: TAP update at the falling edge
 
-.PHONY: eco eco-source eco-synth eco-final eco-tap-sim eco-tap-sim-unpatched eco-bench-unpatched \
+.PHONY: eco eco-source eco-synth eco-final eco-bench-unpatched \
   check-eco-count check-eco-views check-eco-views-fault eco-bench-unpatched
 
 ECO_DIR := build/eco
@@ -14,7 +14,7 @@ endif
 ECO_NETLIST := $(ECO_DIR)/synth/inter_pred.v
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_PATCHES := eco/tap_controller.patch eco/bench.patch
-ECO_ADDED := eco/tap_tb.sv eco/tap_update.sdc
+ECO_ADDED := eco/tap_update.sdc
 
 # The inverter that clocks the 17 update flops
 export ECO_CLOCK_INVERTER := INVx4_ASAP7_75t_L
@@ -121,20 +121,6 @@ check-eco-views-fault:
 	@if cmp $(VIEWS)/check/eco_moved_pins.lef $(RELEASE_VIEWS)/pins.lef; then \
 	  echo "the comparison passed a moved pin"; exit 1; fi
 	@echo "The comparison fails on wb_in[7] moved by one track, as it must"
-
-# Run the TAP's own bench on the patched RTL, and see it fail on the frozen RTL
-TAP_BENCH_RTL = rtl/inter_pred_pkg.sv rtl/sync_cell.sv rtl/tap_controller.sv
-eco-tap-sim: $(ECO_SOURCE)/design.json
-	@mkdir -p $(ECO_DIR)/tap
-	$(SIM_CMD) --timescale 1ns/1ps --top tap_tb $(addprefix $(ECO_SOURCE)/,$(TAP_BENCH_RTL)) eco/tap_tb.sv \
-	  > $(ECO_DIR)/tap/patched.log 2>&1 || { tail -20 $(ECO_DIR)/tap/patched.log; exit 1; }
-	@grep -E '^TAP' $(ECO_DIR)/tap/patched.log
-	@grep -qx 'TAP PASS' $(ECO_DIR)/tap/patched.log
-	@if $(SIM_CMD) --timescale 1ns/1ps --top tap_tb $(TAP_BENCH_RTL) eco/tap_tb.sv > $(ECO_DIR)/tap/frozen.log 2>&1 \
-	    && grep -qx 'TAP PASS' $(ECO_DIR)/tap/frozen.log; then \
-	  echo "the TAP bench passed the frozen RTL"; exit 1; fi
-	@grep -E '^TAP FAIL' $(ECO_DIR)/tap/frozen.log | head -3
-	@echo "The TAP bench fails on the frozen RTL, as it must"
 
 # See the patched bench's stopped-clock BIST request fail on the frozen RTL
 # The run stops tck in Update-DR after its falling edge and expects DONE at the first status read.
