@@ -39,12 +39,8 @@ signoff run signoff/inter_pred.toml -j 6 --only lock,design,bench,coverage,mutan
   > $CI/function.log 2>&1 &
 function_pid=$!
 
-# Patch copies of the RTL and benches for the ECO, and run its bench and the TAP's own bench on them
-check eco_source make eco-source
-echo "Running the ECO's bench in the background"
-signoff run signoff/inter_pred_eco.toml -j 2 --only design,bench --out $CI/eco_function > $CI/eco_function.log 2>&1 &
-eco_function_pid=$!
-check eco_tap make eco-tap-sim
+# Run the TAP's own testbench, also with the update at the rising edge
+check tap make tap-sim
 
 check model python3 model/test_model.py
 
@@ -80,11 +76,6 @@ equivalence_pid=$!
 check early make early
 wait $equivalence_pid
 verdict equivalence $?
-
-# Collect the ECO's bench
-wait $eco_function_pid
-verdict eco_function $?
-grep -E "^(PASS|FAIL|OPEN)|SIGNOFF" $CI/eco_function.log
 
 # Collect the function checks
 wait $function_pid
