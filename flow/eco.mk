@@ -1,20 +1,30 @@
-# ECO 1: TAP update at the falling edge
+# Functional ECO on the routed layout
 
-.PHONY: eco eco-source eco-synth eco-final eco-bench-unpatched \
-  check-eco-count check-eco-views check-eco-views-fault eco-bench-unpatched
+.PHONY: eco eco-source eco-synth eco-final check-eco-views check-eco-views-fault
 
 ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_LAYOUT := $(ECO_DIR)/layout
 
-# Refuse to build release 1.2's stages in the ECO's layout folder
+# Refuse to build the base layout's stages in the ECO's layout folder
 ifeq ($(abspath $(LAYOUT)),$(abspath $(ECO_LAYOUT)))
 $(error LAYOUT is the ECO's layout folder; name it in CLOCK_LAYOUT, VIEW_LAYOUT or the netlist variables instead)
 endif
 ECO_NETLIST := $(ECO_DIR)/synth/inter_pred.v
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_PATCHES := eco/tap_controller.patch eco/bench.patch
-ECO_ADDED := eco/tap_update.sdc
+
+# Patches to rtl/, tb/ and tests/, applied in this order, for example ECO_PATCHES="eco/rtl.patch eco/bench.patch"
+ECO_PATCHES ?=
+# Instance prefix of the registers that the patches may change, for example u_tap_controller.
+ECO_SCOPE ?=
+
+# Stop before any work when no patch is named
+ECO_GOALS := eco eco-source eco-synth eco-final eco-pictures eco-equiv $(ECO_DIR)/%
+ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO_PATCHES)),)
+$(error No ECO patch is named: give the patches in eco/ as ECO_PATCHES, for example make eco ECO_PATCHES=eco/change.patch)
+endif
+endif
 
 # The inverter that clocks the 17 update flops
 export ECO_CLOCK_INVERTER := INVx4_ASAP7_75t_L
@@ -23,8 +33,7 @@ export ECO_CLOCK_INVERTER := INVx4_ASAP7_75t_L
 # The sign-off configuration of the ECO reads the copies through their own design file.
 eco-source: $(ECO_SOURCE)/design.json
 
-ECO_SOURCE_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/*/*.sv tests/*/*.f) design.json $(ECO_PATCHES) \
-  $(ECO_ADDED)
+ECO_SOURCE_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/*/*.sv tests/*/*.f) design.json $(ECO_PATCHES)
 $(ECO_DIR)/source.sum: $(ECO_SOURCE_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@new=$@.$$$$; sha256sum $(ECO_SOURCE_INPUTS) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
@@ -41,34 +50,26 @@ $(ECO_SOURCE)/design.json $(ECO_RTL_FILES) &: $(ECO_DIR)/source.sum
 	  design["bench"]["files"] = [folder + "/" + name for name in design["bench"]["files"]]; \
 	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO_SOURCE)
 
-# Synthesize the patched RTL with the same rule as the frozen one, built like release 1.2's netlist
-# Without the choices of release 1.2's synthesis, the small change of the TAP drew the whole datapath
-# anew (46,617 cells against 46,961), and the sign-off's equivalence check could not prove the layout,
-# which keeps release 1.2's structure, against the new netlist.
+# Synthesize the patched RTL with the same rule, built like the base layout's netlist
+# Without the base synthesis's choices, a small change of the TAP drew the whole datapath anew, and the
+# sign-off's equivalence check could not prove the layout, which keeps the base's structure, against
+# the new netlist.
 eco-synth: $(ECO_NETLIST)
 $(eval $(call synthesis,$(ECO_DIR)/synth,$(ECO_RTL_FILES),$(SYNTH_DIR)/choices.txt))
 
 # Find the changed registers and copy their fan-in cones
-# Registers outside the TAP must keep their function, or the patch is refused.
+# Registers outside ECO_SCOPE must keep their function, or the patch is refused.
 # Nets of the routed layout are reused where a net of the new netlist has the same function, so the
 # patch is matched against the routed netlist, whose repairs changed the function of some names.
-# The 17 update flops keep their names in the layout, which synthesis gives after the clock edge, so the
-# sign-off compares the layout with a copy of the new netlist that carries those names.
+# Synthesis names a register after its clock edge and enable, so a register whose edge the patch
+# changes is renamed; the layout keeps the old name, and the ECO's sign-off reads a copy of the new
+# netlist that carries the layout's names.
 $(ECO_DIR)/patch.txt $(ECO_DIR)/synth/inter_pred_named.v &: $(LAYOUT)/final.v $(ECO_NETLIST) scripts/eco_cones.py
 	python3 scripts/eco_cones.py $(LAYOUT)/final.v $(ECO_NETLIST) $(ECO_DIR)/patch.txt \
-	  --renamed $(ECO_DIR)/synth/inter_pred_named.v --scope u_tap_controller. \
+	  --renamed $(ECO_DIR)/synth/inter_pred_named.v $(if $(ECO_SCOPE),--scope $(ECO_SCOPE)) \
 	  --liberty '$(ASAP7_LIB)/asap7sc7p5t_*_SS_nldm_*.lib*' | tee $(ECO_DIR)/cones.log
 
-# See the sign-off goal allow exactly the patch's cells
-check-eco-count: $(ECO_DIR)/patch.txt
-	@cells=$$(awk '$$1 == "ECO" && $$2 == "CELLS" { print $$3 }' $(ECO_DIR)/cones.log); \
-	  goal=$$(python3 -c 'import tomllib; goals = tomllib.load(open("signoff/inter_pred_eco.toml", "rb"))["goal"]; \
-	    print(*[goal["max"] for goal in goals if goal["figure"] == "cells_added"])'); \
-	  if [ -z "$$cells" ] || [ "$$cells" != "$$goal" ]; then \
-	    echo "the patch has '$$cells' cells and the goal allows '$$goal'"; exit 1; fi; \
-	  echo "The patch has $$cells cells, as the goal allows"
-
-# Patch the routed layout of the frozen release
+# Patch the routed layout of the base release
 ECO_SETTINGS := ECO_CLOCK_INVERTER BACKEND_THREADS SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS FILL_CELLS
 $(ECO_LAYOUT)/eco.sum: $(LAYOUT)/final.sum $(ECO_DIR)/patch.txt $(BACKEND_SCRIPTS) flow/eco.tcl FORCE
 	@mkdir -p $(@D)
@@ -97,47 +98,31 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def
 	@echo "GDS merge of the ECO, log in $(ECO_LAYOUT)/gds.log"
 	$(GDS_MERGE) $< $@ 2>&1 | tee $(ECO_LAYOUT)/gds.log
 
-# Compare the ECO's views with release 1.2's: the LEF pins, and the scan definition
-RELEASE_VIEWS ?= build/views_1_2
+# Compare the ECO's views with the base layout's: the LEF pins, and the scan definition
+# Write the base layout's views into BASE_VIEWS before the ECO.
+BASE_VIEWS ?= build/views_base
 define lef_pins
 awk '/^  PIN /,/^  END /' $(1)
 endef
 
 check-eco-views:
 	@$(call lef_pins,$(VIEWS)/$(DESIGN).lef) > $(VIEWS)/pins.lef
-	@$(call lef_pins,$(RELEASE_VIEWS)/$(DESIGN).lef) > $(RELEASE_VIEWS)/pins.lef
+	@$(call lef_pins,$(BASE_VIEWS)/$(DESIGN).lef) > $(BASE_VIEWS)/pins.lef
 	@test "$$(grep -c '^  PIN ' $(VIEWS)/pins.lef)" -gt 0 || { echo "no pins in $(VIEWS)/$(DESIGN).lef"; exit 1; }
-	cmp $(VIEWS)/pins.lef $(RELEASE_VIEWS)/pins.lef
-	@echo "The ECO's $$(grep -c '^  PIN ' $(VIEWS)/pins.lef) LEF pins equal release 1.2's"
-	cmp $(VIEWS)/$(DESIGN).scandef $(RELEASE_VIEWS)/$(DESIGN).scandef
-	@echo "The ECO's scan definition equals release 1.2's"
+	cmp $(VIEWS)/pins.lef $(BASE_VIEWS)/pins.lef
+	@echo "The ECO's $$(grep -c '^  PIN ' $(VIEWS)/pins.lef) LEF pins equal the base layout's"
+	cmp $(VIEWS)/$(DESIGN).scandef $(BASE_VIEWS)/$(DESIGN).scandef
+	@echo "The ECO's scan definition equals the base layout's"
 
 # See the comparison fail on a LEF with one pin moved by a track
 check-eco-views-fault:
 	@mkdir -p $(VIEWS)/check
 	python3 scripts/abstract_lef.py move $(VIEWS)/$(DESIGN).lef $(VIEWS)/check/eco_moved_pin.lef --pin 'wb_in[7]' --down 0.144
 	@$(call lef_pins,$(VIEWS)/check/eco_moved_pin.lef) > $(VIEWS)/check/eco_moved_pins.lef
-	@$(call lef_pins,$(RELEASE_VIEWS)/$(DESIGN).lef) > $(RELEASE_VIEWS)/pins.lef
-	@if cmp $(VIEWS)/check/eco_moved_pins.lef $(RELEASE_VIEWS)/pins.lef; then \
+	@$(call lef_pins,$(BASE_VIEWS)/$(DESIGN).lef) > $(BASE_VIEWS)/pins.lef
+	@if cmp $(VIEWS)/check/eco_moved_pins.lef $(BASE_VIEWS)/pins.lef; then \
 	  echo "the comparison passed a moved pin"; exit 1; fi
 	@echo "The comparison fails on wb_in[7] moved by one track, as it must"
-
-# See the patched bench's stopped-clock BIST request fail on the frozen RTL
-# The run stops tck in Update-DR after its falling edge and expects DONE at the first status read.
-ECO_BENCH = $(call GATE_SIM_CMD,inter_pred_tb,$(CELL_MODELS),$(wildcard tb/models/*.sv) $(1) \
-  $(ECO_SOURCE)/tb/axi_memory.sv $(ECO_SOURCE)/tb/inter_pred_tb.sv +test=bist)
-eco-bench-unpatched: $(ECO_SOURCE)/design.json
-	@mkdir -p $(ECO_DIR)/bench
-	@echo "Run +test=bist of the patched bench on the frozen RTL, log in $(ECO_DIR)/bench/frozen.log"
-	@if $(call ECO_BENCH,$(RTL_FILES)) > $(ECO_DIR)/bench/frozen.log 2>&1 \
-	    && grep -qx 'BENCH PASS' $(ECO_DIR)/bench/frozen.log; then \
-	  echo "the patched bench passed the frozen RTL"; exit 1; fi
-	@grep -m 1 'RUN did not load at the falling edge' $(ECO_DIR)/bench/frozen.log \
-	  || { tail -5 $(ECO_DIR)/bench/frozen.log; exit 1; }
-	@echo "Run +test=bist of the patched bench on the patched RTL, log in $(ECO_DIR)/bench/patched.log"
-	@$(call ECO_BENCH,$(ECO_RTL_FILES)) > $(ECO_DIR)/bench/patched.log 2>&1 || { tail -5 $(ECO_DIR)/bench/patched.log; exit 1; }
-	@grep -qx 'BENCH PASS' $(ECO_DIR)/bench/patched.log
-	@echo "The stopped-clock BIST request fails on the frozen RTL and passes on the patched RTL"
 
 # Draw the ECO layout, whole and around the added cells
 .PHONY: eco-pictures
