@@ -55,6 +55,17 @@ def register_key(name):
     return re.sub(r"\$_[A-Z0-9_]+_\s*$", "", name.lstrip("\\").rstrip())
 
 
+def clock_kind(master):
+    """Flop or latch, and its edge or level, of a register cell"""
+    match = re.match(r"(DFFASR|DFF|SDF)([HL])", master)
+    if match:
+        return "flop " + match.group(2)
+    match = re.match(r"D([HL])L", master)
+    if match:
+        return "latch " + match.group(1)
+    return re.sub(r"x\d.*$", "", master)
+
+
 def leaf_value(label):
     """Random but repeatable value of a register output, port or undriven net"""
     digest = b""
@@ -199,6 +210,14 @@ def main():
         return 1
     only_old = sorted(set(old.registers) - set(new.registers))
     print("%d registers of the layout are not in the new netlist: %s" % (len(only_old), " ".join(only_old[:10])))
+
+    # Refuse a register whose new cell takes the other clock edge, since reconnecting its pins cannot make that
+    other_edge = ["%s (%s, %s in the layout)" % (key, new.masters[name], old.masters[old.registers[key]])
+                  for key, name in sorted(new.registers.items())
+                  if clock_kind(new.masters[name]) != clock_kind(old.masters[old.registers[key]])]
+    if other_edge:
+        print("FAIL registers whose cell changes its clock edge: %s" % " ".join(other_edge[:10]))
+        return 1
 
     # Index the old netlist's nets by their simulated values
     old_nets = defaultdict(list)
