@@ -26,7 +26,7 @@ $(error No ECO patch is named: give the patches in eco/ as ECO_PATCHES, for exam
 endif
 endif
 
-# The inverter that clocks the 17 update flops
+# Cell of an inverter that the patch adds below a clock
 export ECO_CLOCK_INVERTER := INVx4_ASAP7_75t_L
 
 # Copy the RTL, the bench and the gate-level benches, and patch the copies

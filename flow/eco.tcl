@@ -96,10 +96,17 @@ foreach edit $edits {
 }
 puts "ECO: [llength $added] cells added"
 
-# Size the clock inverter for its sinks
-# The synthesized inverter is the smallest, and it drives the 17 update flops spread over three leaves of
-# the tck tree. A clock buffer's threshold and a drive of four keep its edge as sharp as the leaves'.
+# Size an added clock inverter and feed it from one level up the tree
+# This runs only where the patch adds an inverter below a clock, as synthesis does for a flop with an
+# asynchronous clear that moves to the falling edge. The cone copy reuses a layout net of the same
+# function, so where the tree already has such a branch (the TAP's update flops below tck) the flops
+# join it and no inverter is added. At SS the tree's buffers pass the falling edge some 25 ps after
+# the rising one and an inverter adds 20 ps, so hung below a leaf the flops stood over the port
+# registers' 30 ps bound. Skipping the leaf buffer gains about 20 ps.
 foreach instance $added {
+  if {![string match INV* [[$instance getMaster] getName]]} {
+    continue
+  }
   set net [[$instance findITerm Y] getNet]
   set clock_sinks 0
   foreach iterm [$net getITerms] {
@@ -107,27 +114,25 @@ foreach instance $added {
       incr clock_sinks
     }
   }
-  if {$clock_sinks > 0} {
-    $instance swapMaster [[ord::get_db] findMaster $::env(ECO_CLOCK_INVERTER)]
-    puts "ECO: [$instance getName] drives $clock_sinks clock pins as $::env(ECO_CLOCK_INVERTER)"
-    # Take the inverter's input one level up the tree, ahead of the leaf buffer
-    # At SS the tree's buffers pass the falling edge some 25 ps after the rising one and the inverter
-    # adds 20 ps, so from the leaf the 17 flops stood 42 ps after tck's mean arrival, over the 30 ps
-    # bound of the port registers. Skipping the leaf buffer brings them to about +20 ps.
-    set input [$instance findITerm A]
-    set leaf_net [$input getNet]
-    set leaf_buffer {}
-    foreach iterm [$leaf_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set leaf_buffer [$iterm getInst]
-      }
-    }
-    set upper_net [[$leaf_buffer findITerm A] getNet]
-    $input disconnect
-    $input connect $upper_net
-    lappend touched [$leaf_net getName] [$upper_net getName]
-    puts "ECO: [$instance getName] takes tck from [$upper_net getName], ahead of [$leaf_buffer getName]"
+  if {$clock_sinks == 0} {
+    continue
   }
+  $instance swapMaster [[ord::get_db] findMaster $::env(ECO_CLOCK_INVERTER)]
+  puts "ECO: [$instance getName] drives $clock_sinks clock pins as $::env(ECO_CLOCK_INVERTER)"
+
+  set input [$instance findITerm A]
+  set leaf_net [$input getNet]
+  set leaf_buffer {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set upper_net [[$leaf_buffer findITerm A] getNet]
+  $input disconnect
+  $input connect $upper_net
+  lappend touched [$leaf_net getName] [$upper_net getName]
+  puts "ECO: [$instance getName] takes its clock from [$upper_net getName], ahead of [$leaf_buffer getName]"
 }
 
 # Remove the gates that drive nothing now
