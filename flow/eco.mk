@@ -137,19 +137,31 @@ eco-pictures: $(ECO_LAYOUT)/final.def
 # Prove the ECO's routed netlist equal to the patched RTL
 # In two steps that chain: the patched RTL's synthesized netlist against the patched RTL, with the
 # stages of that synthesis as hints, and the routed netlist against the synthesized one. The routed
-# netlist is release 1.2's outside the patch, so no synthesis's stages fit it all, and a proof
-# straight from the RTL ended undecided. A routed netlist with the patch's OR2 made an AND2 must be
-# found different (status 1), so the second step is seen to fail on a bad input.
+# netlist is the base layout's outside the patch, so no synthesis's stages fit it all, and a proof
+# straight from the RTL ended undecided. A copy of the routed netlist with the first register pin
+# that the patch reconnects tied to 0 must be found different (status 1), so the second step is seen
+# to fail on a bad input. The cone copy never connects a register pin to a constant, so the copy
+# always differs.
 ECO_EQUIV_FAULT := $(ECO_DIR)/equiv/fault.v
 .PHONY: eco-equiv
 eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
 eco-equiv: EQ_DIR = $(ECO_DIR)/equiv
 eco-equiv: EQ_STAGES = $(ECO_DIR)/synth/stages
-eco-equiv: $(ECO_LAYOUT)/final.v $(ECO_DIR)/synth/inter_pred.v $(ECO_SOURCE)/design.json
+eco-equiv: $(ECO_LAYOUT)/final.v $(ECO_DIR)/synth/inter_pred.v $(ECO_DIR)/patch.txt $(ECO_SOURCE)/design.json
 	$(call equivalence,synth,$(ECO_DIR)/synth/inter_pred.v)
 	$(call netlist_equivalence,routed,$(ECO_DIR)/synth/inter_pred.v,$(ECO_LAYOUT)/final.v)
 	@mkdir -p $(dir $(ECO_EQUIV_FAULT))
-	sed 's/^ OR2x2_ASAP7_75t_R eco_3 / AND2x2_ASAP7_75t_R eco_3 /' $(ECO_LAYOUT)/final.v > $(ECO_EQUIV_FAULT)
-	@if cmp -s $(ECO_LAYOUT)/final.v $(ECO_EQUIV_FAULT); then echo "The fault was not made: no OR2 eco_3"; exit 1; fi
+	@read -r edit instance pin source < <(grep -m 1 '^reconnect ' $(ECO_DIR)/patch.txt) \
+	    || { echo "The fault was not made: the patch reconnects no register pin"; exit 1; }; \
+	  echo "Fault: $$instance/$$pin tied to 0 in $(ECO_EQUIV_FAULT)"; \
+	  INSTANCE="$$instance" PIN="$$pin" awk '$(ECO_TIE_PIN)' $(ECO_LAYOUT)/final.v > $(ECO_EQUIV_FAULT)
+	@if cmp -s $(ECO_LAYOUT)/final.v $(ECO_EQUIV_FAULT); then echo "The fault was not made: no such pin"; exit 1; fi
 	$(call netlist_equivalence,routed_fault,$(ECO_DIR)/synth/inter_pred.v,$(ECO_EQUIV_FAULT),1)
 	@echo "The ECO's routed netlist is proved equal to the patched RTL, and the fault is found"
+
+# Tie pin PIN of instance INSTANCE to 0 in a netlist
+ECO_TIE_PIN = BEGIN { name = " " ENVIRON["INSTANCE"] " "; pin = "\\." ENVIRON["PIN"] "\\([^)]*\\)" } \
+  !found && index($$0, name) { found = 1; inside = 1 } \
+  inside && !tied && sub(pin, "." ENVIRON["PIN"] "(1'"'"'b0)") { tied = 1 } \
+  inside && /\);/ { inside = 0 } \
+  { print }
