@@ -99,7 +99,7 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def
 	$(GDS_MERGE) $< $@ 2>&1 | tee $(ECO_LAYOUT)/gds.log
 
 # Compare the ECO's views with the base layout's: the LEF pins, and the scan definition
-# Write the base layout's views into BASE_VIEWS before the ECO.
+# Copy the base layout's views to BASE_VIEWS before the ECO, since the ECO's views replace them.
 BASE_VIEWS ?= build/views_base
 define lef_pins
 awk '/^  PIN /,/^  END /' $(1)
