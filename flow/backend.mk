@@ -58,7 +58,7 @@ export FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4
 
 # Sum each stage's inputs
 BACKEND_SCRIPTS := flow/backend_setup.tcl
-CTS_INPUTS := $(LAYOUT)/stitch.sum $(CONSTRAINTS)/*.sdc $(BACKEND_SCRIPTS) flow/cts.tcl flow/scan_common.tcl \
+CTS_INPUTS := $(LAYOUT)/stitch.sum $(CONSTRAINTS)/*.sdc $(BACKEND_SCRIPTS) flow/cts.tcl flow/port_registers.tcl flow/scan_common.tcl \
   flow/scan_order.tcl
 CTS_SETTINGS := BACKEND_THREADS REPAIR_MODES CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_BALANCE_WINDOW \
   MACRO_CLOCK_LEAD PORT_REGISTER_LEAD PORT_SKEW_GUARD UPDATE_CLOCK_INVERTER SETUP_MARGIN HOLD_MARGIN MACRO_HALO SCAN_CLOCK \

@@ -558,10 +558,13 @@ foreach register [port_fed_registers] {
   dict lappend leaves [$driver getInst] $register
 }
 set leaf_sizes [lmap size {4 6f 8 12f 16f} {[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L}]
-set split 0
-dict for {leaf registers} $leaves {
+
+# Hang a leaf's registers at a target, on a buffer of their own where the leaf clocks others too
+proc hang_registers {leaf registers targets floors suffix} {
+  global block register_pins leaf_sizes
   set net [[$leaf findITerm Y] getNet]
   set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  set split 0
   if {[llength $sinks] != [llength $registers]} {
     set x 0
     set y 0
@@ -570,7 +573,7 @@ dict for {leaf registers} $leaves {
       incr x $register_x
       incr y $register_y
     }
-    set name [$leaf getName]_port
+    set name [$leaf getName]_$suffix
     set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_buffer]
     $buffer setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
     $buffer setPlacementStatus PLACED
@@ -584,11 +587,60 @@ dict for {leaf registers} $leaves {
     }
     [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
     set leaf $buffer
-    incr split
+    set split 1
   }
   set pins [lmap register $registers {dict get $register_pins [string map {\\ {}} [$register getName]]}]
-  hang $leaf $leaf_sizes $pins $port_targets $port_floors
+  hang $leaf $leaf_sizes $pins $targets $floors
+  return $split
 }
+
+set split 0
+dict for {leaf registers} $leaves {
+  incr split [hang_registers $leaf $registers $port_targets $port_floors port]
+}
+
+# Bring late registers on other port paths back to the mean
+# Registers behind a port's logic count against the same skew bound as those fed straight from a port,
+# and a leaf that stands late under a loaded branch (the one that also clocks bank a1's input registers
+# stood 30 ps after the mean) would take them over it. Those more than the bound less PORT_SKEW_GUARD
+# after the mean are hung at the mean, on a buffer of their own where the leaf clocks others too.
+source [file dirname [info script]]/port_registers.tcl
+estimate_parasitics -placement
+set core_mean [mean_arrival clk]
+set late_limit [expr {$core_mean + $::env(CTS_MAX_SKEW) - $::env(PORT_SKEW_GUARD)}]
+set fed {}
+dict for {leaf registers} $leaves {
+  foreach register $registers {
+    dict set fed [$register getName] 1
+  }
+}
+set late_leaves {}
+foreach name [port_registers] {
+  set register [$block findInst $name]
+  if {$register eq "NULL"} {
+    set register [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$register eq "NULL" || [dict exists $fed [$register getName]] || ![dict exists $register_pins $name]} {
+    continue
+  }
+  if {[arrival [dict get $register_pins $name]] <= $late_limit} {
+    continue
+  }
+  set net [[$register findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] || [lsearch -exact $tree_nets $net] < 0} {
+    continue
+  }
+  dict lappend late_leaves [$driver getInst] $register
+}
+set mean_targets [list $core_mean [corner_mean fast]]
+dict for {leaf registers} $late_leaves {
+  incr split [hang_registers $leaf $registers $mean_targets $port_floors late]
+  foreach register $registers {
+    dict lappend leaves $leaf $register
+  }
+}
+puts "Late port registers: [llength [concat {*}[dict values $late_leaves]]] on [dict size $late_leaves] leaves hung at the mean"
 estimate_parasitics -placement
 set core_mean [mean_arrival clk]
 set offsets {}
