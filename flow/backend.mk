@@ -45,6 +45,8 @@ export SCAN_ORDER_WEIGHT := 5
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 5
 export ROUTE_HOLD_MARGIN := 8
+# The repair on the routed wires pads the ends that extraction reads under this margin.
+export REPAIR_HOLD_MARGIN := 6
 
 # Routing
 export CLOCK_LAYERS := M4-M7
@@ -66,9 +68,13 @@ CTS_SETTINGS := BACKEND_THREADS REPAIR_MODES CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_BAL
 ROUTE_INPUTS := $(LAYOUT)/cts.sum $(BACKEND_SCRIPTS) flow/route.tcl
 ROUTE_SETTINGS := BACKEND_THREADS REPAIR_MODES SETUP_MARGIN ROUTE_HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS \
   LAYER_ADJUSTMENTS FILL_CELLS
-FINAL_INPUTS := $(LAYOUT)/route.sum $(BACKEND_SCRIPTS) flow/final.tcl scripts/gds_merge.py
+REPAIR_INPUTS := $(LAYOUT)/route.sum $(BACKEND_SCRIPTS) flow/repair.tcl
+REPAIR_SETTINGS := BACKEND_THREADS REPAIR_MODES REPAIR_HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS \
+  FILL_CELLS
+FINAL_INPUTS := $(LAYOUT)/repair.sum $(BACKEND_SCRIPTS) flow/final.tcl scripts/gds_merge.py
 $(eval $(call content_sum,cts,$(CTS_INPUTS),$(CTS_SETTINGS)))
 $(eval $(call content_sum,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS)))
+$(eval $(call content_sum,repair,$(REPAIR_INPUTS),$(REPAIR_SETTINGS)))
 $(eval $(call content_sum,final,$(FINAL_INPUTS),))
 
 # Build the clock trees and repair setup and hold
@@ -90,13 +96,22 @@ $(LAYOUT)/route.odb $(LAYOUT)/route.def $(LAYOUT)/congestion.rpt &: $(LAYOUT)/ro
 	@grep -E '^(Global route done|Timing on|worst slack|tns|Repair done|Detailed route done|Fill done)|GRT-0018|DRT-0199' \
 	  $(LAYOUT)/route.log
 
+# Repair the hold ends that the routed wires leave under the margin
+.PHONY: repair
+repair: $(LAYOUT)/repair.odb
+
+$(LAYOUT)/repair.odb $(LAYOUT)/repair.def &: $(LAYOUT)/repair.sum | $(LAYOUT)/route.odb
+	@echo "Hold repair on the routed wires, log in $(LAYOUT)/repair.log"
+	$(PNR_CMD) flow/repair.tcl > $(LAYOUT)/repair.log 2>&1 || { tail -30 $(LAYOUT)/repair.log; exit 1; }
+	@grep -E '^(Timing on|worst slack|Repair)|DRT-0199' $(LAYOUT)/repair.log
+
 # Write the final database, DEF, netlist, constraints and parasitics, and stream the GDS
 final: $(LAYOUT)/final.gds
 
 $(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/final.spef &: $(LAYOUT)/final.sum \
-    | $(LAYOUT)/route.odb
+    | $(LAYOUT)/repair.odb
 	@echo "Final views, log in $(LAYOUT)/final.log"
-	FINAL_INPUT=route $(PNR_CMD) flow/final.tcl > $(LAYOUT)/final.log 2>&1 || { tail -30 $(LAYOUT)/final.log; exit 1; }
+	FINAL_INPUT=repair $(PNR_CMD) flow/final.tcl > $(LAYOUT)/final.log 2>&1 || { tail -30 $(LAYOUT)/final.log; exit 1; }
 
 GDS_MERGE = python3 scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -146,11 +161,11 @@ clock-report: $(CLOCK_LAYOUT)/final.spef
 
 # Count the hold buffers of the routed layout by the class of end that each protects
 .PHONY: hold-account
-hold-account: $(LAYOUT)/route.odb
+hold-account: $(LAYOUT)/repair.odb
 	@mkdir -p $(LAYOUT)/hold
-	HOLD_ACCOUNT_STAGE=route HOLD_ACCOUNT_OUTPUT=$(LAYOUT)/hold/route $(PNR_CMD) flow/hold_account.tcl \
-	  > $(LAYOUT)/hold/route.log 2>&1 || { tail -20 $(LAYOUT)/hold/route.log; exit 1; }
-	python3 scripts/hold_account.py $(LAYOUT)/hold/route.tsv --paths $(LAYOUT)/hold/route.json
+	HOLD_ACCOUNT_STAGE=repair HOLD_ACCOUNT_OUTPUT=$(LAYOUT)/hold/repair $(PNR_CMD) flow/hold_account.tcl \
+	  > $(LAYOUT)/hold/repair.log 2>&1 || { tail -20 $(LAYOUT)/hold/repair.log; exit 1; }
+	python3 scripts/hold_account.py $(LAYOUT)/hold/repair.tsv --paths $(LAYOUT)/hold/repair.json
 
 # Estimate the power of each mode at TT from stated activities
 # The activity is per period of the mode's fastest clock. BIST raises its own registers and the macros'
