@@ -62,11 +62,19 @@ foreach clock {clk pclk tck} {
   set port_high -1e30
   set worst ""
   set counted 0
+  set falling {}
+  foreach pin [all_registers -clock $clock -fall_clock $clock -edge_triggered -clock_pins] {
+    dict set falling [string map {\\ {}} [get_full_name [get_property $pin instance]]] 1
+  }
+  set falling_offsets {}
   foreach name $port_registers {
     if {![dict exists $arrivals $name]} {
       continue
     }
     set arrival [dict get $arrivals $name]
+    if {[dict exists $falling $name]} {
+      lappend falling_offsets [expr {$arrival - $mean}]
+    }
     set port_low [expr {min($port_low, $arrival)}]
     set port_high [expr {max($port_high, $arrival)}]
     if {abs($arrival - $mean) > $bound} {
@@ -85,6 +93,10 @@ foreach clock {clk pclk tck} {
   } else {
     puts "$clock: no port registers found"
     incr failures
+  }
+  if {[llength $falling_offsets]} {
+    puts [format "%s: %d of them at the falling edge, %+.1f to %+.1f ps from the mean" $clock \
+      [llength $falling_offsets] [tcl::mathfunc::min {*}$falling_offsets] [tcl::mathfunc::max {*}$falling_offsets]]
   }
   if {$worst ne ""} {
     puts [format "%s: worst port register %s at %+.1f ps" $clock $worst [expr {[dict get $arrivals $worst] - $mean}]]
