@@ -1,6 +1,6 @@
-# Inter prediction unit sign-off
+# Inter prediction unit sign-off, 1.1 GHz grade
 
-# The locked limits, the power feed points under the bumps, and what both layouts share
+# The locked limits, the power feed points under the bumps, and what both grades share
 include = ["signoff/inter_pred.limits.toml", "signoff/bumps.toml", "signoff/inter_pred_common.toml"]
 design = "design.json"
 
@@ -14,18 +14,23 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # Modes, functional first
+# Each mode's constraints take the grade's core period from GRADE.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "1100" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "1100" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { GRADE = "1100" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+vars = { GRADE = "1100" }

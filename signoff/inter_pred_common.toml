@@ -1,4 +1,4 @@
-# Inter prediction unit sign-off, for release 1.2 and the ECO
+# Inter prediction unit sign-off, common to both speed grades
 
 # In scan shift the three clocks come from one tester clock, in phase, so their
 # paths are timed together there. Elsewhere every crossing is bounded.

@@ -1,0 +1,36 @@
+# Inter prediction unit sign-off, 1.2 GHz grade
+
+# The locked limits, the power feed points under the bumps, and what both grades share
+include = ["signoff/inter_pred_1200.limits.toml", "signoff/bumps.toml", "signoff/inter_pred_common.toml"]
+design = "design.json"
+
+# The layout folder can be named on the command line (-D layout=FOLDER)
+[vars]
+layout = "build/layout"
+
+[files]
+synth = "build/synth/inter_pred.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# Modes, functional first
+# Each mode's constraints take the grade's core period from GRADE.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { GRADE = "1200" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "1200" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { GRADE = "1200" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+vars = { GRADE = "1200" }
