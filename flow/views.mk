@@ -1,13 +1,14 @@
 # Hand-off views and their checks
 
-.PHONY: views check-views check-views-timing check-views-lef check-views-scan \
-  check-views-timing-fault check-views-load-fault check-views-lef-fault check-views-scan-fault
+.PHONY: views views-layout views-timing check-views check-views-timing check-views-lef \
+  check-views-scan check-views-timing-fault check-views-load-fault check-views-lef-fault \
+  check-views-scan-fault
 
 VIEWS ?= build/views
-# The hand-off views are written from the ECO's layout. Release 1.2's come from its own layout folder.
-VIEW_LAYOUT ?= build/eco/layout
-VIEW_TARGETS := views check-views check-views-timing check-views-lef check-views-scan check-views-timing-fault \
-  check-views-load-fault check-views-lef-fault check-views-scan-fault
+VIEW_LAYOUT ?= build/layout
+VIEW_TARGETS := views views-layout views-timing check-views check-views-timing check-views-lef \
+  check-views-scan check-views-timing-fault check-views-load-fault check-views-lef-fault \
+  check-views-scan-fault
 $(VIEW_TARGETS): export LAYOUT = $(VIEW_LAYOUT)
 VIEW_THREADS ?= 3
 VIEW_SESSIONS ?= 3
@@ -15,9 +16,17 @@ VIEW_MODES := $(REPAIR_MODES)
 VIEW_CORNERS := slow fast
 export VIEWS VIEW_THREADS
 
+# Speed grades
+# GDS, LEF, netlists, parasitics and the scan definition belong to the layout and are written once. The
+# constraints, the timing views and the chip's SDC are written for each grade in a folder of its own. A
+# target of one grade takes it from GRADE, such as make check-views-timing GRADE=1100.
+VIEW_GRADES := 1100 1200
+export GRADE_VIEWS = $(VIEWS)/grade_$(GRADE)
+VIEW_CHECKS := $(VIEWS)/check
+GRADE_CHECKS = $(GRADE_VIEWS)/check
+
 # The router's sessions get the views' own thread count
 VIEW_PNR_CMD = $(subst -threads 4,-threads $(VIEW_THREADS),$(PNR_CMD))
-VIEW_CHECKS := $(VIEWS)/check
 
 # Run one router session a line of standard input, a few at once
 # Each line is NAME SCRIPT and settings; the log goes to NAME.log, and any failure fails the whole.
@@ -26,11 +35,21 @@ define view_sessions
 	  env "$$@" $(VIEW_PNR_CMD) $$script > $$name.log 2>&1 || { tail -20 $$name.log; exit 255; }'
 endef
 
-# Write every hand-off view
+# Stop a target of one grade on a grade without constraints
+define known_grade
+	@case " $(VIEW_GRADES) " in *" $(GRADE) "*) ;; *) echo "GRADE is '$(GRADE)', not one of $(VIEW_GRADES)"; exit 1;; esac
+endef
+
+# Write every hand-off view, the layout's and each grade's
+views: views-layout
+	@for grade in $(VIEW_GRADES); do $(MAKE) --no-print-directory views-timing GRADE=$$grade; done
+	@cd $(VIEWS) && ls -laL $(DESIGN)* $(foreach grade,$(VIEW_GRADES),grade_$(grade)/$(DESIGN)*) | awk '{print $$5, $$9}'
+
+# Write the views of the layout
 # The routed layout is read where it lies and never rebuilt from here.
 VIEW_SOURCES = $(addprefix $(LAYOUT)/,final.odb final.def final.gds cts_chains.tsv)
 
-views:
+views-layout:
 	@for file in $(VIEW_SOURCES); do test -s $$file || { echo "$$file is missing: run make final first"; exit 1; }; done
 	@mkdir -p $(VIEWS)/work
 	@start=$$(date +%s); \
@@ -45,77 +64,94 @@ views:
 	    $(VIEWS)/$(DESIGN).lef; \
 	  echo "Scan definition"; \
 	  python3 scripts/scandef.py write $(VIEWS)/$(DESIGN).v $(LAYOUT)/cts_chains.tsv $(VIEWS)/$(DESIGN).scandef; \
-	  echo "Timing views and port budgets, one mode and corner a session"; \
-	  rm -rf $(VIEWS)/constraints; cp -r $(CONSTRAINTS) $(VIEWS)/constraints; \
-	  sed -i '/^set_driving_cell/d' $(VIEWS)/constraints/*.sdc; \
+	  echo "Layout views written in $$(( $$(date +%s) - start )) s"
+
+# Write the timing views and the chip's constraints of one grade
+# The copy of the constraints takes the grade's own file in place of the one that reads GRADE, so that it
+# needs nothing from the environment. The driving cells go, because the chip drives the ports itself.
+views-timing:
+	$(known_grade)
+	@for file in $(addprefix $(VIEWS)/$(DESIGN),.v _slow.spef _fast.spef); do \
+	  test -s $$file || { echo "$$file is missing: run make views-layout first"; exit 1; }; done
+	@mkdir -p $(GRADE_VIEWS)/work
+	@start=$$(date +%s); \
+	  echo "Timing views and port budgets of the $(GRADE) MHz grade, one mode and corner a session"; \
+	  rm -rf $(GRADE_VIEWS)/constraints; cp -r $(CONSTRAINTS) $(GRADE_VIEWS)/constraints; \
+	  rm $(GRADE_VIEWS)/constraints/grade*.sdc; \
+	  cp $(CONSTRAINTS)/grade_$(GRADE).sdc $(GRADE_VIEWS)/constraints/grade.sdc; \
+	  sed -i '/^set_driving_cell/d' $(GRADE_VIEWS)/constraints/*.sdc; \
 	  for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	    echo "$(VIEWS)/work/$${mode}_$$corner flow/views.tcl MODE=$$mode CORNER=$$corner"; \
-	    echo "$(VIEWS)/work/arrival_$${mode}_$$corner flow/views_arrival.tcl MODE=$$mode CORNER=$$corner"; \
+	    echo "$(GRADE_VIEWS)/work/$${mode}_$$corner flow/views.tcl MODE=$$mode CORNER=$$corner"; \
+	    echo "$(GRADE_VIEWS)/work/arrival_$${mode}_$$corner flow/views_arrival.tcl MODE=$$mode CORNER=$$corner"; \
 	  done; done | $(view_sessions); \
-	  for mode in $(VIEW_MODES); do python3 scripts/timing_views.py sdc $(VIEWS) $$mode --design $(DESIGN); done; \
-	  echo "Views written in $$(( $$(date +%s) - start )) s"
-	@cd $(VIEWS) && ls -laL $(DESIGN)* | awk '{print $$5, $$9}'
+	  for mode in $(VIEW_MODES); do \
+	    python3 scripts/timing_views.py sdc $(GRADE_VIEWS) $$mode --design $(DESIGN) --grade $(GRADE); \
+	  done; \
+	  echo "Timing views of the $(GRADE) MHz grade written in $$(( $$(date +%s) - start )) s"
 
-# Check every view
-check-views: check-views-timing check-views-lef check-views-scan
+# Check every view, the timing views at each grade
+check-views: check-views-lef check-views-scan
+	@for grade in $(VIEW_GRADES); do $(MAKE) --no-print-directory check-views-timing GRADE=$$grade; done
 
-# Time the ports from the timing views and flat, for every mode and corner
+# Time the ports from the timing views and flat, for every mode and corner of one grade
 # The small top holds the view with the chip's constraints of the mode, and the flat timing reads the
 # netlist and parasitics views with the block's own constraints.
 check-views-timing:
-	@mkdir -p $(VIEW_CHECKS)
-	python3 scripts/timing_views.py top $(VIEWS)/$(DESIGN).v $(VIEW_CHECKS)/top.v --design $(DESIGN)
+	$(known_grade)
+	@mkdir -p $(GRADE_CHECKS)
+	python3 scripts/timing_views.py top $(VIEWS)/$(DESIGN).v $(GRADE_CHECKS)/top.v --design $(DESIGN)
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	  echo "$(VIEW_CHECKS)/flat_$${mode}_$$corner flow/views_flat.tcl MODE=$$mode CORNER=$$corner \
-	    PORT_REPORT=$(VIEW_CHECKS)/flat_$${mode}_$$corner.tsv"; \
-	  echo "$(VIEW_CHECKS)/top_$${mode}_$$corner flow/views_top.tcl MODE=$$mode CORNER=$$corner \
-	    VIEW_LIBERTY=$(VIEWS)/$(DESIGN)_$${mode}_$$corner.lib VIEW_TOP=$(VIEW_CHECKS)/top.v \
-	    PORT_REPORT=$(VIEW_CHECKS)/top_$${mode}_$$corner.tsv"; \
+	  echo "$(GRADE_CHECKS)/flat_$${mode}_$$corner flow/views_flat.tcl MODE=$$mode CORNER=$$corner \
+	    PORT_REPORT=$(GRADE_CHECKS)/flat_$${mode}_$$corner.tsv"; \
+	  echo "$(GRADE_CHECKS)/top_$${mode}_$$corner flow/views_top.tcl MODE=$$mode CORNER=$$corner \
+	    VIEW_LIBERTY=$(GRADE_VIEWS)/$(DESIGN)_$${mode}_$$corner.lib VIEW_TOP=$(GRADE_CHECKS)/top.v \
+	    PORT_REPORT=$(GRADE_CHECKS)/top_$${mode}_$$corner.tsv"; \
 	done; done | $(view_sessions)
 	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	  python3 scripts/timing_views.py compare $(VIEW_CHECKS)/flat_$${mode}_$$corner.tsv \
-	    $(VIEW_CHECKS)/top_$${mode}_$$corner.tsv --label "$$mode $$corner" || status=1; \
+	  python3 scripts/timing_views.py compare $(GRADE_CHECKS)/flat_$${mode}_$$corner.tsv \
+	    $(GRADE_CHECKS)/top_$${mode}_$$corner.tsv --label "$$mode $$corner at $(GRADE) MHz" || status=1; \
 	done; done; exit $$status
 
 # See the timing check fail on a view with one arc taken off
 check-views-timing-fault:
-	@mkdir -p $(VIEW_CHECKS)
-	python3 scripts/timing_views.py top $(VIEWS)/$(DESIGN).v $(VIEW_CHECKS)/top.v --design $(DESIGN)
-	python3 scripts/timing_views.py cut $(VIEWS)/$(DESIGN)_func_slow.lib $(VIEW_CHECKS)/cut_func_slow.lib \
+	$(known_grade)
+	@mkdir -p $(GRADE_CHECKS)
+	python3 scripts/timing_views.py top $(VIEWS)/$(DESIGN).v $(GRADE_CHECKS)/top.v --design $(DESIGN)
+	python3 scripts/timing_views.py cut $(GRADE_VIEWS)/$(DESIGN)_func_slow.lib $(GRADE_CHECKS)/cut_func_slow.lib \
 	  --pin 'cmd_data[5]' --type setup_rising
-	echo "$(VIEW_CHECKS)/flat_fault flow/views_flat.tcl MODE=func CORNER=slow \
-	  PORT_REPORT=$(VIEW_CHECKS)/flat_fault.tsv" | $(view_sessions)
-	echo "$(VIEW_CHECKS)/top_fault flow/views_top.tcl MODE=func CORNER=slow \
-	  VIEW_LIBERTY=$(VIEW_CHECKS)/cut_func_slow.lib VIEW_TOP=$(VIEW_CHECKS)/top.v \
-	  PORT_REPORT=$(VIEW_CHECKS)/top_fault.tsv" | $(view_sessions)
-	@if python3 scripts/timing_views.py compare $(VIEW_CHECKS)/flat_fault.tsv $(VIEW_CHECKS)/top_fault.tsv \
-	    --label "func slow without one arc" --show 100000 > $(VIEW_CHECKS)/fault.log; then \
-	  cat $(VIEW_CHECKS)/fault.log; echo "the timing check passed a view without an arc"; exit 1; \
+	printf '%s\n' "$(GRADE_CHECKS)/flat_fault flow/views_flat.tcl MODE=func CORNER=slow \
+	  PORT_REPORT=$(GRADE_CHECKS)/flat_fault.tsv" "$(GRADE_CHECKS)/top_fault flow/views_top.tcl MODE=func CORNER=slow \
+	  VIEW_LIBERTY=$(GRADE_CHECKS)/cut_func_slow.lib VIEW_TOP=$(GRADE_CHECKS)/top.v \
+	  PORT_REPORT=$(GRADE_CHECKS)/top_fault.tsv" | $(view_sessions)
+	@if python3 scripts/timing_views.py compare $(GRADE_CHECKS)/flat_fault.tsv $(GRADE_CHECKS)/top_fault.tsv \
+	    --label "func slow at $(GRADE) MHz without one arc" --show 100000 > $(GRADE_CHECKS)/fault.log; then \
+	  cat $(GRADE_CHECKS)/fault.log; echo "the timing check passed a view without an arc"; exit 1; \
 	fi
-	@grep -q '^  cmd_data\[5\] setup slack' $(VIEW_CHECKS)/fault.log || { cat $(VIEW_CHECKS)/fault.log; exit 1; }
-	@grep '^  cmd_data\[5\] setup slack' $(VIEW_CHECKS)/fault.log
-	@echo "The timing check fails on the view without the setup arc of cmd_data[5], as it must"
+	@grep -q '^  cmd_data\[5\] setup slack' $(GRADE_CHECKS)/fault.log || { cat $(GRADE_CHECKS)/fault.log; exit 1; }
+	@grep '^  cmd_data\[5\] setup slack' $(GRADE_CHECKS)/fault.log
+	@echo "The timing check fails on the $(GRADE) MHz view without the setup arc of cmd_data[5], as it must"
 
 # See the timing check fail on a view with three times the capacitance on one input pin
 # The check may take the chip's driver delay into a pin out of its setup slack, so a wrong load must still
 # fail. The pin has one of the largest input capacitances of the view, so that the driver feels the change.
 LOAD_FAULT_PIN := cmd_valid
 check-views-load-fault:
-	@mkdir -p $(VIEW_CHECKS)
-	python3 scripts/timing_views.py top $(VIEWS)/$(DESIGN).v $(VIEW_CHECKS)/top.v --design $(DESIGN)
-	python3 scripts/timing_views.py load $(VIEWS)/$(DESIGN)_func_fast.lib $(VIEW_CHECKS)/load_func_fast.lib \
+	$(known_grade)
+	@mkdir -p $(GRADE_CHECKS)
+	python3 scripts/timing_views.py top $(VIEWS)/$(DESIGN).v $(GRADE_CHECKS)/top.v --design $(DESIGN)
+	python3 scripts/timing_views.py load $(GRADE_VIEWS)/$(DESIGN)_func_fast.lib $(GRADE_CHECKS)/load_func_fast.lib \
 	  --pin $(LOAD_FAULT_PIN) --factor 3
-	printf '%s\n' "$(VIEW_CHECKS)/flat_load flow/views_flat.tcl MODE=func CORNER=fast \
-	  PORT_REPORT=$(VIEW_CHECKS)/flat_load.tsv" "$(VIEW_CHECKS)/top_load flow/views_top.tcl MODE=func CORNER=fast \
-	  VIEW_LIBERTY=$(VIEW_CHECKS)/load_func_fast.lib VIEW_TOP=$(VIEW_CHECKS)/top.v \
-	  PORT_REPORT=$(VIEW_CHECKS)/top_load.tsv" | $(view_sessions)
-	@if python3 scripts/timing_views.py compare $(VIEW_CHECKS)/flat_load.tsv $(VIEW_CHECKS)/top_load.tsv \
-	    --label "func fast with $(LOAD_FAULT_PIN) loaded" --show 100000 > $(VIEW_CHECKS)/load.log; then \
-	  cat $(VIEW_CHECKS)/load.log; echo "the timing check passed a view with a wrong pin capacitance"; exit 1; \
+	printf '%s\n' "$(GRADE_CHECKS)/flat_load flow/views_flat.tcl MODE=func CORNER=fast \
+	  PORT_REPORT=$(GRADE_CHECKS)/flat_load.tsv" "$(GRADE_CHECKS)/top_load flow/views_top.tcl MODE=func CORNER=fast \
+	  VIEW_LIBERTY=$(GRADE_CHECKS)/load_func_fast.lib VIEW_TOP=$(GRADE_CHECKS)/top.v \
+	  PORT_REPORT=$(GRADE_CHECKS)/top_load.tsv" | $(view_sessions)
+	@if python3 scripts/timing_views.py compare $(GRADE_CHECKS)/flat_load.tsv $(GRADE_CHECKS)/top_load.tsv \
+	    --label "func fast at $(GRADE) MHz with $(LOAD_FAULT_PIN) loaded" --show 100000 > $(GRADE_CHECKS)/load.log; then \
+	  cat $(GRADE_CHECKS)/load.log; echo "the timing check passed a view with a wrong pin capacitance"; exit 1; \
 	fi
-	@grep -q '^  $(LOAD_FAULT_PIN) hold slack' $(VIEW_CHECKS)/load.log || { cat $(VIEW_CHECKS)/load.log; exit 1; }
-	@grep '^  $(LOAD_FAULT_PIN) ' $(VIEW_CHECKS)/load.log
-	@echo "The timing check fails on the view with $(LOAD_FAULT_PIN)'s capacitance tripled, as it must"
+	@grep -q '^  $(LOAD_FAULT_PIN) hold slack' $(GRADE_CHECKS)/load.log || { cat $(GRADE_CHECKS)/load.log; exit 1; }
+	@grep '^  $(LOAD_FAULT_PIN) ' $(GRADE_CHECKS)/load.log
+	@echo "The timing check fails on the $(GRADE) MHz view with $(LOAD_FAULT_PIN)'s capacitance tripled, as it must"
 
 # Hold the LEF to the routed DEF and the bump landings
 check-views-lef:

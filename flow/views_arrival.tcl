@@ -2,11 +2,12 @@
 
 set sdc $::env(CONSTRAINTS)/$::env(MODE).sdc
 source [file dirname [info script]]/views_setup.tcl
-file mkdir $views/work
+set work $::env(GRADE_VIEWS)/work
+file mkdir $work
 
 # Keep the constraints as read
-write_sdc -no_timestamp $views/work/${mode}_$corner.sdc
-set handle [open $views/work/${mode}_$corner.sdc]
+write_sdc -no_timestamp $work/${mode}_$corner.sdc
+set handle [open $work/${mode}_$corner.sdc]
 set written [read $handle]
 close $handle
 
@@ -17,7 +18,7 @@ set reference_pins {}
 foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\w+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $written] {
   dict set reference_pins $clock $pin
 }
-set record [open $views/work/${mode}_$corner.arrival w]
+set record [open $work/${mode}_$corner.arrival w]
 puts $record "clock\tpin\tearly_ps\tlate_ps"
 dict for {clock pin} $reference_pins {
   with_output_to_variable text {report_arrival -digits 3 [get_pins $pin]}
@@ -35,7 +36,7 @@ close $record
 # The view's arc holds the latest or earliest arrival of any register, which need not be the worst
 # path's once its credit is taken, so the credit also takes back the worst path's distance from it.
 source [file dirname [info script]]/views_ports.tcl
-set record [open $views/work/${mode}_$corner.credit w]
+set record [open $work/${mode}_$corner.credit w]
 puts $record "port\tsetup_ps\thold_ps"
 foreach port [lsort [lmap port [all_outputs] {get_full_name $port}]] {
   set credits {}

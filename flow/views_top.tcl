@@ -3,7 +3,6 @@
 set platform $::env(PLATFORM_DIR)
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set views $::env(VIEWS)
 set_thread_count $::env(VIEW_THREADS)
 suppress_message STA 1212
 
@@ -16,7 +15,7 @@ read_liberty $::env(VIEW_LIBERTY)
 read_verilog $::env(VIEW_TOP)
 link_design $::env(DESIGN)_top
 set block_corner $corner
-read_sdc $views/$::env(DESIGN)_$mode.sdc
+read_sdc $::env(GRADE_VIEWS)/$::env(DESIGN)_$mode.sdc
 
 source [file dirname [info script]]/views_ports.tcl
 report_port_timing $::env(PORT_REPORT) u_block/%s 0
