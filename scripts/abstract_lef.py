@@ -216,6 +216,37 @@ def check(arguments):
     return 0 if not problems else 1
 
 
+def pin_sections(path):
+    # Take each PIN section's text, in the order written
+    text = "".join(line for line in Path(path).read_text().splitlines(keepends=True) if not line.startswith("#"))
+    sections = re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S)
+    if not sections:
+        raise AbstractError(f"{path} has no pin")
+    return sections
+
+
+def compare_pins(arguments):
+    new = pin_sections(arguments.lef)
+    old = pin_sections(arguments.reference)
+    new_pins, old_pins = dict(new), dict(old)
+    problems = [f"pin {name} is not in the reference" for name in new_pins if name not in old_pins]
+    problems += [f"pin {name} is not in the LEF" for name in old_pins if name not in new_pins]
+    for name, body in new:
+        if name in old_pins and body != old_pins[name]:
+            lines = [(left, right) for left, right in zip(body.splitlines(), old_pins[name].splitlines()) if left != right]
+            left, right = lines[0] if lines else ("", "")
+            problems.append(f"pin {name} differs: '{left.strip()}' in the LEF, '{right.strip()}' in the reference")
+    if not problems and [name for name, body in new] != [name for name, body in old]:
+        problems.append("the pins are in another order")
+    print(f"LEF {arguments.lef} against {arguments.reference}: {len(new)} pins and {len(old)} in the reference")
+    for problem in problems[:12]:
+        print(f"FAIL {problem}")
+    if len(problems) > 12:
+        print(f"     and {len(problems) - 12} more")
+    print("PINS PASS" if not problems else f"PINS FAIL: {len(problems)} problems")
+    return 0 if not problems else 1
+
+
 def move(arguments):
     # Shift one pin's shapes down
     text = Path(arguments.lef).read_text()
@@ -244,6 +275,10 @@ def main():
     command.add_argument("layout")
     command.add_argument("bumps")
     command.set_defaults(run=check)
+    command = commands.add_parser("pins", help="compare the PIN sections with a reference")
+    command.add_argument("lef")
+    command.add_argument("reference", help="PIN sections of an earlier LEF")
+    command.set_defaults(run=compare_pins)
     command = commands.add_parser("move", help="write a copy with one pin moved")
     command.add_argument("lef")
     command.add_argument("output")
