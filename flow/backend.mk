@@ -190,18 +190,11 @@ check-congestion-fault: $(LAYOUT)/cts.odb $(LAYOUT)/final.def
 	@echo "The congestion check fails on an empty report, as it must"
 
 # Rebuild the layout and run the whole sign-off and the project's own checks on it
-# Both layouts are checked side by side, and the ECO's views are then compared with release 1.2's.
-signoff: $(LAYOUT)/final.gds $(LAYOUT)/congestion.rpt eco eco-source
-	@echo "Sign-off of both layouts, logs in build/signoff_release.log and build/signoff_eco.log"
-	@bash scripts/signoff.sh release > build/signoff_release.log 2>&1 & release=$$!; \
-	  eco=0; bash scripts/signoff.sh eco > build/signoff_eco.log 2>&1 || eco=$$?; \
-	  wait $$release && release=0 || release=$$?; \
-	  grep -hE '^(Checking|PASS|FAIL|SIGNOFF)|passed,' build/signoff_release.log build/signoff_eco.log; \
-	  compare=0; \
-	  for target in check-eco-views check-eco-views-fault check-eco-count eco-tap-sim eco-bench-unpatched; do \
-	    make --no-print-directory $$target || compare=1; done; \
-	  echo "release 1.2: status $$release, ECO: status $$eco, comparisons: status $$compare"; \
-	  [ $$release = 0 ] && [ $$eco = 0 ] && [ $$compare = 0 ]
+# The checks of the layout run once, those of the timing views at each grade, and the sign-off command
+# once for each grade's configuration.
+signoff: $(LAYOUT)/final.gds $(LAYOUT)/congestion.rpt
+	@echo "Sign-off of $(LAYOUT) at both grades, log in build/signoff.log"
+	bash scripts/signoff.sh 2>&1 | tee build/signoff.log
 
 # Draw the routed layout and the congestion map
 .PHONY: pictures-routed

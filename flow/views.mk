@@ -10,8 +10,8 @@ VIEW_TARGETS := views views-layout views-timing check-views check-views-timing c
   check-views-scan check-views-timing-fault check-views-load-fault check-views-lef-fault check-views-pins-fault \
   check-views-scan-fault
 $(VIEW_TARGETS): export LAYOUT = $(VIEW_LAYOUT)
-VIEW_THREADS ?= 3
-VIEW_SESSIONS ?= 3
+VIEW_THREADS ?= 4
+VIEW_SESSIONS ?= 2
 VIEW_MODES := $(REPAIR_MODES)
 VIEW_CORNERS := slow fast
 export VIEWS VIEW_THREADS
