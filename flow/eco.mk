@@ -129,9 +129,8 @@ check-eco-views-fault:
 eco-pictures: $(ECO_LAYOUT)/final.def
 	LAYOUT=$(ECO_LAYOUT) PICTURE=layout PICTURE_INPUT=final QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads 4 -exit flow/picture_routed.tcl > $(ECO_LAYOUT)/picture_final.log 2>&1
-	ECO_PICTURE_LAYOUT=$(ECO_LAYOUT) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -threads 4 -exit flow/picture_eco.tcl > $(ECO_LAYOUT)/picture_eco.log 2>&1
-	@grep '^ECO cells in' $(ECO_LAYOUT)/picture_eco.log
+	$$PYTHON_EXE scripts/eco_picture.py $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/eco.png --width 900 \
+	  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) | tee $(ECO_LAYOUT)/picture_eco.log
 	@ls -la $(ECO_LAYOUT)/final.png $(ECO_LAYOUT)/eco.png
 
 # Prove the ECO's routed netlist equal to the patched RTL
