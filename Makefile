@@ -38,6 +38,8 @@ export MACRO_HALO := 2
 export TAP_DISTANCE := 25
 export SIGNAL_LAYERS := M2-M7
 export WRITEBACK := u_writeback_pipe
+# Every signal pin is placed where release 1.3 has it
+export PIN_REFERENCE := signoff/release_1_3_pins.lef
 
 # Scan
 # The chains are stitched in placement order once the flow has a stitching step. Until then the check
@@ -60,7 +62,7 @@ export TIMING_MODES := func capture bist
 FLOORPLAN_SETTINGS := DESIGN GRADE UTILIZATION ASPECT_RATIO CELL_AREA NORTH_BAND EDGE_CLEARANCE \
   CHANNEL_WIDTH ACCUMULATION_CHANNEL MACRO_HALO TAP_DISTANCE SIGNAL_LAYERS WRITEBACK SCAN_ENABLE SCAN_EXEMPT TAP_INSTANCE
 PLACE_SETTINGS := PLACE_THREADS PLACE_DENSITY BAND_DENSITY LINKS_OVER_ROW TIMING_MODES
-FLOORPLAN_INPUTS := $(NETLIST) $(CONSTRAINTS)/*.sdc flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := $(NETLIST) $(PIN_REFERENCE) $(CONSTRAINTS)/*.sdc flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl \
   flow/scan_swap.tcl
 PLACE_INPUTS := $(LAYOUT)/floorplan.sum $(CONSTRAINTS)/*.sdc flow/setup.tcl flow/place.tcl flow/report.tcl
 

@@ -243,69 +243,43 @@ set fence_bottom [expr {$row_y - $halo}]
 fence_stage WB1 $first_stage $x0 [expr {$x0 + $edge - $halo}] $fence_bottom $y1
 fence_stage WB2 $second_stage [expr {$x1 - $edge + $halo}] $x1 $fence_bottom $y1
 
-# Place the write-back pins
-# Bit i enters and leaves at the same height, on a track of M4 or M6 by turns. The pins are placed
-# exactly where asked, so the notes of their snapping to the die's edge are left out.
-set step [expr {($y1 - $fence_bottom) / ($bits / 2)}]
+# Place the pins where release 1.3 has them
+# The chip's six placements and its routing to the block rest on release 1.3's pins and their order, so
+# every signal pin is placed from the PIN sections of that release's LEF, on its layer and at its
+# place. Those positions came from the sides that the specification gives each interface: commands
+# and templates on the west below the write-back pins, prediction on the east, AXI on the north between
+# the fences, and the slow ports, clocks and resets on the south's west half.
+set reference [open $::env(PIN_REFERENCE)]
+set pin ""
+set placed_pins 0
 suppress_message PPL 70
-for {set bit 0} {$bit < $bits} {incr bit} {
-  set y [expr {$fence_bottom + $step * ($bit / 2 + 0.5)}]
-  if {$bit % 2} {
-    set layer M6
-    set y [expr {0.016 + 0.064 * round(($y - 0.016) / 0.064)}]
-  } else {
-    set layer M4
-    set y [expr {0.012 + 0.048 * round(($y - 0.012) / 0.048)}]
-  }
-  place_pin -pin_name "wb_in\[$bit\]" -layer $layer -location [list 0 $y] -force_to_die_boundary
-  place_pin -pin_name "wb_out\[$bit\]" -layer $layer -location [list $die_width $y] -force_to_die_boundary
-}
-unsuppress_message PPL 70
-
-# Assign the other ports to sides
-# Commands and templates enter on the west below the write-back pins, prediction leaves on the east,
-# AXI stands on the north between the fences, and the slow ports, clocks and resets on the south's west half.
-set sides [list \
-  {^(cmd|tpl)_} "left:0-$fence_bottom" \
-  {^pred_} "right:[expr {[$boundary_box yMax] / double($dbu) + $halo}]-$fence_bottom" \
-  {^axi_} "top:[expr {$x0 + $edge}]-[expr {$x1 - $edge}]" \
-  {^(apb_|tap_|scan_|test_mode$|clk$|rst_n$|pclk$|presetn$|tck$|trst_n$)} "bottom:0-[expr {$die_width / 2}]" \
-  {^wb_(in|out)\[} ""]
-set members {}
-set unplaced {}
-foreach port [$block getBTerms] {
-  if {[$port getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set side ""
-  foreach {pattern region} $sides {
-    if {[regexp $pattern [$port getName]]} {
-      set side $pattern
-      break
+foreach line [split [read $reference] "\n"] {
+  if {[regexp {^  PIN (\S+)$} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {^    USE (POWER|GROUND) ;} $line]} {
+    set pin ""
+  } elseif {[regexp {^      LAYER (\S+) ;} $line -> layer]} {
+    set pin_layer $layer
+  } elseif {$pin ne "" && [regexp {^ +RECT +(\S+) (\S+) (\S+) (\S+) ;} $line -> left bottom right top]} {
+    set port [$block findBTerm $pin]
+    if {$port eq "NULL"} {
+      error "the pin reference names $pin, which the netlist does not have"
     }
-  }
-  if {$side eq ""} {
-    lappend unplaced [$port getName]
-  } else {
-    dict lappend members $side [$port getName]
-  }
-}
-if {[llength $unplaced]} {
-  error "ports with no side: $unplaced"
-}
-foreach {pattern region} $sides {
-  if {![dict exists $members $pattern]} {
-    error "no port matches $pattern"
-  }
-  if {$region ne ""} {
-    set_io_pin_constraint -pin_names [dict get $members $pattern] -region $region
+    place_pin -pin_name $pin -layer $pin_layer \
+      -location [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]] \
+      -pin_size [list [expr {$right - $left}] [expr {$top - $bottom}]]
+    incr placed_pins
+    set pin ""
   }
 }
-
-# Place them clear of the edge macros
-set template_low [expr {[$template_box yMin] / double($dbu) - $halo}]
-set template_high [expr {[$template_box yMax] / double($dbu) + $halo}]
-place_pins -hor_layers M4 -ver_layers M5 -exclude "left:$template_low-$template_high"
+close $reference
+unsuppress_message PPL 70
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ni {POWER GROUND} && ![llength [$port getBPins]]} {
+    error "no place for pin [$port getName] in $::env(PIN_REFERENCE)"
+  }
+}
+puts "Placed $placed_pins pins from $::env(PIN_REFERENCE)"
 
 # Build the grid and swap the flops
 source [file dirname [info script]]/pdn.tcl

@@ -169,8 +169,8 @@ check-views-lef-fault:
 	@echo "The LEF check fails on wb_in[7] moved by one track, as it must"
 
 # Hold the LEF pins to release 1.3's, which the chip's six placements were made for
-# A clean checkout has no build of release 1.3, so its pin sections are kept in the repository.
-PIN_REFERENCE := signoff/release_1_3_pins.lef
+# A clean checkout has no build of release 1.3, so its pin sections are kept in the repository, and the
+# floorplan places every signal pin from them.
 
 check-views-pins:
 	python3 scripts/abstract_lef.py pins $(VIEWS)/$(DESIGN).lef $(PIN_REFERENCE)
