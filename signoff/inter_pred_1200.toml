@@ -13,6 +13,12 @@ synth = "build/synth/inter_pred.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# Run the workload at the grade's core period
+# The testbench clocks clk at 0.909 ns unless told otherwise, and the power check needs the workload's
+# activity at the period that func signs off.
+[power]
+workload = "test=workload +period_ns=0.833"
+
 # Modes, functional first
 # Each mode's constraints take the grade's core period from GRADE.
 [[mode]]
