@@ -102,7 +102,7 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - high
      - The budget stays. ``set_multicycle_path -setup 2`` and ``-hold 1`` run from ``trst_n`` to the clear pins of the 17 flops, with the reason beside them, in the ECO's constraints (``eco/tap_update.sdc``) at release 1.3 and in ``constraints/tap.sdc`` from release 2.0 on. At the first falling edge after the release the state is still Test-Logic-Reset, so the flops' inputs equal their cleared values and a late release changes nothing.
      - sign-off ``slack`` and ``exceptions`` at both grades, ``+test=reset_tap``, which releases ``trst_n`` at a falling edge of ``tck``, the TAP testbench ``tests/tap/tap_tb.sv`` (``make tap-sim``), which asserts the values of the 17 flops, and the reset simulation of the routed netlist
-     - at release 1.3: sign-off slack, exceptions and frozen pass on the ECO layout at fae26f1 (release 1.3's closing run), bench and TAP and reset simulations pass there; at release 2.0: [[R20: slack and exceptions at both grades, the bench, make tap-sim and the reset simulation in release 2.0's closing run]]
+     - at release 1.3: sign-off slack, exceptions and frozen pass on the ECO layout at fae26f1 (release 1.3's closing run), bench and TAP and reset simulations pass there; at release 2.0: sign-off slack and exceptions pass at both grades in release 2.0's closing run (commit 17139a2), with the bench on the RTL and the synthesized and routed netlists and the reset simulation of the routed netlist, and ``make tap-sim`` passes in CI with its fault seen to fail
    * - E2. The frozen table's exceptions named flops that nothing reports as changed
      - With the ports, pins, pin order, outline and placement kept, the 17 re-clocked flops neither move nor change cell, so no kept item reports them, and an ``except`` name that matches no change fails the ``frozen`` check. The added clock inverter was not listed at all.
      - medium
@@ -126,7 +126,7 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - medium
      - The tree stage (``flow/cts.tcl``) makes the inverter an INVx4 (LVT) and takes its input from the net one level above its leaf, as ECO 1's third round did (+19.8 ps at SS).
      - ``make clock-report`` on the release 2.0 layout at SS and FF, with the 17 flops counted from the falling edge, in release 2.0's closing run
-     - [[R20: make clock-report result for the 17 update flops at SS and FF in release 2.0's closing run]]
+     - CLOCK PASS at SS and FF in release 2.0's closing run (commit 17139a2): the 17 flops at +2.4 to +4.5 ps from ``tck``'s mean at SS and -7.7 to -5.5 ps at FF, fed from ``clknet_2_0__f_tck``
    * - S3. A spare flop cannot join the scan chains, and a protected spare flop stops the tree
      - A metal-only change that uses a non-scan spare flop leaves a functional flop outside the 16 chains, and a spare flop protected with ``dont_touch`` stops the tree builder.
      - low
@@ -138,6 +138,6 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - low
      - None in the RTL. The version field marks the TAP and BIST function at the ports (1 for the update at the rising edge, 2 at the falling edge), which release 2.0 does not change, and a chip knows which layout it carries from its own revision. :doc:`specification` and :doc:`interface` state this meaning of the field, and :doc:`integration` says that the speed grade cannot be read through the TAP.
      - the testbench's ``IDCODE`` read (0x20A7_0001) on the RTL and the routed netlist in release 2.0's closing run
-     - [[R20: IDCODE read on the RTL and the routed netlist in release 2.0's closing run]]
+     - the bench's runs that read ``IDCODE`` pass on the RTL and on the synthesized and routed netlists in release 2.0's closing run (commit 17139a2, sign-off ``bench`` and ``gatesim`` at both grades)
 
 The review also corrected the time of the March test, which takes about 5,200 cycles on the 256-word macros, not 2,600. The ECO's review noted that ``MASK`` can be rewritten while ``RUN`` is 1, which is no fault, because ``memory_bist`` samples the mask at the rise of ``RUN``. The review of release 2.0 also checked, and found no fault in, a worst path near -30 ps at 833 ps on release 1.3's layout, a reference read keeping about 416 ps plus the macros' lead, the write-back link needing about 200 ps of its cycle, a drop of about 1.9% at the 1.2 GHz workload, and the same hold checks in the 1.1 GHz sign-off of the same layout.

@@ -87,18 +87,18 @@ Clocks
      - Logic it serves
    * - ``clk``
      - 1.1 GHz (909 ps) or 1.2 GHz (833 ps), by grade
-     - [[R20: clk insertion delay, SS]]
-     - [[R20: clk insertion delay, FF]]
+     - 231.5 ps
+     - 142.2 ps
      - datapath, window fetch, BIST, write-back stages
    * - ``pclk``
      - 200 MHz (5 ns)
-     - [[R20: pclk insertion delay, SS]]
-     - [[R20: pclk insertion delay, FF]]
+     - 248.9 ps
+     - 133.1 ps
      - APB registers
    * - ``tck``
      - 50 MHz (20 ns)
-     - [[R20: tck insertion delay, SS]]
-     - [[R20: tck insertion delay, FF]]
+     - 241.5 ps
+     - 127.5 ps
      - TAP and its data registers
 
 Source: clock report (``make clock-report``) on the routed layout of release 2.0's closing run. The tree is the same at both grades.
@@ -148,7 +148,7 @@ At power-up, in this order:
 Port budgets
 ------------
 
-Each budget is the input or output delay outside the block, counted from the mean clock arrival at the block's registers. The minimum delay is 0 on every port. The budgets are the same absolute time at both grades, except those of ``rst_n`` and the scan ports outside ``shift``, which are half the core period. At 1.2 GHz the block therefore keeps 76 ps less of each interface path on ``clk`` than at 1.1 GHz, and the neighbors keep their share. Sign-off times each port driven by a BUFx4 (RVT) and loading 10 fF, and holds every port to its budget in every mode at SS and FF, at both grades. Hold inside the block and at the inputs is met by [[R20: worst hold slack at FF]] or more at FF in every mode, with [[R20: hold cell count, and how many stand behind input ports]] delay cells (closing run of release 2.0). The hold checks are the same at both grades. Every output that meets logic is driven by a buffer of its own that drives nothing else, so the load that the chip puts on ``pred_valid`` or ``apb_pready`` does not reach the block's own paths that read them.
+Each budget is the input or output delay outside the block, counted from the mean clock arrival at the block's registers. The minimum delay is 0 on every port. The budgets are the same absolute time at both grades, except those of ``rst_n`` and the scan ports outside ``shift``, which are half the core period. At 1.2 GHz the block therefore keeps 76 ps less of each interface path on ``clk`` than at 1.1 GHz, and the neighbors keep their share. Sign-off times each port driven by a BUFx4 (RVT) and loading 10 fF, and holds every port to its budget in every mode at SS and FF, at both grades. Hold inside the block and at the inputs is met by +6.8 ps or more at FF in every mode, with 2,092 delay cells (157.9 um2), 1,473 of them at input ports (closing run of release 2.0). The hold checks are the same at both grades. Every output that meets logic is driven by a buffer of its own that drives nothing else, so the load that the chip puts on ``pred_valid`` or ``apb_pready`` does not reach the block's own paths that read them.
 
 .. list-table::
    :header-rows: 1
@@ -217,17 +217,17 @@ Every port goes through a register placed at its edge. Those registers are clock
      - From the mean, SS
      - From the mean, FF
    * - ``clk``
-     - [[R20: clk port register count]]
-     - [[R20: clk port registers from the mean, SS]]
-     - [[R20: clk port registers from the mean, FF]]
+     - 1,384
+     - -24.2 to +27.9 ps
+     - -9.9 to +14.5 ps
    * - ``pclk``
-     - [[R20: pclk port register count]]
-     - [[R20: pclk port registers from the mean, SS]]
-     - [[R20: pclk port registers from the mean, FF]]
+     - 526
+     - -2.7 to +2.0 ps
+     - -2.1 to +1.7 ps
    * - ``tck``
-     - [[R20: tck port register count, with the 17 update flops]]
-     - [[R20: tck port registers from the mean, SS]]
-     - [[R20: tck port registers from the mean, FF]]
+     - 29, of them the 17 update flops
+     - -2.6 to +4.5 ps (update flops +2.4 to +4.5 ps)
+     - -7.7 to +0.8 ps (update flops -7.7 to -5.5 ps)
 
 Source: clock report (``make clock-report``) on the routed layout of release 2.0's closing run. It counts each register from the edge that clocks it, the 17 update flops from the falling edge of ``tck``.
 
@@ -260,7 +260,7 @@ Coordinates are from the die's lower-left corner, and the sign-off drop analysis
 Static drop
 ~~~~~~~~~~~
 
-The limit is 3% per rail at 1.25 times the sustained-workload power, and the chip's package, bump and grid drops add to the block's own. The workload draws more at 1.2 GHz than at 1.1 GHz, so the figures below are those of the faster grade. The block's own drop, from the closing run of release 2.0 at the 1.2 GHz workload's power of [[R20: workload power at 1.2 GHz, TT]] (TT), is:
+The limit is 3% per rail at 1.25 times the sustained-workload power, and the chip's package, bump and grid drops add to the block's own. The workload draws more at 1.2 GHz than at 1.1 GHz, so the figures below are those of the faster grade. The block's own drop, from the closing run of release 2.0 at the 1.2 GHz workload's power of 84.4 mW (TT), is:
 
 .. list-table::
    :header-rows: 1
@@ -270,15 +270,15 @@ The limit is 3% per rail at 1.25 times the sustained-workload power, and the chi
      - At 1.25 times
      - Left to the chip of the 3%
    * - VDD
-     - [[R20: VDD drop at the 1.2 GHz workload]]
-     - [[R20: VDD drop at 1.25 times]]
-     - [[R20: VDD share left to the chip]]
+     - 1.43% (10.0 mV)
+     - 1.78%
+     - 1.22% (8.5 mV)
    * - VSS
-     - [[R20: VSS drop at the 1.2 GHz workload]]
-     - [[R20: VSS drop at 1.25 times]]
-     - [[R20: VSS share left to the chip]]
+     - 1.90% (13.3 mV)
+     - 2.37%
+     - 0.63% (4.4 mV)
 
-These are estimates, because the macro power rests on the typical-only views. At 1.25 times the workload's power a copy draws [[R20: current at 0.7 V]], so the chip's path from the package to one copy's 12 VSS bumps must stay under about [[R20: VSS path resistance]] in all, and to its 15 VDD bumps under about [[R20: VDD path resistance]].
+These are estimates, because the macro power rests on the typical-only views. At 1.25 times the workload's power a copy draws about 151 mA (105.5 mW), so the chip's path from the package to one copy's 12 VSS bumps must stay under about 29 mOhm in all, and to its 15 VDD bumps under about 56 mOhm.
 
 Power by mode
 ~~~~~~~~~~~~~
@@ -294,24 +294,24 @@ The figures below were measured on the routed layout of release 2.0 with ``make 
      - Measured, of it macros, allowance, total (mW), and drop on VSS
    * - ``func``
      - 1.2 GHz, inputs and registers 0.1
-     - [[R20: func at activity 0.1]]
+     - 75.4, 40.6, 22.4, 97.8 mW; 2.2% on VSS
    * - ``func``
      - sign-off's figure with the workload's own activity
-     - [[R20: func at the workload's activity, from sign-off]]
+     - 62.0, 40.4, 22.4, 84.4 mW; 1.90% on VSS
    * - ``shift``
      - all three at 100 MHz, inputs and registers 0.5
-     - [[R20: shift at activity 0.5]]
+     - 15.2, 4.9, 1.9, 17.1 mW; 0.4% on VSS
    * - ``capture``
      - at speed, inputs and registers 0.5 (random fill)
-     - [[R20: capture at activity 0.5]]
+     - 163.6, 41.7, 22.4, 186.0 mW; 4.2% on VSS
    * - ``capture``
      - at speed, inputs and registers 0.2
-     - [[R20: capture at activity 0.2]]
+     - 97.4, 40.8, 22.4, 119.8 mW; 2.7% on VSS
    * - ``bist``
      - 1.2 GHz, BIST and macro input registers 0.5, other registers 0.02, inputs 0
-     - [[R20: bist]]
+     - 64.1, 41.7, 22.4, 86.5 mW; 1.9% on VSS
 
-The six copies draw about [[R20: six copies' power at the 1.2 GHz workload]] at the workload. At-speed capture with random fill drew about twice the functional power on release 1.2's layout at 1.1 GHz (174 mW against 92 mW at an activity of 0.1) and would exceed the drop limit on its own if it lasted. A capture lasts only the few ``clk`` cycles of a pattern, and its dynamic drop was not analyzed. Fill the don't-care bits of capture patterns with a low-toggle fill.
+The six copies draw about 0.51 W (0.59 W at the ``func`` activity of 0.1) at the workload. At-speed capture with random fill drew about twice the functional power on release 1.2's layout at 1.1 GHz (174 mW against 92 mW at an activity of 0.1) and would exceed the drop limit on its own if it lasted. A capture lasts only the few ``clk`` cycles of a pattern, and its dynamic drop was not analyzed. Fill the don't-care bits of capture patterns with a low-toggle fill.
 
 Reference reads
 ---------------
@@ -381,15 +381,15 @@ Every flop is a scan flop except those of the reset synchronizers and the TAP fl
    * - Chains
      - 16, ``scan_in[k]`` to ``scan_out[k]``
    * - Lengths
-     - [[R20: chain lengths]]
+     - 14 chains of 750 flops and 2 of 749
    * - Lockup latches
-     - [[R20: lockup latch count]] DLLx1, one at each change of clock domain, clocked by the launching domain
+     - 2 DLLx1, one at each change of clock domain, clocked by the launching domain
    * - Polarity
      - the kit's scan flop has only an inverted output, so a chain with an odd number of flops unloads its pattern inverted
    * - Clock gates
      - ICGx1, enabled by ``scan_en``
    * - Load time
-     - [[R20: shifts of the longest chain, and the time at 100 MHz]]
+     - 750 shifts, 7.5 us at 100 MHz
 
 Source: closing run of release 2.0. The chains are stitched after placement and ordered again by clock leaf once the clock tree stands, so the order in the scan definition (``inter_pred.scandef``) is that of the routed netlist and not that of the stitched one. The scan definition gives each chain's order, its domains and its latches. Release 2.0's placement is new, so its chains and scan definition differ from release 1.3's, and patterns must be generated again from its netlist and scan definition.
 
@@ -406,7 +406,7 @@ A pattern runs in this order:
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views from the routed layout (``build/layout``). It reads the layout as it lies and never rebuilds it. The views that depend on the layout alone are written once, into ``build/views``. The timing views depend on the constraints and are written once for each grade [[R20: folders of the two grades' timing views]]. Use the timing views of the grade at which a copy runs. ``make signoff`` compares the LEF's pins with release 1.3's.
+``make views`` writes the hand-off views from the routed layout (``build/layout``). It reads the layout as it lies and never rebuilds it. The views that depend on the layout alone are written once, into ``build/views``. The timing views depend on the constraints and are written once for each grade ``build/views/grade_1100/`` and ``build/views/grade_1200/``. Use the timing views of the grade at which a copy runs. ``make signoff`` compares the LEF's pins with release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -509,4 +509,4 @@ Sources of the figures
    * - Read bandwidth
      - ``make stream-account`` at commit 146cc56, and the workload's figure in release 1.3's sign-off of the same RTL
    * - Scan chains, shift and BIST simulations
-     - release 2.0's closing run [[R20: closing run commit]]
+     - closing sign-off run of commit 17139a2 (release 2.0)

@@ -658,7 +658,7 @@ Releases
      - 0x20A7_0001
      - 1.1 GHz
    * - 2.0
-     - [[R20: release commit]]
+     - 17139a2
      - new base layout, built at 1.2 GHz
      - falling edge
      - 0x20A7_0001

@@ -222,3 +222,30 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 on the whole die
      - 0 router violations, DRC pass, SIGNOFF PASS on both layouts, every own check passing on both
      - 8,630 um2 routed, 51.6%; 7 cells added, 6 removed, none moved; tck port registers within +19.8 ps at SS
+   * - :doc:`16_speed_grade_closure`
+     - 7319167 to 590c8ed, working build
+     - the layout closed at 0.833 ns: tree stage, port registers, pins and hold repair on the routed wires
+     - +25.1 / +25.8 / +25.1 at 833 ps (flow's extracted timing)
+     - 0
+     - +6.5 (flow's extracted timing)
+     - 0 on the whole die
+     - 0 router violations
+     - 51.7% after the tree; 2,092 hold cells (157.9 um2); SLVT 11.7%
+   * - :doc:`17_release_2_0`
+     - 590c8ed, first closing run
+     - one ``make signoff`` from an empty build folder in a clean clone; the 1.2 GHz sign-off stopped after ``power`` refused the workload's period
+     - +74.0 at 909 ps (1.1 GHz sign-off)
+     - 0
+     - +6.8 (FF, every mode)
+     - 0 on the whole die
+     - SIGNOFF PASS at 1.1 GHz; 1.2 GHz not signed off (``power`` failed, ``ir`` not run)
+     - every own check passing
+   * - :doc:`17_release_2_0`
+     - 17139a2 (release 2.0)
+     - one ``make signoff`` from an empty build folder in a clean clone, both grades on one layout, with the hand-off views, then the release bars of both configurations in the same clone; release 1.3 built from its own checkout
+     - +28.7 at 833 ps, +74.0 at 909 ps, in all three modes
+     - 0
+     - +6.8 (FF, every mode, both grades)
+     - 0 on the whole die
+     - 0 router violations, DRC pass, SIGNOFF PASS at both grades, every own check passing (28)
+     - 8,655 um2 routed, 51.7%; 53,554 cells; TAP update flops within +4.5 ps at SS
