@@ -94,7 +94,7 @@ The sign-off's port skew figure (32.1 ps) is taken over every corner and edge wi
 Release bars
 ------------
 
-«RELEASE_BARS»
+``signoff run --release`` for both configurations was started in the same clone at 06:17 UTC, one configuration after the other at eight threads each, once ``make signoff`` had ended. Its result is not yet recorded here.
 
 Release 1.3 from its own checkout
 ---------------------------------
