@@ -61,6 +61,7 @@ Noticed and left alone:
 - Hold cells rose to 2,092 from release 1.2's 1,456. Four macros (banks a0 and a1, and the two accumulation banks) stand only 34 to 41 ps ahead of their input registers at SS against the 50 ps aimed at, which puts 556 cells at the macro inputs, and the port registers' leaves stand a little later than in release 1.2, at 1.94 cells an input end ([closure record](runs/16_speed_grade_closure.rst)).
 - The highest `clk` port register stands +27.9 ps from the mean at SS, 2.1 ps inside the 30 ps bound.
 - The timing views leave out the recovery and removal arcs of `trst_n` at the 17 update flops, because a Liberty check arc cannot carry E1's multicycle path; the block's own sign-off times them with the exception.
+- The README inside commit 17139a2 itself still describes release 1.3, because it predates its own closing run; the records commits after it state release 2.0's results.
 - The survivors table in `doc/verification.rst` lists the mutants that no run catches, each with its reason.
 
 ## Using the repository
