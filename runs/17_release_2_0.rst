@@ -94,7 +94,19 @@ The sign-off's port skew figure (32.1 ps) is taken over every corner and edge wi
 Release bars
 ------------
 
-``signoff run --release`` for both configurations was started in the same clone at 06:17 UTC, one configuration after the other at eight threads each, once ``make signoff`` had ended. Its result is not yet recorded here.
+In the same clone, once ``make signoff`` had ended, ``signoff run --release`` ran for each configuration in turn at eight threads, each with its own output folder:
+
+.. code-block:: text
+
+   signoff/inter_pred.toml       06:17 to 07:02 UTC
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS inter_pred: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff/inter_pred_1200.toml  07:02 to 07:40 UTC
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS inter_pred_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release flag was set on both, nothing was left unrun, and every figure of ``runs/signoff.csv`` was measured again within its tolerance.
 
 Release 1.3 from its own checkout
 ---------------------------------

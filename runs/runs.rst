@@ -247,5 +247,5 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0
      - +6.8 (FF, every mode, both grades)
      - 0 on the whole die
-     - 0 router violations, DRC pass, SIGNOFF PASS at both grades, every own check passing (28)
+     - 0 router violations, DRC pass, SIGNOFF PASS at both grades, every own check passing (28); release bars PASS for both configurations
      - 8,655 um2 routed, 51.7%; 53,554 cells; TAP update flops within +4.5 ps at SS

@@ -4,7 +4,7 @@
 
 <img src="runs/images/release_2_0_final.png" width="420" alt="Routed layout of release 2.0: reference macro row at the north, accumulation pair at the south-east">
 
-Release 2.0 is commit 17139a2 ([release record](runs/17_release_2_0.rst), [closure record](runs/16_speed_grade_closure.rst)). It is a new layout of release 1.3's function in the same die, with release 1.3's pins, pin order, bumps and power grid, built and closed with the core clock at 0.833 ns. The TAP's falling-edge update, which release 1.3 made as an ECO, is in the RTL and testbench now. One `make signoff` from an empty build folder in a clean clone of that commit gives SIGNOFF PASS for `signoff/inter_pred.toml` (1.1 GHz) and `signoff/inter_pred_1200.toml` (1.2 GHz) on the same layout, with every own check passing. The release bars (`signoff run --release`) for both configurations were started in the same clone after it, and the release record gives their result.
+Release 2.0 is commit 17139a2 ([release record](runs/17_release_2_0.rst), [closure record](runs/16_speed_grade_closure.rst)). It is a new layout of release 1.3's function in the same die, with release 1.3's pins, pin order, bumps and power grid, built and closed with the core clock at 0.833 ns. The TAP's falling-edge update, which release 1.3 made as an ECO, is in the RTL and testbench now. One `make signoff` from an empty build folder in a clean clone of that commit gives SIGNOFF PASS for `signoff/inter_pred.toml` (1.1 GHz) and `signoff/inter_pred_1200.toml` (1.2 GHz) on the same layout, with every own check passing, and in the same clone `signoff run --release` passes for both configurations.
 
 Release 1.3 is commit fae26f1 ([release record](runs/15_release_1_3.rst)), release 1.2's layout with ECO 1. Built from its own checkout with an empty build folder, it gives its ECO layout's routed DEF and netlist byte for byte ([release record of 2.0](runs/17_release_2_0.rst)). Release 1.2 is commit 349c54c ([release record](runs/10_release_1_2.rst)), release 1.1 commit c04a5b7 ([record](runs/08_release_1_1.rst)) and release 1.0 commit 80d1168 ([record](runs/06_release_1_0.rst)). The head no longer rebuilds release 1.2's layout or the ECO 1 configuration.
 
@@ -48,7 +48,7 @@ Closed at this commit:
 - Constraints by mode with the core period set once per grade (`constraints/grade_1100.sdc`, `grade_1200.sdc`), the port budgets in absolute time, and E1's multicycle path from `trst_n` with its reason and the reset simulation's assertion behind it.
 - The full layout flow, closed at 0.833 ns: synthesis, floorplan with every pin placed as in release 1.3, power grid to M9, scan swap, placement, scan stitching, clock trees with the macros' and port registers' lead and the TAP's update inverter fed from one level above its leaf, the scan chains ordered again by clock leaf, hold repair at routing and on the routed wires (`make repair`), global and detailed routing, fill, final views and the GDS merge ([closure record](runs/16_speed_grade_closure.rst)).
 - The hand-off views (`make views`): GDS, LEF, netlists, SPEF and SCANDEF once for the layout, Liberty and SDC for each grade, with their checks and the LEF pins compared with release 1.3's.
-- Release 2.0: SIGNOFF PASS at both grades from one `make signoff` at commit 17139a2, every own check passing ([release record](runs/17_release_2_0.rst)).
+- Release 2.0: SIGNOFF PASS at both grades from one `make signoff` at commit 17139a2, every own check passing, and the release bars of both configurations ([release record](runs/17_release_2_0.rst)).
 
 Open:
 
