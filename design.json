@@ -5,6 +5,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/macro_clock_gate.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_64x256.sv",
     "rtl/sram_128x64.sv",
