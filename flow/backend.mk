@@ -15,13 +15,21 @@ export CTS_MAX_SKEW := 30
 export CTS_MAX_SLEW := 60
 export CLOCK_BALANCE_WINDOW := 10
 
-# Macro clock lead at SS, scaled by insertion delay at FF
-# A macro input's hold check at FF sets the input register's early-derated clock against the macro's
-# late-derated one, and the macro's typical-only view takes a 10% derate, so a lead of about 19 ps at FF
-# kept only about 10 ps in the check. 50 ps at SS, about 29 ps at FF, keeps about 20 ps there, which
-# with the register's 38 ps from clock to output covers most of the macros' 50 ps hold and the 8 ps
-# uncertainty. Paths into the macros keep over 480 ps of setup slack.
-export MACRO_CLOCK_LEAD := 50
+# Macro clock lead at FF, where the macros' input hold is checked
+# The check sets an input register's early-derated clock against the macro's late-derated one, and the
+# macro's typical-only view takes a 10% derate, so about 10 ps of a lead are lost to the derates. The
+# macro needs 50 ps of hold and 8 ps of uncertainty, against the register's 38 ps from clock to output
+# and about 6 ps of wire, which leaves 14 ps for the lead to cover after the derates. With the 5 ps of
+# hold aimed at and about 6 ps between the input registers' mean and the earliest of them, the lead is
+# 10 + 14 + 5 + 6 = 35 ps at FF. The lead runs from the gate's clock pin through the gate to the macro's
+# pin. Paths into the macros keep over 400 ps of setup slack, and the read paths gain the lead.
+export MACRO_CLOCK_LEAD_FAST := 35
+# The macro's gate drives the 25 fF clock pin within the tree's slew aim at SS.
+export MACRO_GATE_CELLS := ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_SL
+# A gate whose lead at FF falls further short than the tolerance takes a feed buffer, which may reach a
+# tree net this far away (um), twice the reach of the other tree cells.
+export MACRO_LEAD_TOLERANCE := 3
+export MACRO_FEED_REACH := 240
 
 # Port register lead at SS, and how near the skew bound a port register may come
 export PORT_REGISTER_LEAD := 15
@@ -63,7 +71,7 @@ BACKEND_SCRIPTS := flow/backend_setup.tcl
 CTS_INPUTS := $(LAYOUT)/stitch.sum $(CONSTRAINTS)/*.sdc $(BACKEND_SCRIPTS) flow/cts.tcl flow/port_registers.tcl flow/scan_common.tcl \
   flow/scan_order.tcl
 CTS_SETTINGS := BACKEND_THREADS REPAIR_MODES CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_BALANCE_WINDOW \
-  MACRO_CLOCK_LEAD PORT_REGISTER_LEAD PORT_SKEW_GUARD UPDATE_CLOCK_INVERTER SETUP_MARGIN HOLD_MARGIN MACRO_HALO SCAN_CLOCK \
+  MACRO_CLOCK_LEAD_FAST MACRO_GATE_CELLS MACRO_LEAD_TOLERANCE MACRO_FEED_REACH PORT_REGISTER_LEAD PORT_SKEW_GUARD UPDATE_CLOCK_INVERTER SETUP_MARGIN HOLD_MARGIN MACRO_HALO SCAN_CLOCK \
   SCAN_END_LOADS SCAN_ORDER_ALLOWANCE SCAN_ORDER_WEIGHT
 ROUTE_INPUTS := $(LAYOUT)/cts.sum $(BACKEND_SCRIPTS) flow/route.tcl
 ROUTE_SETTINGS := BACKEND_THREADS REPAIR_MODES SETUP_MARGIN ROUTE_HOLD_MARGIN SIGNAL_LAYERS CLOCK_LAYERS \

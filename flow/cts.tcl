@@ -34,18 +34,27 @@ puts "Kept $links pieces of the write-back links from repair"
 # The platform prices clock wires at 51 ohm/um, but the tree is routed on M5, which has 19.
 set_wire_rc -clock -layer M5
 
-# Take the macros off the clock
-# The tree builder would give the macros a tree of their own, clocked well before the registers.
-# They are hung on the register tree once it stands.
+# Take the macros' clock gates off the clock
+# The tree builder would give the macros a tree of their own, clocked well before the registers. Each
+# macro's gate is hung on the register tree once it stands.
 set macro_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    dict set macro_clocks $inst [$pin getNet]
-    $pin disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gate {}
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq {} || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "no clock gate drives the clock pin of [$inst getName]"
+  }
+  dict set macro_clocks $inst $gate
+  [$gate findITerm CLK] disconnect
 }
-puts "Took [dict size $macro_clocks] macro clock pins off the tree"
+puts "Took [dict size $macro_clocks] macro clock gates off the tree"
 
 # Build the trees of clk, pclk and tck
 # LVT buffers keep the insertion delay, and with it the derated skew, below that of an RVT tree.
@@ -308,9 +317,8 @@ proc hang_gap {pins targets floors distance} {
 # The tree's levels lie about 50 ps apart, so the cell's size takes up the rest: every pairing of a
 # nearby tree net and a size is ranked by its expected arrival, and the best few are measured. A cell
 # that hangs on the tree already keeps its place unless a pairing measures better.
-proc hang {inst sizes pins targets {floors {-1e30 -1e30}}} {
+proc hang {inst sizes pins targets {floors {-1e30 -1e30}} {reach 120.0}} {
   global dbu tree_nets
-  set reach 120.0
   set tries 8
   set input [clock_input $inst]
   set input_pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
@@ -440,22 +448,22 @@ proc input_registers {inst} {
   return [dict keys $found]
 }
 
-# Hang each macro on the register tree
-# Each macro gets a buffer of its own beside its clock pin, and its clock is aimed MACRO_CLOCK_LEAD
-# ahead of the mean arrival at its own input registers, and as large a share of the fast corner's
-# insertion delay there.
-set sizes [lmap size {4 6f 8 12f} {[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L}]
+# Hang each macro's clock gate on the register tree
+# Each gate stands beside its macro's clock pin, and the macro's clock is aimed MACRO_CLOCK_LEAD_FAST
+# ahead of the mean arrival at its own input registers at FF, where the macro's input hold is checked,
+# and as large a share of the slow corner's insertion delay there.
+set gate_sizes [lmap name $::env(MACRO_GATE_CELLS) {[ord::get_db] findMaster $name}]
 set fast_mean [corner_mean fast]
 set macro_targets {}
-set macro_buffers {}
 foreach inst [dict keys $macro_clocks] {
+  set gate [dict get $macro_clocks $inst]
   set pin [$inst findITerm clk]
   set pin_box [$pin getBBox]
   set macro_box [$inst getBBox]
   set pin_x [$pin_box xMin]
   set pin_y [$pin_box yMin]
   if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
-    set x [expr {[$macro_box xMin] - round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
+    set x [expr {[$macro_box xMin] - round(($::env(MACRO_HALO) + 1.5) * $dbu)}]
   } else {
     set x [expr {[$macro_box xMax] + round(($::env(MACRO_HALO) + 0.5) * $dbu)}]
   }
@@ -467,32 +475,67 @@ foreach inst [dict keys $macro_clocks] {
   }
   set pins [lmap register $registers {dict get $register_pins [string map {\\ {}} [$register getName]]}]
   lassign [sink_arrivals $pins] registers_mean registers_earliest registers_fast_mean
-  set targets [list [expr {$registers_mean - $::env(MACRO_CLOCK_LEAD)}] \
-    [expr {$registers_fast_mean - $::env(MACRO_CLOCK_LEAD) * $fast_mean / $core_mean}]]
-  dict set macro_targets $inst [list [llength $registers] $registers_mean $registers_fast_mean]
+  set targets [list [expr {$registers_mean - $::env(MACRO_CLOCK_LEAD_FAST) * $core_mean / $fast_mean}] \
+    [expr {$registers_fast_mean - $::env(MACRO_CLOCK_LEAD_FAST)}]]
+  dict set macro_targets $inst [list [llength $registers] $registers_mean $registers_fast_mean $targets]
 
-  # Place the buffer at the pin
-  set name [string map {. _} [$inst getName]]_clock
-  # The buffer and its net take different names, since a name that stands for both is ambiguous in SPEF.
-  set buffer [odb::dbInst_create $block [lindex $sizes end] ${name}_buffer]
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  set buffer_net [odb::dbNet_create $block $name]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm Y] connect $buffer_net
-  $pin connect $buffer_net
-
-  # Keep the pairing that measures best
-  hang $buffer $sizes [list [get_pins [$inst getName]/clk]] $targets
-  dict set macro_buffers $inst [list $buffer $targets]
+  # Move the gate to the pin
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
+  hang $gate $gate_sizes [list [get_pins [$inst getName]/clk]] $targets
 }
 
-# Settle the macro buffers
-# Macros that share a tree net load it for each other, so each buffer is hung once more.
-dict for {inst found} $macro_buffers {
-  lassign $found buffer targets
-  lassign [hang $buffer $sizes [list [get_pins [$inst getName]/clk]] $targets] net size
+# Settle the macro gates
+# Macros that share a tree net load it for each other, so each gate is hung once more.
+foreach inst [dict keys $macro_clocks] {
+  set gate [dict get $macro_clocks $inst]
+  set targets [lindex [dict get $macro_targets $inst] 3]
+  lassign [hang $gate $gate_sizes [list [get_pins [$inst getName]/clk]] $targets] net size
   puts [format "  %-45s from %s through %s" [$inst getName] [$net getName] [$size getName]]
+}
+
+# Feed the gates that fall short from further up the tree
+# Near some macros no tree net within the usual reach arrives early enough for the gate's delay. Such a
+# gate takes its clock through a buffer of its own, which may reach as far as MACRO_FEED_REACH, and the
+# buffer is kept only where it brings the macro nearer its targets.
+set feed_sizes [lmap size {6f 12f 16f} {[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L}]
+foreach inst [dict keys $macro_clocks] {
+  set gate [dict get $macro_clocks $inst]
+  set pin [get_pins [$inst getName]/clk]
+  lassign [dict get $macro_targets $inst] count registers_mean registers_fast_mean targets
+  set lead [expr {$registers_fast_mean - [corner_arrival $pin fast]}]
+  if {$lead >= $::env(MACRO_CLOCK_LEAD_FAST) - $::env(MACRO_LEAD_TOLERANCE)} {
+    continue
+  }
+  set gate_input [$gate findITerm CLK]
+  set home [$gate_input getNet]
+  set before [hang_gap [list $pin] $targets {-1e30 -1e30} 0.0]
+  set name [string map {. _} [$inst getName]]_clock_feed
+  set buffer [odb::dbInst_create $block [lindex $feed_sizes end] $name]
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x [expr {$y + round(0.27 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block ${name}_net]
+  $feed_net setSigType CLOCK
+  [$buffer findITerm Y] connect $feed_net
+  $gate_input disconnect
+  $gate_input connect $feed_net
+  lassign [hang $buffer $feed_sizes [list $pin] $targets {-1e30 -1e30} $::env(MACRO_FEED_REACH)] net size
+  set after [hang_gap [list $pin] $targets {-1e30 -1e30} 0.0]
+  set fed_lead [expr {$registers_fast_mean - [corner_arrival $pin fast]}]
+  if {$after < $before} {
+    puts [format "  %-45s fed from %s through %s, lead at FF %.1f ps, was %.1f ps" [$inst getName] [$net getName] \
+      [$size getName] $fed_lead $lead]
+  } else {
+    $gate_input disconnect
+    $gate_input connect $home
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $feed_net
+    estimate_parasitics -placement
+    puts [format "  %-45s keeps its place, lead at FF %.1f ps (%.1f ps through a feed buffer)" [$inst getName] $lead $fed_lead]
+  }
 }
 
 # Check the macros' lead
