@@ -227,5 +227,6 @@ clean:
 -include flow/bist.mk
 -include flow/backend.mk
 -include flow/stream.mk
+-include flow/gates.mk
 -include flow/views.mk
 -include flow/eco.mk

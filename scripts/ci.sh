@@ -44,6 +44,10 @@ check tap make tap-sim
 
 check model python3 model/test_model.py
 
+# Count the edges behind every clock gate, and see the count fail with one gate held open
+check gates make gate-activity
+check gates_fault make gate-activity-fault
+
 # Synthesize and place
 check place make place
 
