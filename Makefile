@@ -227,6 +227,7 @@ clean:
 -include flow/bist.mk
 -include flow/backend.mk
 -include flow/stream.mk
+-include flow/gates.mk
 -include flow/views.mk
 -include flow/eco.mk
 -include flow/monitor.mk
