@@ -229,3 +229,4 @@ clean:
 -include flow/stream.mk
 -include flow/views.mk
 -include flow/eco.mk
+-include flow/power.mk
