@@ -231,3 +231,4 @@ clean:
 -include flow/views.mk
 -include flow/eco.mk
 -include flow/monitor.mk
+-include flow/power.mk
