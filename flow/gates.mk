@@ -8,10 +8,9 @@ GATES_BENCH = $(wildcard tb/models/*.sv) tb/axi_memory.sv tb/inter_pred_tb.sv te
 gate-activity gate-activity-fault: SIM_THREADS = 2
 
 # Runs and their windows in clk cycles from the first known enables
-# The workload's window closes before the testbench's first window fill check, whose access monitor
-# counts idle cycles behind a gated macro until it takes each access at the macro's own edge. The BIST
-# run accesses every macro, and the fault run sets and clears fail flags.
-GATES_WORKLOAD := +test=workload +gate_cycles=1200
+# The workload runs about 14,080 cycles and reaches every macro. The BIST run accesses every macro, and
+# the fault run sets and clears fail flags.
+GATES_WORKLOAD := +test=workload +gate_cycles=14000 +gate_every_macro
 GATES_BIST := +test=bist +gate_cycles=12000 +gate_every_macro
 GATES_FAULTS = $(shell python3 -c 'import json; print(next(a for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=bist_faults ")))') \
   +gate_cycles=24000 +gate_every_macro
