@@ -164,7 +164,7 @@ CORNER ?= slow
 CLOCK_LAYOUT ?= $(LAYOUT)
 clock-report: $(CLOCK_LAYOUT)/final.spef
 	STAGE=final CORNER=$(CORNER) LAYOUT=$(CLOCK_LAYOUT) $(PNR_CMD) flow/clock_report.tcl 2>&1 \
-	  | tee $(CLOCK_LAYOUT)/clock_$(CORNER).log | grep -E '^(clk|pclk|tck|  u_|CLOCK)'
+	  | tee $(CLOCK_LAYOUT)/clock_$(CORNER).log | grep -E '^(clk|pclk|tck|  u_|CLOCK|Macro|Gated)'
 	@grep -q '^CLOCK PASS' $(CLOCK_LAYOUT)/clock_$(CORNER).log
 
 # Count the hold buffers of the routed layout by the class of end that each protects

@@ -110,12 +110,65 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise])}]
 }
 puts [format "clk: worst register clock pin slew %.1f ps" $worst_slew]
-foreach inst [get_cells *] {
-  if {[string match fakeram* [get_property $inst ref_name]]} {
-    set pin [get_pins [get_full_name $inst]/clk]
-    puts [format "  %-45s clock %.1f ps, slew %.1f ps" [get_full_name $inst] \
-      [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+set block [ord::get_db_block]
+
+# Follow a gated clock through buffers and inverters to its sinks' clock pins
+proc branch_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]]
+      }
+    }
   }
+  return $sinks
+}
+
+# Report each macro's lead over its input registers
+# The lead runs from the wrapper's request registers to the macro's clock pin, through the macro's
+# clock gate.
+puts "Macro clocks: gate clock pin, macro clock pin, lead over the input registers' mean and earliest"
+foreach inst [get_cells -hierarchical *u_macro] {
+  set name [get_full_name $inst]
+  set wrapper [string range $name 0 end-8]
+  set pin [get_pins $name/clk]
+  set gate_pin [get_pins $wrapper.u_macro_gate.u_icg/CLK]
+  set times {}
+  foreach register [get_cells -quiet [list $wrapper.ce_q* $wrapper.we_q* $wrapper.addr_q* $wrapper.wd_q*]] {
+    lappend times [get_property [get_pins [get_full_name $register]/CLK] arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set arrival [get_property $pin arrival_max_rise]
+  puts [format "  %-45s gate %.1f ps, macro %.1f ps, slew %.1f ps, lead %.1f ps over %d registers (%.1f ps over the earliest)" \
+    $name [get_property $gate_pin arrival_max_rise] $arrival [get_property $pin slew_max_rise] \
+    [expr {$mean - $arrival}] [llength $times] [expr {$earliest - $arrival}]]
+}
+
+# Report each gated branch
+puts "Gated branches of clk: gate clock pin, sinks' insertion delay and worst slew"
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set gate_pin [get_pins [string map {[ \\[ ] \\]} $name]/CLK]
+  set sinks [branch_sinks [[$inst findITerm GCLK] getNet]]
+  set times [lmap sink $sinks {get_property $sink arrival_max_rise}]
+  set slews [lmap sink $sinks {get_property $sink slew_max_rise}]
+  puts [format "  %-52s gate %.1f ps, %4d sinks at %.1f ps mean, %.1f to %.1f ps, slew %.1f ps" \
+    [string map {\\ {}} $name] [get_property $gate_pin arrival_max_rise] [llength $sinks] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+    [tcl::mathfunc::max {*}$times] [tcl::mathfunc::max {*}$slews]]
 }
 
 # Give the verdict
