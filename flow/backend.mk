@@ -60,8 +60,9 @@ export REPAIR_HOLD_MARGIN := 6
 export CLOCK_LAYERS := M4-M7
 # The lower layers keep the platform's reserve of a quarter of their tracks for pin access. M5 to M7
 # reach no cell pins, so they keep less, which lets the write-back bus and the fill data share the
-# north band.
-export LAYER_ADJUSTMENTS := M2-M4 0.25 M5-M7 0.15
+# north band. With the gated request registers a reserve of 0.15 left one gcell edge over accumulation
+# bank 0 at 15 of 14 horizontal tracks, where M1 to M4 are blocked; 0.10 gives that edge one more track.
+export LAYER_ADJUSTMENTS := M2-M4 0.25 M5-M7 0.10
 # Each threshold's own fillers go beside its cells.
 export FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
   $(cell)_ASAP7_75t_$(vt)))
