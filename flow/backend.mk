@@ -175,19 +175,40 @@ hold-account: $(LAYOUT)/repair.odb
 	  > $(LAYOUT)/hold/repair.log 2>&1 || { tail -20 $(LAYOUT)/hold/repair.log; exit 1; }
 	python3 scripts/hold_account.py $(LAYOUT)/hold/repair.tsv --paths $(LAYOUT)/hold/repair.json
 
-# Estimate the power of each mode at TT from stated activities
+# Estimate the power of each mode at TT from stated activities, at each grade
 # The activity is per period of the mode's fastest clock. BIST raises its own registers and the macros'
-# input registers and leaves the rest nearly still.
-.PHONY: power-modes
-power-modes: $(LAYOUT)/final.odb $(LAYOUT)/final.spef
-	@mkdir -p $(LAYOUT)/power
-	MODE=func INPUT_ACTIVITY=0.1 REGISTER_ACTIVITY=0.1 $(PNR_CMD) flow/mode_power.tcl > $(LAYOUT)/power/func.log 2>&1
-	MODE=shift INPUT_ACTIVITY=0.5 REGISTER_ACTIVITY=0.5 $(PNR_CMD) flow/mode_power.tcl > $(LAYOUT)/power/shift.log 2>&1
-	MODE=capture INPUT_ACTIVITY=0.5 REGISTER_ACTIVITY=0.5 $(PNR_CMD) flow/mode_power.tcl > $(LAYOUT)/power/capture.log 2>&1
-	MODE=capture INPUT_ACTIVITY=0.2 REGISTER_ACTIVITY=0.2 $(PNR_CMD) flow/mode_power.tcl > $(LAYOUT)/power/capture_low.log 2>&1
-	MODE=bist INPUT_ACTIVITY=0 REGISTER_ACTIVITY=0.02 BIST_ACTIVITY=0.5 $(PNR_CMD) flow/mode_power.tcl \
-	  > $(LAYOUT)/power/bist.log 2>&1
-	@grep -H -E '^Total' $(LAYOUT)/power/*.log
+# input registers and leaves the rest nearly still. Each clock gate's output takes its mode's access
+# rate: the simulated rates of the table in func and bist, every gate open in shift, where scan_en
+# opens them, and in capture the registers' own rate, since the scan patterns set the enables.
+# POWER_LAYOUT and POWER_MODES_DIR let another layout be analysed, with the logs kept elsewhere.
+.PHONY: power-modes power-modes-grade
+POWER_LAYOUT ?= $(LAYOUT)
+POWER_MODES_DIR ?= $(POWER_LAYOUT)/power
+POWER_GRADES := 1100 1200
+export GATE_RATES := flow/gate_rates.tsv
+POWER_PNR_CMD = $(subst -threads 4,-threads $(BACKEND_THREADS),$(PNR_CMD))
+
+# Run one mode: $(call power_mode,LOG NAME,SETTINGS)
+define power_mode
+	LAYOUT=$(POWER_LAYOUT) $(2) $(POWER_PNR_CMD) flow/mode_power.tcl > $(POWER_MODES_DIR)/$(GRADE)/$(1).log 2>&1 \
+	  || { tail -20 $(POWER_MODES_DIR)/$(GRADE)/$(1).log; exit 1; }
+endef
+
+power-modes: $(POWER_LAYOUT)/final.odb $(POWER_LAYOUT)/final.spef
+	@for grade in $(POWER_GRADES); do $(MAKE) --no-print-directory power-modes-grade GRADE=$$grade; done
+	@grep -H -E '^Total' $(POWER_MODES_DIR)/*/*.log
+
+power-modes-grade:
+	@mkdir -p $(POWER_MODES_DIR)/$(GRADE)
+	@echo "Power by mode at $(GRADE) MHz, logs in $(POWER_MODES_DIR)/$(GRADE)"
+	@start=$$(date +%s); \
+	$(call power_mode,func,MODE=func INPUT_ACTIVITY=0.1 REGISTER_ACTIVITY=0.1 GATE_RATE_COLUMN=func); \
+	$(call power_mode,shift,MODE=shift INPUT_ACTIVITY=0.5 REGISTER_ACTIVITY=0.5 GATE_RATE=1); \
+	$(call power_mode,capture,MODE=capture INPUT_ACTIVITY=0.5 REGISTER_ACTIVITY=0.5 GATE_RATE=0.5); \
+	$(call power_mode,capture_low,MODE=capture INPUT_ACTIVITY=0.2 REGISTER_ACTIVITY=0.2 GATE_RATE=0.2); \
+	$(call power_mode,bist,MODE=bist INPUT_ACTIVITY=0 REGISTER_ACTIVITY=0.02 BIST_ACTIVITY=0.5 GATE_RATE_COLUMN=bist); \
+	echo "Five runs at $(GRADE) MHz took $$(( $$(date +%s) - start )) s"
+	@grep -h -E '^Mode .*(clock gates|ungated)' $(POWER_MODES_DIR)/$(GRADE)/*.log
 
 # Check the global route for overflow over the whole die
 .PHONY: check-congestion check-congestion-fault
