@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan, which is now the :doc:`specification`, was reviewed before any design work, by reviewers who had no part in it and were given only the requirements and the plan. Concrete cases were worked through it step by step, in ordinary operation, at limits, errors and mode changes, and against its budgets, and a fault was reported only where a failing case could be shown. Each fault was then fixed in the plan. A later review of the same kind found two more cases, numbered on as R13 and R14. The plan of the ECO that makes release 1.3 (TAP update at the falling edge) was reviewed in the same way by a reviewer with no part in it, given the requirements, the plan with the ECO's section, and release 1.2's TAP and BIST RTL, constraints and limits. It found E1 to E3, and each was fixed in the plan's ECO section. The plan of release 2.0 (the 1.2 GHz speed grade on a new base layout) was reviewed in the same way, given the requirements, the whole plan, and release 1.3's constraints, ECO patches, run records and limits. It found S1 to S4, and the plan was fixed as each row states. The status of each finding gives the last run of its cover, by commit. A finding stays open until that run or check has passed on the routed design. The figures of routed timing come from the whole sign-off run recorded in run record 04.
+The architecture plan, which is now the :doc:`specification`, was reviewed before any design work, by reviewers who had no part in it and were given only the requirements and the plan. Concrete cases were worked through it step by step, in ordinary operation, at limits, errors and mode changes, and against its budgets, and a fault was reported only where a failing case could be shown. Each fault was then fixed in the plan. A later review of the same kind found two more cases, numbered on as R13 and R14. The plan of the ECO that makes release 1.3 (TAP update at the falling edge) was reviewed in the same way by a reviewer with no part in it, given the requirements, the plan with the ECO's section, and release 1.2's TAP and BIST RTL, constraints and limits. It found E1 to E3, and each was fixed in the plan's ECO section. The plan of release 2.0 (the 1.2 GHz speed grade on a new base layout) was reviewed in the same way, given the requirements, the whole plan, and release 1.3's constraints, ECO patches, run records and limits. It found S1 to S4, and the plan was fixed as each row states. The plan of release 2.1 (the gated SRAM clocks and request registers) was reviewed the same way, given the requirements, the whole plan with its release 2.1 section, release 2.0's SRAM wrappers, BIST, testbench and macro models, the tree stage, the power-by-mode script and the kit's fakeram views. It found P1 to P5 and P7, and P6 was found in reading the testbench as the plan was written. The status of each finding gives the last run of its cover, by commit. A finding stays open until that run or check has passed on the routed design. The figures of routed timing come from the whole sign-off run recorded in run record 04.
 
 .. list-table::
    :header-rows: 1
@@ -139,5 +139,47 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - None in the RTL. The version field marks the TAP and BIST function at the ports (1 for the update at the rising edge, 2 at the falling edge), which release 2.0 does not change, and a chip knows which layout it carries from its own revision. :doc:`specification` and :doc:`interface` state this meaning of the field, and :doc:`integration` says that the speed grade cannot be read through the TAP.
      - the testbench's ``IDCODE`` read (0x20A7_0001) on the RTL and the routed netlist in release 2.0's closing run
      - the bench's runs that read ``IDCODE`` pass on the RTL and on the synthesized and routed netlists in release 2.0's closing run (commit 17139a2, sign-off ``bench`` and ``gatesim`` at both grades)
+   * - P1. Request registers behind a gate enabled by the registered ``ce`` load one access late
+     - If ``we``, ``addr`` and the write data shared the macro's gate, enabled by ``ce_q``, they would miss the edge that takes the first request after an idle cycle, and the macro would run the previous request (a template write after idle would run as a read at the old address).
+     - high
+     - The request registers take a gate of their own, ``u_request_gate``, enabled by ``ce_d``, the selected request's enable after the BIST select. ``ce_q`` stays on the free clock. The BIST select is copied for the request and for each 16 bits of write data, which took the worst ``capture`` path at the first placement from -185.4 ps to +19.4 ps.
+     - the bench on the RTL and the routed netlist at both grades, ``make bist-sim`` on the routed netlist, and ``make gate-activity-fault``, whose copy with a request gate enabled by ``ce_q`` fails the gate count and the BIST run
+     - met in the closing run of 425fd9c: sign-off ``bench`` and ``gatesim`` pass at both grades, ``make bist-sim`` passes on the routed netlist, and ``make gate-activity-fault`` fails the copy with a request gate enabled by ``ce_q``
+   * - P2. An ICGx1 cannot drive a macro's clock pin
+     - The macro's ``clk`` pin is 25 fF. An ICGx1 gives about 190 ps of delay and 385 ps of slew into it at SS, beyond the 227 ps of clock slew that the fakeram view covers and the tree's 60 ps aim.
+     - high
+     - Each macro's gate is an ICGx8DC (``rtl/macro_clock_gate.sv``, LVT or SLVT in the layout), about 38 ps and 45 ps of slew into the pin at SS by the kit's tables, placed beside the macro's clock pin by the tree stage.
+     - ``make clock-report`` at SS and FF, sign-off ``clocks`` and ``slack`` at both grades
+     - met in the closing run of 425fd9c: the twelve macro clock pins at 28.2 to 34.6 ps of slew at SS, sign-off ``clocks`` and ``slack`` pass at both grades
+   * - P3. Power by mode would show no macro saving
+     - The power-by-mode script sets activity only at inputs and register outputs, and every clock pin then toggles twice a period, gated or not, so each mode would still carry about 40 mW in the macros.
+     - medium
+     - ``make power-modes`` sets each new gate's output to its mode's access rate, taken from the gate-activity runs, and marks the figures that rest on the macros' view as estimates.
+     - ``make power-modes`` on release 2.1's routed layout at both grades, beside sign-off's ``power`` figure
+     - run on release 2.1's layout at both grades with each gate at its mode's rate; the ``func`` figures set beside sign-off's ``power`` in the run record
+   * - P4. The hold-cell aim cannot be met by this change
+     - Release 2.0 has 2,092 hold cells, 1,473 at port inputs, which gating does not touch, and 556 at macro inputs. With every macro-input cell gone, 1,536 remain.
+     - low
+     - The aim is by class: macro inputs near release 1.2's 159, the other classes as in release 2.0.
+     - ``make hold-account`` on release 2.1's layout
+     - aim missed: 291 cells at macro inputs (release 2.0: 556) and 1,629 in the other classes (release 2.0: 1,536), 1,920 in all, in the closing run of 425fd9c
+   * - P5. A gate held open is caught by nothing
+     - A mutant that holds a request gate or another group's gate open changes no port and no macro edge count, and the sign-off bench must not look inside the design.
+     - low
+     - ``make gate-activity`` counts the edges behind every one of the 27 new gates in the workload, the March run and the BIST fault run, against the accesses and loads that need them, taken from the design's own signals. ``make gate-activity-fault`` sees it fail on copies with a macro gate, a request gate and the region gate held open, and with a request gate enabled by ``ce_q``.
+     - ``make gate-activity`` and ``make gate-activity-fault`` in CI
+     - passes in CI, and fails on each of its four fault copies
+   * - P6. The testbench's access monitor counts an idle cycle behind a gate as an access
+     - The window-access monitor read, at every falling edge of ``clk``, the pins that the 256x64 model publishes at its own edge, so behind a gate it counted the last access again at each idle cycle (16 word writes in one fill, expected 8).
+     - high
+     - The model counts its own clock edges, and the monitor takes an access only when that count has moved (commit 1378868). The two files are locked again from release 2.1's commit.
+     - ``make monitor-compare`` on release 2.0's RTL and synthesized netlist, committed with the change (``tests/monitor/comparison.txt``), and ``make monitor-compare-fault``
+     - taken at 1378868: the same figures, access counts and verdicts as the locked testbench in the twelve bench runs on the RTL and the netlist, the three fault cases failing alike, and the locked monitor failing behind gated macro clocks
+   * - P7. A lead set at SS leaves the macros' input hold short at FF
+     - The macro's view gives a 50 ps input hold at every corner, checked at FF, where a lead built from cell delays is about half its SS value. A lead of 50 ps at SS gives 25 to 30 ps at FF, which the input registers' clock-to-output does not make up.
+     - medium
+     - The tree stage aims each macro 35 ps ahead of its input registers at FF (``MACRO_CLOCK_LEAD_FAST``, derived in ``flow/backend.mk``), and a gate that falls short takes a feed buffer from further up the tree.
+     - ``make clock-report`` (each macro's lead at SS and FF), ``make hold-account`` (macro inputs) and sign-off ``slack`` at FF
+     - partly met in the closing run of 425fd9c: ten macros at 38.0 to 52.7 ps of lead at FF, banks a3 and b2 at 33.4 and 28.9 ps, 291 hold cells at macro inputs, sign-off ``slack`` passes at FF with +6.5 ps
 
 The review also corrected the time of the March test, which takes about 5,200 cycles on the 256-word macros, not 2,600. The ECO's review noted that ``MASK`` can be rewritten while ``RUN`` is 1, which is no fault, because ``memory_bist`` samples the mask at the rise of ``RUN``. The review of release 2.0 also checked, and found no fault in, a worst path near -30 ps at 833 ps on release 1.3's layout, a reference read keeping about 416 ps plus the macros' lead, the write-back link needing about 200 ps of its cycle, a drop of about 1.9% at the 1.2 GHz workload, and the same hold checks in the 1.1 GHz sign-off of the same layout.

@@ -11,5 +11,7 @@ inter_pred
    datapath
    units
    integration
+   power
+   power_modes
    design_review
    verification

@@ -232,7 +232,7 @@ A reference read takes one cycle, from the macro input register to the read data
      - 492
      - 416
 
-The early clock of the macros (see `Hold at the macros`_) adds about 50 ps to this slack. The BIST select is folded into the D side of the macro input registers, and no gate stands between a register and a macro pin. The read data feeds the BIST comparators and the read data register alike.
+The early clock of the macros (see `Hold at the macros`_) adds its lead, at least 35 ps at FF and about twice that at SS, to this slack. The BIST select is folded into the D side of the macro input registers, and no gate stands between a register and a macro pin. The select is registered in one copy for the request's enable, write enable and address, and in one copy for each 16 bits of write data, because a single select flop fanned out to every input multiplexer of a wrapper and was the worst ``capture`` path at placement (-185.4 ps on the first gated layout). The read data feeds the BIST comparators and the read data register alike.
 
 Reference windows
 ~~~~~~~~~~~~~~~~~
@@ -493,14 +493,27 @@ The WB1 fence holds 512 SDFHx1 (0.36 um2 each) and 512 strong buffers (0.26 um2 
 Hold at the macros
 ~~~~~~~~~~~~~~~~~~
 
-The macros need 50 ps of hold at every corner, and the hold uncertainty adds 8 ps. An SDFHx1 gives about 36 ps from clock to output at FF into a light load, and a register that feeds a macro pin directly is about 22 ps short. With 1,266 macro inputs, fixing that with delay cells would cost 2,500 to 6,300 cells (design review R10). The macros' clock pins are therefore clocked about 50 ps ahead of their own input registers at SS, and by the same share of the insertion delay at FF, about 29 ps. The hold check at FF sets the register's early-derated clock against the macro's late-derated one, and the macro's typical-only view takes a 10% derate, so of a 19 ps lead at FF the check kept only about 10 ps after the common-path credit. The lead of 29 ps keeps about 20 ps, and 36 + 20 = 56 ps then stands against the 58 ps needed before any wire delay, which the channel wire and a few delay cells make up. The read path gains the same 50 ps. The path into the macro inputs loses it and keeps 833 - 27 - 50 - 55 = 701 ps at 1.2 GHz for the register's clock to output and the channel wire, with the derated setup of 55 ps. These figures rest on the macros' typical-only view and are estimates.
+The macros need 50 ps of hold at every corner, and the hold uncertainty adds 8 ps. An SDFHx1 gives about 36 to 38 ps from clock to output at FF into a light load, and a register that feeds a macro pin directly is about 22 ps short. With 1,266 macro inputs, fixing that with delay cells would cost 2,500 to 6,300 cells (design review R10). The macros' clock pins are therefore clocked ahead of their own input registers. The hold is checked at FF, where a lead built from cell delays is about half its SS value, so the lead is set at FF (design review P7). The check sets the register's early-derated clock against the macro's late-derated one, and the macro's typical-only view takes a 10% derate, so about 10 ps of the lead are lost to the derates. The 58 ps needed, less 38 ps from clock to output and about 6 ps of wire, leaves 14 ps for the lead to cover after the derates. With the 5 ps of hold aimed at and about 6 ps between the input registers' mean and the earliest of them, the tree stage aims each macro 10 + 14 + 5 + 6 = 35 ps ahead of its input registers' mean at FF (``MACRO_CLOCK_LEAD_FAST``). The lead is measured at the macro's clock pin, so it runs through the macro's clock gate (see `Clock gating`_). At SS the same branch leads by about twice as much, which the read path gains. The path into the macro inputs loses it. With a lead of 150 ps at SS it keeps 833 - 27 - 150 - 55 = 601 ps at 1.2 GHz for the register's clock to output and the channel wire, with the derated setup of 55 ps. These figures rest on the macros' typical-only view and are estimates.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each SRAM wrapper clocks its macro through a gate (``u_macro_gate``) enabled by the registered request's ``ce_q``, which already carries the BIST request, so a macro sees a clock edge only for an access. The kit's fakeram view charges 1.345 pJ at each clock edge whatever ``ce_in`` is, so a macro clocked at every cycle draws about 3.2 mW at 1.2 GHz however idle it is (see :doc:`power`). The kit's Verilog drives ``rd_out`` unknown at an edge with ``ce_in`` low, and a gated macro sees no such edge. The design takes a read word only in the cycle after its read and never relies on a word held through idle cycles.
+
+The macro's ``clk`` pin is 25 fF. An ICGx1 gives about 190 ps of delay and 385 ps of slew into it at SS, beyond the 227 ps of clock slew that the view covers and the tree's 60 ps aim (design review P2). The macro's gate is therefore an ICGx8DC, behind its own wrapper (``macro_clock_gate``), with about 38 ps of delay and 45 ps of slew at SS in its LVT form. The tree stage places it beside the macro's clock pin.
+
+The wrapper's ``we``, ``addr`` and write data load only at an edge that takes a new request, through a gate of their own (``u_request_gate``) enabled by ``ce_d``, the selected request's enable after the BIST select. A gate enabled by ``ce_q`` would miss the first request after an idle cycle, and the macro would then run the previous request (design review P1). ``ce_q`` stays on the free clock, because it must clear when no access comes. Held ``addr`` and data reach the macro with ``ce_in`` low on idle cycles, which the view ignores.
+
+Three other groups with an enable in the RTL and at least 32 flops on the free clock have gates of their own: ``region_slot`` (68 flops, enabled by ``region_push``), ``start_address`` (36 flops, enabled in the two setup states that add the plane base) and the BIST's first failing addresses (96 flops, enabled at reset, at a clear with a fail flag set, and at a new fail). The write-back link has no valid bit and must pass data at every cycle, so its 1,024 flops stay ungated. The groups with an enable and fewer than 32 flops, and those without an enable, are listed with their power in :doc:`power`.
+
+Every new gate's ``SE`` follows ``scan_en``, as the other gates' do, so shift clocks every flop and macro, and the gates are not scan cells. In ``capture`` the functional enables decide. A gate held open changes no port, so ``make gate-activity`` counts the edges behind each of the 27 new gates against the accesses and loads that need them (see :doc:`verification`).
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
 Static drop must stay under 3% per rail at 1.25 times the sustained-workload power. Because drop scales with current, the limit at the workload's power is 3% / 1.25 = 2.4%, which is 16.8 mV of 0.7 V. The block is flat and one level, and the whole limit belongs to it.
 
-Sign-off adds 2.0 mW to each 256x64 and 64x256 macro and 1.2 mW to each 128x64 macro, 8 x 2.0 + 2 x 2.0 + 2 x 1.2 = 22.4 mW in all, on top of the power that each macro's Liberty gives. The kit's fakeram view gives about 3 mW for a macro clocked every cycle (2 x 1.345 pJ a cycle at 1.1 GHz, and 0.13 mW of leakage), and about 3.4 mW at 1.2 GHz. The grid is therefore designed for about 5 mW on each reference macro, which is 40 mW over the 8 x 16.72 x 42 = 5,618 um2 of the macro row, about 7 W/mm2. The grid is designed for a block total of 90 to 100 mW, about 2.8 W/mm2 over a core of 33,750 um2, or up to about 140 mA per rail. The workload's power rises with the clock and with the leakage of any SLVT cells added for timing. Release 1.3 drew 79.8 mW at 1.1 GHz, with a drop of 1.78% on VSS, and the same layout scaled to 1.2 GHz comes to about 1.9%. All these power figures are estimates.
+Sign-off adds 2.0 mW to each 256x64 and 64x256 macro and 1.2 mW to each 128x64 macro, 8 x 2.0 + 2 x 2.0 + 2 x 1.2 = 22.4 mW in all, on top of the power that each macro's Liberty gives. The kit's fakeram view gives about 3 mW for a macro clocked every cycle (2 x 1.345 pJ a cycle at 1.1 GHz, and 0.13 mW of leakage), and about 3.4 mW at 1.2 GHz. The grid is therefore designed for about 5 mW on each reference macro, which is 40 mW over the 8 x 16.72 x 42 = 5,618 um2 of the macro row, about 7 W/mm2. The grid is designed for a block total of 90 to 100 mW, about 2.8 W/mm2 over a core of 33,750 um2, or up to about 140 mA per rail. The workload's power rises with the clock and with the leakage of any SLVT cells added for timing. Release 1.3 drew 79.8 mW at 1.1 GHz, with a drop of 1.78% on VSS, and release 2.0 84.4 mW at 1.2 GHz with 1.90%. Release 2.1 gates the macros' clocks. The twelve macros' clock energy is 12 x 2 x 1.345 pJ x 1.2 GHz = 38.7 mW at 1.2 GHz, and release 2.0's workload set ``ce`` in 36% to 38% of the cycles at the reference macros and in 3% to 6% at the other four, so gating should save 28.6 mW in the macros (26.2 mW at 1.1 GHz) and 1.5 mW in the request registers' clock pins, and release 2.1 should draw about 54 mW at 1.2 GHz and 52 mW at 1.1 GHz (:doc:`power` gives each macro's share and the derivation). Its target is at most 74 mW at the 1.2 GHz workload, aimed at 70 mW, with the standard cells' share no higher than release 2.0's 21.6 mW. All these power figures are estimates, and the saving rests on the kit's macro view: a compiled SRAM that draws less at a deselected edge would save less.
 
 Cells and area
 ~~~~~~~~~~~~~~
@@ -603,18 +616,18 @@ The write-back stages stand in the fenced columns WB1 and WB2 at the two ends of
 
 Signals are routed on M1 to M7. M8 and M9 carry power alone. Power comes from VDD and VSS bumps, each rail's bumps on a 50 um pitch in x and y and the two rails offset by half a pitch, each bump a 16 um landing on M9. The grid has M1 and M2 rails, M5 and M6 straps (M5 over the macros meets their M4 pins), M7 straps, and M8 and M9 straps. The drop analysis is fed at points on the M9 straps under each bump.
 
-Release 2.0 keeps release 1.3's die, pins and pin order, bumps and power grid, so the chip's six placements and its grid stay as they are. ``make signoff`` compares the LEF's pins with release 1.3's. The macros keep their places unless a path report shows that their placement limits timing at 833 ps.
+Release 2.0 keeps release 1.3's die, pins and pin order, bumps and power grid, and release 2.1 keeps release 2.0's, so the chip's six placements and its grid stay as they are. ``make signoff`` compares the LEF's pins with release 1.3's, which are release 2.0's. The macros keep their places unless a path report shows that their placement limits timing at 833 ps.
 
 Clock structure
 ---------------
 
-``clk`` enters at the south edge, and its root stands near the middle of that edge. The tree builder would give the macros a tree of their own. Instead the macros' clock pins are hung on the register tree about 50 ps ahead of their input registers at SS, which covers most of the hold at the macro inputs without delay cells (see `Hold at the macros`_). The registers at the ports are clocked within the tree's 30 ps skew bound of its mean arrival, because the port budgets count from it. The registers that an input port feeds through buffers alone (the write-back input stage) have leaves of their own, hung about 15 ps ahead of the mean at SS and no further ahead than 20 ps. An input's minimum delay of 0 ps counts from an early-derated register near the mean, while the port register's clock is late-derated, so at FF an input needs about 14 ps of delay for the derates alone, and the earlier clock gives back about 9 ps of that.
+``clk`` enters at the south edge, and its root stands near the middle of that edge. The tree builder would give the macros a tree of their own. Instead each macro's clock gate is hung on the register tree so that the macro's pin stands 35 ps ahead of its input registers at FF, which covers the hold at the macro inputs without delay cells (see `Hold at the macros`_). A gate that falls more than 3 ps short of that lead takes its clock through a feed buffer of its own, which may reach a tree net up to 240 um away, twice the reach of the other tree cells. The registers at the ports are clocked within the tree's 30 ps skew bound of its mean arrival, because the port budgets count from it. The registers that an input port feeds through buffers alone (the write-back input stage) have leaves of their own, hung about 15 ps ahead of the mean at SS and no further ahead than 20 ps. An input's minimum delay of 0 ps counts from an early-derated register near the mean, while the port register's clock is late-derated, so at FF an input needs about 14 ps of delay for the derates alone, and the earlier clock gives back about 9 ps of that.
 
 ``pclk`` and ``tck`` have small trees of their own in the south-west, beside the APB registers and the TAP.
 
 Synthesis puts one inverter ahead of the TAP's 17 update flops, and the tree builder hangs it below a leaf of the ``tck`` tree like any other sink. At SS the tree's buffers pass the falling edge about 25 ps after the rising one and the inverter adds about 20 ps, so below a leaf the 17 flops would stand about 42 ps after ``tck``'s mean arrival. That is over the 30 ps bound that the port budgets rest on, and ``trst_n`` reaches these flops (design review S2). The tree stage (``flow/cts.tcl``) therefore makes the inverter an INVx4 of the clock buffers' LVT threshold and connects its input to the net that drives its leaf buffer, one level above the leaf, so that the inverted edge skips that buffer. It stops with an error unless exactly one inverter clocks the 17 flops. ``make clock-report`` counts each register from the edge that clocks it and holds the 17 flops to the 30 ps bound at SS and FF. In ECO 1 of release 1.3 the same arrangement put them at +19.8 ps at SS, against +41.7 ps below the leaf.
 
-Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with their ``SE`` pin driven by ``scan_en``. Signals cross between the clocks only through ``sync_cell`` and ``reset_sync``, or as data that stays static while the other side reads it (the configuration, the BIST mask and the BIST results).
+Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, and the macros' gates ICGx8DC cells behind ``macro_clock_gate``, with their ``SE`` pin driven by ``scan_en``. Signals cross between the clocks only through ``sync_cell`` and ``reset_sync``, or as data that stays static while the other side reads it (the configuration, the BIST mask and the BIST results).
 
 Test
 ----
@@ -631,7 +644,7 @@ Sign-off
 Later changes
 -------------
 
-The layout carries no spare cells, because every cell must serve the function (design review S1). A later change is made as an ECO on release 2.0's routed database (``build/layout/final.odb``), with every other cell fixed. Its RTL and testbench changes are patches in ``eco/``, which make applies to copies under ``build/eco/source`` while the locked sources stay as they are. The patched copy is synthesized by the same rule as the RTL, ``scripts/eco_cones.py`` finds the registers whose inputs changed and copies their fan-in cones, and the ECO stage (``flow/eco.tcl``) adds the new cells, removes the gates left dead, places the new cells, reroutes only the touched nets and writes the ECO's database, netlist and GDS. Such a change has its own sign-off configuration with the same limits, a ``[frozen]`` table that starts from release 2.0's routed database, and exceptions only for what its items report as changed, each with its reason (design review E2).
+The layout carries no spare cells, because every cell must serve the function (design review S1). A later change is made as an ECO on release 2.1's routed database (``build/layout/final.odb``), with every other cell fixed. Its RTL and testbench changes are patches in ``eco/``, which make applies to copies under ``build/eco/source`` while the locked sources stay as they are. The patched copy is synthesized by the same rule as the RTL, ``scripts/eco_cones.py`` finds the registers whose inputs changed and copies their fan-in cones, and the ECO stage (``flow/eco.tcl``) adds the new cells, removes the gates left dead, places the new cells, reroutes only the touched nets and writes the ECO's database, netlist and GDS. Such a change has its own sign-off configuration with the same limits, a ``[frozen]`` table that starts from release 2.1's routed database, and exceptions only for what its items report as changed, each with its reason (design review E2).
 
 Releases
 --------
@@ -663,5 +676,11 @@ Releases
      - falling edge
      - 0x20A7_0001
      - 1.1 and 1.2 GHz
+   * - 2.1
+     - @RELEASE@
+     - new base layout with gated SRAM and request clocks, built at 1.2 GHz
+     - falling edge
+     - 0x20A7_0001
+     - 1.1 and 1.2 GHz
 
-Release 1.3 made the falling-edge update as ECO 1 on release 1.2's routed layout. It had its own sign-off configuration and kept the exception from ``trst_n`` in a constraint file of the ECO. Its RTL and testbench changes are part of the sources from release 2.0 on. Release 1.3 is built from its own commit, and the head no longer rebuilds release 1.2's layout or the ECO 1 configuration.
+Release 1.3 made the falling-edge update as ECO 1 on release 1.2's routed layout. It had its own sign-off configuration and kept the exception from ``trst_n`` in a constraint file of the ECO. Its RTL and testbench changes are part of the sources from release 2.0 on. Release 1.3 is built from its own commit, and the head no longer rebuilds release 1.2's layout or the ECO 1 configuration. Release 2.1 has the same function at the ports as release 2.0, at every cycle. Release 2.0 is built from its own commit.

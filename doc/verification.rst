@@ -73,7 +73,7 @@ Testbench runs
 
 The testbench has twelve runs, the most that sign-off allows, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. Together they must finish within 40 seconds. The cases that need faulty macros therefore share one run, and the masks of its successive March tests pick one, several or none of the faulty macros.
 
-A macro model holds cells at a fixed value when you give it four plusargs, each a comma-separated list with one entry a fault: ``+fault_macro`` names the instance, matched against whole segments of the model's path (``u_bank_a3``, ``u_bank1``, ``u_template_ram``), and ``+fault_addr``, ``+fault_bit`` and ``+fault_value`` give the word, the bit and the value that every read of that bit returns. Several faults may name one macro. Without the plusargs the models behave as the plain macros. The 256x64 model also copies its pins at each clock edge into the package ``fakeram_256x64_pins``, from which the testbench counts accesses without reaching into the design.
+A macro model holds cells at a fixed value when you give it four plusargs, each a comma-separated list with one entry a fault: ``+fault_macro`` names the instance, matched against whole segments of the model's path (``u_bank_a3``, ``u_bank1``, ``u_template_ram``), and ``+fault_addr``, ``+fault_bit`` and ``+fault_value`` give the word, the bit and the value that every read of that bit returns. Several faults may name one macro. Without the plusargs the models behave as the plain macros. The 256x64 model also copies its pins at each clock edge into the package ``fakeram_256x64_pins``, with a count of its own clock edges, from which the testbench counts accesses without reaching into the design. The monitor takes an access only when that count has moved since its last look, so a macro whose clock is gated is counted once at its own edge and not again in the idle cycles after it (design review P6).
 
 .. list-table::
    :header-rows: 1
@@ -220,10 +220,17 @@ The reset simulation adds the same case on the netlists. After the check with ``
 
 The ECO stage (``flow/eco.tcl`` and the cone copy ``scripts/eco_cones.py``) stays in the flow for the next change, which starts from release 2.0's routed database (:doc:`specification`, Later changes). Release 2.0 has no ECO, so ``make signoff`` runs none of the ECO's checks. A later change brings its own sign-off configuration with a ``[frozen]`` table, and its own comparisons of the LEF pins and the scan definition with release 2.0's. ``make eco-equiv`` proves an ECO's routed netlist equal to its patched RTL in two proofs that chain, the patched RTL's synthesized netlist against the patched RTL and the routed netlist against that synthesized netlist, because a single proof from the RTL to a routed netlist that is mostly the earlier layout's ended undecided at release 1.3 (run record "Release 1.3"). Release 1.3's checks of ECO 1 stay at its commit fae26f1.
 
+Clock gates of release 2.1
+--------------------------
+
+A gate held open changes no port value, and the sign-off testbench must not reach inside the design, so ``make gate-activity`` binds a monitor (``tests/gate_activity/gate_activity.sv``) beside the testbench. For each of the 27 new gates it counts the rising edges at the gate's output and the ``clk`` edges that need one, worked out from the design's own signals and never from the gate's enable pin: an access (``ce_q``) for a macro's gate, a new request (the request's ``ce`` after the BIST select) for a request gate, a push for ``region_slot``, the two setup states for ``start_address``, and a reset, a clear with a fail flag set or a new fail for the BIST's failing addresses. Counts must be equal and match cycle by cycle over the whole workload (14,000 cycles, every macro reached), a March run (12,000 cycles) and the BIST fault run, with ``scan_en`` low. ``make gate-activity-fault`` must see it fail on copies with the template RAM's macro gate, bank b2's request gate and the region gate held open, and on one whose request gate in accumulation bank 1 is enabled by ``ce_q`` (design review P1 and P5). Continuous integration runs both.
+
+The change of the access monitor was compared on release 2.0's RTL and synthesized netlist before the RTL changed: ``make monitor-compare`` runs the locked and the changed testbench on the twelve sign-off runs and three fault cases and writes ``tests/monitor/comparison.txt``, in which every figure, access count and verdict is the same. On a copy of the 256x64 wrapper with its macro clock gated, the locked monitor fails (16 word writes in one fill, expected 8) and the changed one passes with the same counts, and ``make monitor-compare-fault`` sees the comparison fail when the locked monitor stands in for the changed one. That comparison applies to release 2.0's RTL, at commit 1378868.
+
 Mutant survivors
 ----------------
 
-The mutant check of the testbench, made with the command below, caught 28 of 30 mutants over all modules and 18 of 20 in control logic on the RTL of releases 1.0 to 1.2, which was unchanged from commit 4a4ef9e on, so the draw was the same as then, when 26 and 17 were caught. The RTL of release 2.0 differs from it in ``tap_controller`` alone (the update edge and the ``IDCODE`` version). On it the check catches 28 of 30 mutants over all modules and 18 of 20 in control logic, and its four survivors are the four of the table below (closing run of release 2.0).
+The mutant check of the testbench, made with the command below, caught 28 of 30 mutants over all modules and 18 of 20 in control logic on the RTL of releases 1.0 to 1.2, which was unchanged from commit 4a4ef9e on, so the draw was the same as then, when 26 and 17 were caught. The RTL of release 2.0 differs from it in ``tap_controller`` alone (the update edge and the ``IDCODE`` version). On it the check catches 28 of 30 mutants over all modules and 18 of 20 in control logic, and its four survivors are the four of the table below (closing run of release 2.0). Release 2.1's RTL adds the clock gates, the BIST select copies and the gated groups. Its draw keeps the same four survivors and no other (closing run of commit 425fd9c), and it sets aside by rule, without proof, 17 mutants over all modules and 96 in control that change only a RAM's idle pins, unused reads, the order of words or scan mode. A mutant that holds a gate open is of that kind at the ports, and the gate-activity simulation above is what catches it.
 
 .. code-block:: sh
 

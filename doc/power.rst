@@ -1,9 +1,9 @@
-Power recovery on the 1.2 GHz layout
-====================================
+Power
+=====
 
-Release 2.0 clocks every SRAM macro and every wrapper's request registers at every cycle, busy or not. This page splits release 2.0's sign-off power into the groups that a gated clock can reach, measures how often each macro and register group does useful work in the sustained workload, and derives the power that release 2.1's gates should recover. Every figure is from release 2.0 (commit 17139a2) at the typical corner, with the workload's own activity. Figures marked (est.) rest on the fakeram macros' typical-only views, so they are estimates. A compiled SRAM that draws less at a deselected edge would save less than these figures.
+Release 2.0 clocked every SRAM macro and every wrapper's request registers at every cycle, busy or not. Release 2.1 gates those clocks. This page splits release 2.0's sign-off power into the groups that a gated clock can reach, measures how often each macro and register group does useful work in the sustained workload, derives the power that the gates should recover, and sets release 2.1's measured power beside it. The figures of release 2.0 are from its closing run (commit 17139a2) at the typical corner, with the workload's own activity, and the RTL line numbers are those of that commit. Figures marked (est.) rest on the fakeram macros' typical-only views, so they are estimates. A compiled SRAM that draws less at a deselected edge would save less than these figures.
 
-You can repeat every table with ``make power-groups``. It reads the routed netlist and each grade's ``power/instances.tsv`` from the sign-off folder, runs the workload on the RTL at both periods with a load monitor beside the testbench, and prints the tables to ``build/power/report.txt``. Set ``POWER_NETLIST`` and ``POWER_SIGNOFF`` to take another build folder.
+You can repeat the tables of release 2.0 with ``make power-groups`` on a build of commit 17139a2. It reads the routed netlist and each grade's ``power/instances.tsv`` from the sign-off folder, runs the workload on the RTL at both periods with a load monitor beside the testbench, and prints the tables to ``build/power/report.txt``. Set ``POWER_NETLIST`` and ``POWER_SIGNOFF`` to take another build folder.
 
 Power by class
 --------------

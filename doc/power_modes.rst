@@ -48,7 +48,7 @@ In every gated macro the internal power fell by its rate. At 1.2 GHz in ``func``
 Results
 -------
 
-The release 2.0 figures are from its routed layout. The release 2.1 figures are from a candidate layout before closing, and will be replaced by a run of ``make power-modes`` on release 2.1's closing layout. Figures are in mW at TT. The macro, clock network, register and combinational columns are dynamic power, and the leakage column holds all the leakage, 1.55 mW of it in the macros. Macro figures are estimates.
+The release 2.0 figures are from its routed layout. The release 2.1 rows marked candidate are from a layout built before closing, with the same RTL, gates and tree stage, and the totals on the closing layout of commit 425fd9c are in the table after them. Figures are in mW at TT. The macro, clock network, register and combinational columns are dynamic power, and the leakage column holds all the leakage, 1.55 mW of it in the macros. Macro figures are estimates.
 
 At 1.1 GHz (0.909 ns):
 
@@ -83,6 +83,20 @@ Mode                    Release          Macros    Clock     Registers   Combina
 ``bist``                2.0              40.1      4.8       10.7        6.9             1.6       64.1
 ``bist``                2.1 candidate    14.8      4.5       9.7         7.2             1.6       37.9
 ======================  ===============  ========  ========  ==========  ==============  ========  ========
+
+Totals on the closing layout of commit 425fd9c (``make power-modes POWER_LAYOUT=<closing layout>``), in mW at TT without the allowance:
+
+======================  ========  ========
+Mode                    1.1 GHz   1.2 GHz
+======================  ========  ========
+``func``                41.8      45.5
+``shift``               16.1      16.1
+``capture`` at 0.5      134.5     146.6
+``capture`` at 0.2      58.4      63.6
+``bist``                35.0      38.0
+======================  ========  ========
+
+With the allowance of 22.4 mW, ``func`` at the stated activity of 0.1 comes to 67.9 mW at 1.2 GHz, against sign-off's 53.8 mW at the sustained workload's own activity, whose registers and logic toggle less.
 
 ``shift`` runs every clock at 100 MHz and is the same at both grades. In ``capture`` at 0.5 release 2.1 saves less than in ``func``, because the gates are taken open in half the cycles. The ``capture`` figures assume at-speed capture at every cycle, while a pattern captures for only a few cycles between shifts.
 

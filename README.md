@@ -2,67 +2,64 @@
 
 `inter_pred` is the multi-hypothesis inter-prediction unit of an 8K60 video decoder. It takes coding-unit commands and reconstructed templates, fetches reference windows over an AXI4 read master, refines extra hypotheses by template matching, interpolates each hypothesis with an 8-tap separable filter, blends the hypotheses in sequence, applies overlapped-block blending at the top and left boundaries, and returns 10-bit luma and chroma prediction. It also carries the loop filter's 512-bit write-back across the chip in two register stages. The block is flat, in ASAP7, with twelve SRAM macros, full scan, March memory BIST and an IEEE 1149.1 TAP. One layout serves two speed grades, 1.1 GHz and 1.2 GHz. Six copies sit on the chip.
 
-<img src="runs/images/release_2_0_final.png" width="420" alt="Routed layout of release 2.0: reference macro row at the north, accumulation pair at the south-east">
+<img src="runs/images/release_2_1_final.png" width="420" alt="Routed layout of release 2.1: reference macro row at the north, accumulation pair at the south-east">
 
-Release 2.0 is commit 17139a2 ([release record](runs/17_release_2_0.rst), [closure record](runs/16_speed_grade_closure.rst)). It is a new layout of release 1.3's function in the same die, with release 1.3's pins, pin order, bumps and power grid, built and closed with the core clock at 0.833 ns. The TAP's falling-edge update, which release 1.3 made as an ECO, is in the RTL and testbench now. One `make signoff` from an empty build folder in a clean clone of that commit gives SIGNOFF PASS for `signoff/inter_pred.toml` (1.1 GHz) and `signoff/inter_pred_1200.toml` (1.2 GHz) on the same layout, with every own check passing, and in the same clone `signoff run --release` passes for both configurations.
+Release 2.1 is the commit that holds this README ([run record](runs/18_power_recovery.rst); its release record is written after its release bars). It is a new layout of release 2.0's function in release 2.0's die, pins, pin order, bumps and power grid, with the SRAM macros' clocks and the wrappers' request registers gated, built and closed with the core clock at 0.833 ns. Every port's value at every cycle is release 2.0's. One `make signoff` from an empty build folder in a clean clone of commit 425fd9c, whose layout and sign-off files are this commit's, gives SIGNOFF PASS for `signoff/inter_pred.toml` (1.1 GHz) and `signoff/inter_pred_1200.toml` (1.2 GHz) on the same layout, with every own check passing.
 
-Release 1.3 is commit fae26f1 ([release record](runs/15_release_1_3.rst)), release 1.2's layout with ECO 1. Built from its own checkout with an empty build folder, it gives its ECO layout's routed DEF and netlist byte for byte ([release record of 2.0](runs/17_release_2_0.rst)). Release 1.2 is commit 349c54c ([release record](runs/10_release_1_2.rst)), release 1.1 commit c04a5b7 ([record](runs/08_release_1_1.rst)) and release 1.0 commit 80d1168 ([record](runs/06_release_1_0.rst)). The head no longer rebuilds release 1.2's layout or the ECO 1 configuration.
+Release 2.0 is commit 17139a2 ([release record](runs/17_release_2_0.rst), [closure record](runs/16_speed_grade_closure.rst)), built from its own checkout with an empty build folder to its closing run's routed DEF and netlist byte for byte ([run record](runs/18_power_recovery.rst)). Release 1.3 is commit fae26f1 ([release record](runs/15_release_1_3.rst)), release 1.2 commit 349c54c ([record](runs/10_release_1_2.rst)), release 1.1 commit c04a5b7 ([record](runs/08_release_1_1.rst)) and release 1.0 commit 80d1168 ([record](runs/06_release_1_0.rst)).
 
 ## Targets
 
-Figures come from the closing sign-off run of commit 17139a2, release 2.0 (`make signoff` in a clean clone, [release record](runs/17_release_2_0.rst)), at 1.2 GHz unless a row names the grade, and release 1.3's figures (commit fae26f1, at 1.1 GHz) are named where they differ. Slack is sign-off's, with extracted parasitics and 5% derates. Every figure that rests on the fakeram macros' typical-only timing and power views is an estimate.
+Figures come from the closing sign-off run of commit 425fd9c, release 2.1's layout (`make signoff` in a clean clone, [run record](runs/18_power_recovery.rst)), at 1.2 GHz unless a row names the grade, and release 2.0's figures (commit 17139a2) are named where they differ. Slack is sign-off's, with extracted parasitics and 5% derates. Every figure that rests on the fakeram macros' typical-only timing and power views is an estimate, and the power saved in the macros rests on the kit's view, which charges every clock edge: a compiled SRAM that draws less at a deselected edge would save less.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps (1.2 GHz) and 909 ps (1.1 GHz) in func, capture, bist | +28.7 ps at 833 ps and +74.0 ps at 909 ps, in all three modes, TNS 0 (release 1.3: +46.0 ps at 909 ps) | sign-off `slack`, both configurations |
-| Hold at FF (and SS, TT) | no violation, every mode; +5 ps at FF | +6.8 ps at FF, +19.9 ps at SS, +13.2 ps at TT, the same at both grades (release 1.3: +7.4 ps at FF) | sign-off `slack` |
+| Power at the sustained workload | at most 74 mW at 1.2 GHz, aimed at 70 mW; standard cells at most release 2.0's 21.6 mW | 53.8 mW at 1.2 GHz and 51.4 mW at 1.1 GHz, at TT; 34.2 mW of it in the macros (22.4 mW fixed allowance) and 19.6 mW in the standard cells (release 2.0: 84.4 and 79.4 mW, 62.8 mW in the macros) | sign-off `power`, estimate |
+| Core clock, setup at SS | 833 ps (1.2 GHz) and 909 ps (1.1 GHz) in func, capture, bist; aimed at +10 ps | +35.3 ps at 833 ps and +105.2 ps at 909 ps, in all three modes, TNS 0 (release 2.0: +28.7 and +74.0 ps) | sign-off `slack`, both configurations |
+| Hold at FF (and SS, TT) | no violation, every mode; +5 ps at FF | +6.5 ps at FF, +18.2 ps at SS, +12.9 ps at TT, the same at both grades (release 2.0: +6.8 ps at FF) | sign-off `slack` |
 | APB and TCK | 200 MHz and 50 MHz, asynchronous | met; every crossing has a listed scheme | sign-off `slack`, `crossings` |
-| Scan shift | 100 MHz | setup +3.74 ns, hold met | sign-off `slack` |
-| Throughput of a 16x16 CU | cu_cycles x columns at most 3,200 | 671 x 4 = 2,684 | sign-off `goals` |
-| 8K60 stream (reported, not a target) | 849 cycles a CU with window fill at 1.1 GHz, 926 at 1.2 GHz | 1,409. Only 22% of the fill overlaps the CU before, because no window is free before cycle 247 and one fill write a cycle paces the rest | bench `+test=workload`; `make stream-account` at 146cc56 |
-| Cells | about 50,000 (ceiling 100,000) | 46,956 synthesized; 53,554 routed with 2,092 hold cells (157.9 um2); release 1.3: 53,286 and 1,456 (117 um2) | sign-off `size`, `placement`; `make hold-account` |
-| SLVT share | at most 35% of cells | 11.7% of the routed cells (release 1.3: 8.8%) | `scripts/slvt_share.py` |
-| Utilization | at most 52.5% after the tree, in the frozen outline | 51.7% after the clock tree, 51.7% routed | `make check-floorplan-cts`, sign-off `placement` |
-| Outline and pins | die of release 1.3; its pins and pin order | die 236.52 x 157.68 um (37,294 um2); 1,578 LEF pins equal to release 1.3's | sign-off `goals`; `make check-views-pins` |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no router violation | sign-off `routing` |
+| Scan shift | 100 MHz | setup +3.85 ns, hold met | sign-off `slack` |
+| Throughput of a 16x16 CU | cu_cycles x columns at most 3,200 | 671 x 4 = 2,684, as release 2.0 | sign-off `goals` |
+| 8K60 stream (reported, not a target) | 849 cycles a CU with window fill at 1.1 GHz, 926 at 1.2 GHz | 1,409, as release 2.0 | bench `+test=workload` |
+| Cells | about 50,000 (ceiling 100,000) | 46,861 synthesized; 53,464 routed with 1,920 hold cells (148.1 um2), 291 of them at macro inputs (release 2.0: 53,554, 2,092 and 556) | sign-off `size`, `placement`; `make hold-account` |
+| SLVT share | at most 35% of cells | 9.8% of the routed cells (release 2.0: 11.7%) | `scripts/slvt_share.py` |
+| Utilization | at most 52.5% after the tree, in the frozen outline | 51.8% after the clock tree and routed (release 2.0: 51.7%) | `make check-floorplan-cts`, sign-off `placement` |
+| Outline and pins | die of release 2.0; its pins and pin order | die 236.52 x 157.68 um; 1,578 LEF pins equal to release 1.3's and 2.0's | sign-off `goals`; `make check-views-pins` |
 | Global route | no overflow on the whole die | no gcell edge over capacity | `make check-congestion` |
-| Static IR drop | under 2.4% at workload power (3% at 1.25 times) | at 1.2 GHz 1.43% on VDD and 1.90% on VSS (13.3 mV); at 1.1 GHz 1.32% and 1.78% (release 1.3: 1.37% and 1.78%) | sign-off `ir`, estimate |
-| Power at the sustained workload | no limit; the grid is planned for 90 to 100 mW | 84.4 mW at 1.2 GHz and 79.4 mW at 1.1 GHz, at TT, 62.8 and 59.6 mW of it in the macros (release 1.3: 79.8 mW) | sign-off `power`, estimate |
-| Scan | 16 chains within one flop, lockup latches | 14 chains of 750 and 2 of 749 flops, ordered by clock leaf after the tree, 2 DLLx1 lockup latches; 25 hold cells on scan links; shift simulation of the routed netlist passes | `make check-floorplan-routed`, `make shift-sim` |
-| Memory BIST | March on all twelve macros through the TAP, passing on the routed netlist | passes on the routed netlist | `make bist-sim` |
-| Clock skew at port registers | within the tree's 30 ps skew bound | clk: -24.2 to +27.9 ps from the mean at SS, -9.9 to +14.5 ps at FF. tck: 29 port registers at -2.6 to +4.5 ps at SS and -7.7 to +0.8 ps at FF, the TAP's 17 update flops among them at +2.4 to +4.5 ps and -7.7 to -5.5 ps (release 1.3: up to +19.8 ps at SS) | `make clock-report` |
-| Hand-off views | Liberty within 3 ps of flat timing at every port, for each grade; LEF and SCANDEF true to the layout | LEF, LEF pins and SCANDEF pass; Liberty within 1.81 ps in slack and 1.36 ps in arcs at every port, every mode, SS and FF, at both grades (release 1.3: 2.58 and 1.31 ps) | `make check-views` |
+| Static IR drop | under 2.4% at workload power | at 1.2 GHz 1.15% on VDD and 1.13% on VSS (8.0 mV); at 1.1 GHz 1.07% and 1.05% (release 2.0: 1.43% and 1.90% at 1.2 GHz) | sign-off `ir`, estimate |
+| Macro clock lead | 35 ps ahead of the input registers at FF | 28.9 to 52.7 ps at FF over the input registers' mean, ten of twelve at 35 ps or more (bank b2 28.9 ps, bank a3 33.4 ps) | `make clock-report` |
+| Scan | 16 chains within one flop, lockup latches | 16 chains of 755 and 756 flops; shift simulation of the routed netlist passes | `make check-floorplan-routed`, `make shift-sim` |
+| Memory BIST | March on all twelve macros through the TAP, passing on the routed netlist | passes | `make bist-sim` |
+| Clock skew at port registers | within the tree's 30 ps skew bound | clk: -16.0 to +27.4 ps from the mean at SS, -9.8 to +20.1 ps at FF; tck's 17 update flops at -5.8 to -4.1 ps at SS | `make clock-report` |
+| Hand-off views | Liberty within 3 ps of flat timing at every port, for each grade | within 1.98 ps in slack and 1.19 ps in arcs at both grades (release 2.0: 1.81 and 1.36 ps) | `make check-views` |
 | DRC, LVS | no class of error beyond a stock block's | pass | sign-off `drc`, `lvs` |
-| Equivalence | the routed netlist proved against the RTL | 12,026 of 12,026 registers and 1,278 macro inputs proved equal to the synthesized netlist | sign-off `equiv` |
-| Coverage | 90% of lines and branches | 100% and 100% (one reasoned exclusion) | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; the four survivors of release 1.3 | sign-off `mutants` |
+| Equivalence | the routed netlist proved against the RTL | every register and macro input proved | sign-off `equiv` |
+| Coverage | 90% of lines and branches | passes | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | passes, with the four survivors of release 2.0 | sign-off `mutants` |
+| Gate activity | every new gate gives exactly the edges that its accesses and loads need | 27 of 27 gates in the workload, March and BIST fault runs; fails on a gate held open | `make gate-activity`, `make gate-activity-fault` |
 
 ## What is closed and what is open
 
 Closed at this commit:
 
-- The specification, the interface with the full TAP and BIST register map, the integration notes with both speed grades, and the design review table with rows S1 to S4 of release 2.0 (`doc/`).
-- The bit-exact reference model and its generated cases (`model/`, `tests/cases/`).
-- Every unit and all twelve macros in the RTL at full size, with `COLUMNS` set to 4, and the TAP's falling-edge update with IDCODE 0x20A7_0001. The RTL and testbench are locked.
-- The self-checking testbench and the gate-level benches: the reset check with its two faults, the shift and BIST simulations, and the TAP's own testbench (`make tap-sim`), which fails on the update moved back to the rising edge. All pass on the RTL and on the synthesized and routed netlists.
-- Constraints by mode with the core period set once per grade (`constraints/grade_1100.sdc`, `grade_1200.sdc`), the port budgets in absolute time, and E1's multicycle path from `trst_n` with its reason and the reset simulation's assertion behind it.
-- The full layout flow, closed at 0.833 ns: synthesis, floorplan with every pin placed as in release 1.3, power grid to M9, scan swap, placement, scan stitching, clock trees with the macros' and port registers' lead and the TAP's update inverter fed from one level above its leaf, the scan chains ordered again by clock leaf, hold repair at routing and on the routed wires (`make repair`), global and detailed routing, fill, final views and the GDS merge ([closure record](runs/16_speed_grade_closure.rst)).
-- The hand-off views (`make views`): GDS, LEF, netlists, SPEF and SCANDEF once for the layout, Liberty and SDC for each grade, with their checks and the LEF pins compared with release 1.3's.
-- Release 2.0: SIGNOFF PASS at both grades from one `make signoff` at commit 17139a2, every own check passing, and the release bars of both configurations ([release record](runs/17_release_2_0.rst)).
+- The gated SRAM clocks (a strong ICG beside each macro, enabled by the registered `ce`) and request registers (a gate enabled by the selected request's `ce`), and gates on three more enabled groups, with the BIST select copied for the request and each 16 bits of write data ([specification](doc/specification.rst), Clock gating).
+- The testbench's access monitor takes each access at the macro's own edge; on release 2.0's RTL it prints the same figures, counts and verdicts as before (commit 1378868, `tests/monitor/comparison.txt`). `tb/inter_pred_tb.sv` and `tb/models/fakeram_256x64.sv` stand at this commit for their lock.
+- The gate-activity simulation in CI, the clock report's leads and gated branches, power by mode with each gate at its mode's rate at both grades (`make power-modes`), and the power analysis of both releases ([power](doc/power.rst)).
+- Release 2.1's layout: SIGNOFF PASS at both grades from one `make signoff` at commit 425fd9c, every own check passing ([run record](runs/18_power_recovery.rst)).
+- Release 2.0 rebuilt from its own checkout to its closing run's routed DEF and netlist byte for byte.
 
 Open:
 
-- Nothing of the specification's targets; `signoff/pending` is empty.
-- The ECO stage (`flow/eco.tcl`, `scripts/eco_cones.py`, `flow/eco.mk`) is kept for the next change on release 2.0's routed database but has not run on it, because there is no change to make. How a change uses it is in [tools/README.rst](tools/README.rst): its RTL and testbench patches go in `eco/`, `make eco ECO_PATCHES=... ECO_SCOPE=...` copies the changed registers' fan-in cones into the routed layout with every other cell fixed, `make eco-equiv` proves the result against the patched RTL, and the change gets its own sign-off configuration with a `[frozen]` table that starts from release 2.0's layout.
-- Releases 1.0 to 1.2 were not built again for this release; release 1.3 was built as far as its ECO's routed DEF.
+- The release bars of this commit, and its release record, follow after it.
+- Hold cells at macro inputs are 291, against release 1.2's 159 that was aimed at, because banks b2 and a3 stand short of the 35 ps lead at FF (28.9 and 33.4 ps), and the input registers' earliest leaves lie up to 13 ps before their mean. One attempt to bring them nearer by hanging the feed buffers again after the others were placed loaded the root net and lost the lead elsewhere ([run record](runs/18_power_recovery.rst)).
+- The ECO stage is kept for the next change on release 2.1's routed database and has not run on it.
 
 Noticed and left alone:
 
-- Hold cells rose to 2,092 from release 1.2's 1,456. Four macros (banks a0 and a1, and the two accumulation banks) stand only 34 to 41 ps ahead of their input registers at SS against the 50 ps aimed at, which puts 556 cells at the macro inputs, and the port registers' leaves stand a little later than in release 1.2, at 1.94 cells an input end ([closure record](runs/16_speed_grade_closure.rst)).
-- The highest `clk` port register stands +27.9 ps from the mean at SS, 2.1 ps inside the 30 ps bound.
-- The timing views leave out the recovery and removal arcs of `trst_n` at the 17 update flops, because a Liberty check arc cannot carry E1's multicycle path; the block's own sign-off times them with the exception.
-- The README inside commit 17139a2 itself still describes release 1.3, because it predates its own closing run; the records commits after it state release 2.0's results.
-- The survivors table in `doc/verification.rst` lists the mutants that no run catches, each with its reason.
+- Groups with an enable and fewer than 32 flops, and `token_q`, `address_pipe` and the wrappers' `bist_q` copies, which have no enable, stay on the free clock; with the 84 new select copies they draw about 1.5 mW ([power](doc/power.rst)).
+- The highest `clk` port register stands +27.4 ps from the mean at SS, inside the 30 ps bound.
+- The timing views leave out the recovery and removal arcs of `trst_n` at the 17 update flops, as in release 2.0.
+- `make monitor-compare` compares the testbenches on release 2.0's RTL; on this RTL its gated-copy step no longer applies.
 
 ## Using the repository
 
