@@ -2,39 +2,39 @@ name,figure,value
 inter_pred,bench_columns,4
 inter_pred,bench_cu_cycles,671
 inter_pred,bench_stream_cycles,1409
-inter_pred,cell_area_um2,8654.85
+inter_pred,cell_area_um2,8685.93
 inter_pred,core_area_um2,35278.9
 inter_pred,cu_cycles_times_columns,2684
 inter_pred,die_area_um2,37294.5
 inter_pred,excepted_endpoints,1224
 inter_pred,exceptions,23
-inter_pred,hold_slack_ns,0.006835
+inter_pred,hold_slack_ns,0.006526
 inter_pred,max_delays_ns,0.909
 inter_pred,multicycles,3
 inter_pred,period_ns,0.909
-inter_pred,power_mw,79.3668
-inter_pred,setup_slack_ns,0.07403
-inter_pred,synth_cells,46944
-inter_pred,timed_endpoints,115739
-inter_pred,wire_length_um,509143
+inter_pred,power_mw,51.3637
+inter_pred,setup_slack_ns,0.105212
+inter_pred,synth_cells,46861
+inter_pred,timed_endpoints,116657
+inter_pred,wire_length_um,517582
 inter_pred_1200,bench_columns,4
 inter_pred_1200,bench_cu_cycles,671
 inter_pred_1200,bench_stream_cycles,1409
-inter_pred_1200,cell_area_um2,8654.85
+inter_pred_1200,cell_area_um2,8685.93
 inter_pred_1200,core_area_um2,35278.9
 inter_pred_1200,cu_cycles_times_columns,2684
 inter_pred_1200,die_area_um2,37294.5
 inter_pred_1200,excepted_endpoints,1224
 inter_pred_1200,exceptions,23
-inter_pred_1200,hold_slack_ns,0.006835
+inter_pred_1200,hold_slack_ns,0.006526
 inter_pred_1200,max_delays_ns,0.833
 inter_pred_1200,multicycles,3
 inter_pred_1200,period_ns,0.833
-inter_pred_1200,power_mw,84.3887
-inter_pred_1200,setup_slack_ns,0.028738
-inter_pred_1200,synth_cells,46944
-inter_pred_1200,timed_endpoints,115739
-inter_pred_1200,wire_length_um,509143
+inter_pred_1200,power_mw,53.8241
+inter_pred_1200,setup_slack_ns,0.035291
+inter_pred_1200,synth_cells,46861
+inter_pred_1200,timed_endpoints,116657
+inter_pred_1200,wire_length_um,517582
 inter_pred_eco,bench_columns,4
 inter_pred_eco,bench_cu_cycles,671
 inter_pred_eco,bench_stream_cycles,1409
