@@ -249,3 +249,21 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 on the whole die
      - 0 router violations, DRC pass, SIGNOFF PASS at both grades, every own check passing (28); release bars PASS for both configurations
      - 8,655 um2 routed, 51.7%; 53,554 cells; TAP update flops within +4.5 ps at SS
+   * - :doc:`18_power_recovery`
+     - 56b9b7b, first closing run of release 2.1
+     - one ``make signoff`` from an empty build folder in a clean clone, gated SRAM and request clocks
+     - +26.1 at 833 ps (sign-off)
+     - 0
+     - +6.6 (FF, every mode)
+     - 1 track over on one gcell edge over accumulation bank 0
+     - SIGNOFF PASS at both grades; the own congestion check failed
+     - 53.6 mW at 1.2 GHz
+   * - :doc:`18_power_recovery`
+     - 425fd9c, closing run of release 2.1
+     - one ``make signoff`` from an empty build folder in a clean clone, both grades on one layout, with the hand-off views; release 2.0 built from its own checkout
+     - +35.3 at 833 ps, +105.2 at 909 ps, in all three modes
+     - 0
+     - +6.5 (FF, every mode, both grades)
+     - 0 on the whole die
+     - 0 router violations, DRC pass, SIGNOFF PASS at both grades, every own check passing (28)
+     - 8,686 um2 routed, 51.8%; 53,464 cells; 53.8 mW at 1.2 GHz and 51.4 mW at 1.1 GHz
