@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The decoder chip carries six copies of ``inter_pred``. Each copy is a flat hard block of 236.52 x 157.68 um (core 230.04 x 153.36 um, 1.5:1) with its own twelve SRAM macros, three clocks, scan chains, memory BIST, TAP and power grid up to M9. The outline was fixed at RTL freeze and will not change. One layout serves two speed grades, 1.1 GHz and 1.2 GHz, which differ only in the core clock. Release 2.0 is a new layout of release 1.3's function in the same die, with the same pins and bumps (see `Changes from release 1.3`_). Timing, power and drop figures below come from the routed layout of release 2.0, and each figure names the run it comes from (see `Sources of the figures`_). Figures that rest on the fakeram macros' typical-only timing and power views are marked as estimates.
+The decoder chip carries six copies of ``inter_pred``. Each copy is a flat hard block of 236.52 x 157.68 um (core 230.04 x 153.36 um, 1.5:1) with its own twelve SRAM macros, three clocks, scan chains, memory BIST, TAP and power grid up to M9. The outline was fixed at RTL freeze and will not change. One layout serves two speed grades, 1.1 GHz and 1.2 GHz, which differ only in the core clock. Release 2.1 is a new layout of release 2.0's function in the same die, with the same pins and bumps and its SRAM clocks gated (see `Changes from release 2.0`_, which gives release 2.1's figures). Release 2.0 was a new layout of release 1.3's function (see `Changes from release 1.3`_). The other timing, power and drop figures below come from the routed layout of release 2.0, and each figure names the run it comes from (see `Sources of the figures`_). Figures that rest on the fakeram macros' typical-only timing and power views are marked as estimates.
 
 The ports and registers are specified in :doc:`interface`, and the floorplan and clocking in :doc:`specification`.
 
@@ -442,6 +442,72 @@ Hand-off views
    * - BIST and TAP register map
      -
      - in :doc:`interface`
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 gates the clocks of the twelve SRAM macros and of the wrappers' request registers (:doc:`specification`, Clock gating). Every port's value at every cycle is release 2.0's, ``IDCODE`` stays 0x20A7_0001, and the die, pins, pin order, bumps and power grid are release 2.0's, so the chip's placements, its grid and its test programs stay as they are. For the chip it changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Release 2.0 (17139a2)
+     - Release 2.1 (closing run of 425fd9c)
+   * - Power at the sustained workload, TT (estimate)
+     - 84.4 mW at 1.2 GHz, 79.4 mW at 1.1 GHz
+     - 53.8 mW at 1.2 GHz, 51.4 mW at 1.1 GHz
+   * - Static drop at the 1.2 GHz workload, VDD / VSS (estimate)
+     - 1.43% / 1.90%
+     - 1.15% / 1.13%
+   * - ``clk`` insertion delay, mean at SS / FF
+     - 231.5 / 142.2 ps
+     - 246.7 / 153.2 ps
+   * - ``pclk`` and ``tck`` insertion delay, mean at SS
+     - 248.9 and 241.5 ps
+     - 247.9 and 245.9 ps
+   * - Setup at SS, 833 / 909 ps
+     - +28.7 / +74.0 ps
+     - +35.3 / +105.2 ps
+
+Power by mode without the 22.4 mW macro allowance, at TT, from ``make power-modes`` on the closing layout with each clock gate's output at its mode's access rate (:doc:`power_modes`; estimates, and the saving in the macros rests on the kit's view, which charges every edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - 2.0, 1.1 GHz
+     - 2.1, 1.1 GHz
+     - 2.0, 1.2 GHz
+     - 2.1, 1.2 GHz
+   * - ``func`` (activity 0.1)
+     - 69.2 mW
+     - 41.8 mW
+     - 75.4 mW
+     - 45.5 mW
+   * - ``shift`` (100 MHz)
+     - 15.9 mW
+     - 16.1 mW
+     - 15.9 mW
+     - 16.1 mW
+   * - ``capture`` at 0.5
+     - 151.3 mW
+     - 134.5 mW
+     - 165.0 mW
+     - 146.6 mW
+   * - ``capture`` at 0.2
+     - 87.6 mW
+     - 58.4 mW
+     - 95.5 mW
+     - 63.6 mW
+   * - ``bist``
+     - 58.9 mW
+     - 35.0 mW
+     - 64.1 mW
+     - 38.0 mW
+
+In ``shift`` every gate is open, so shift power does not fall. The hand-off views of release 2.1 replace those of release 2.0, because the insertion delays changed. A compiled SRAM that draws less at a deselected edge than the kit's view would save less than these figures.
 
 Changes from release 1.3
 ------------------------
