@@ -156,7 +156,7 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - medium
      - ``make power-modes`` sets each new gate's output to its mode's access rate, taken from the gate-activity runs, and marks the figures that rest on the macros' view as estimates.
      - ``make power-modes`` on release 2.1's routed layout at both grades, beside sign-off's ``power`` figure
-     - run on release 2.1's layout at both grades with each gate at its mode's rate; the ``func`` figures set beside sign-off's ``power`` in the run record
+     - run on release 2.1's layout at both grades with each gate at its mode's rate; totals by mode at both grades set beside sign-off's ``power`` figure in :doc:`power_modes`
    * - P4. The hold-cell aim cannot be met by this change
      - Release 2.0 has 2,092 hold cells, 1,473 at port inputs, which gating does not touch, and 556 at macro inputs. With every macro-input cell gone, 1,536 remain.
      - low

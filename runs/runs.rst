@@ -267,3 +267,12 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 on the whole die
      - 0 router violations, DRC pass, SIGNOFF PASS at both grades, every own check passing (28)
      - 8,686 um2 routed, 51.8%; 53,464 cells; 53.8 mW at 1.2 GHz and 51.4 mW at 1.1 GHz
+   * - :doc:`19_release_2_1`
+     - f96d27d (release 2.1)
+     - ``make final`` from an empty build folder in a clean clone, routed DEF and netlist equal to the closing run's, then the release bars of both configurations
+     - +35.3 at 833 ps, +105.2 at 909 ps
+     - 0
+     - +6.5 (FF)
+     - 0 on the whole die
+     - release bars SIGNOFF PASS for both configurations (29 passed, record 20 of 20 each)
+     - as the closing run of 425fd9c

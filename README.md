@@ -4,7 +4,7 @@
 
 <img src="runs/images/release_2_1_final.png" width="420" alt="Routed layout of release 2.1: reference macro row at the north, accumulation pair at the south-east">
 
-Release 2.1 is the commit that holds this README ([run record](runs/18_power_recovery.rst); its release record is written after its release bars). It is a new layout of release 2.0's function in release 2.0's die, pins, pin order, bumps and power grid, with the SRAM macros' clocks and the wrappers' request registers gated, built and closed with the core clock at 0.833 ns. Every port's value at every cycle is release 2.0's. One `make signoff` from an empty build folder in a clean clone of commit 425fd9c, whose layout and sign-off files are this commit's, gives SIGNOFF PASS for `signoff/inter_pred.toml` (1.1 GHz) and `signoff/inter_pred_1200.toml` (1.2 GHz) on the same layout, with every own check passing.
+Release 2.1 is commit f96d27d ([release record](runs/19_release_2_1.rst), [run record](runs/18_power_recovery.rst)); the commits after it add records only. It is a new layout of release 2.0's function in release 2.0's die, pins, pin order, bumps and power grid, with the SRAM macros' clocks and the wrappers' request registers gated, built and closed with the core clock at 0.833 ns. Every port's value at every cycle is release 2.0's. One `make signoff` from an empty build folder in a clean clone of commit 425fd9c, whose layout and sign-off files are this commit's, gives SIGNOFF PASS for `signoff/inter_pred.toml` (1.1 GHz) and `signoff/inter_pred_1200.toml` (1.2 GHz) on the same layout, with every own check passing.
 
 Release 2.0 is commit 17139a2 ([release record](runs/17_release_2_0.rst), [closure record](runs/16_speed_grade_closure.rst)), built from its own checkout with an empty build folder to its closing run's routed DEF and netlist byte for byte ([run record](runs/18_power_recovery.rst)). Release 1.3 is commit fae26f1 ([release record](runs/15_release_1_3.rst)), release 1.2 commit 349c54c ([record](runs/10_release_1_2.rst)), release 1.1 commit c04a5b7 ([record](runs/08_release_1_1.rst)) and release 1.0 commit 80d1168 ([record](runs/06_release_1_0.rst)).
 
@@ -47,10 +47,10 @@ Closed at this commit:
 - The gate-activity simulation in CI, the clock report's leads and gated branches, power by mode with each gate at its mode's rate at both grades (`make power-modes`), and the power analysis of both releases ([power](doc/power.rst)).
 - Release 2.1's layout: SIGNOFF PASS at both grades from one `make signoff` at commit 425fd9c, every own check passing ([run record](runs/18_power_recovery.rst)).
 - Release 2.0 rebuilt from its own checkout to its closing run's routed DEF and netlist byte for byte.
+- The release bars of f96d27d: `signoff run --release` passes for both configurations (29 passed, record 20 of 20 each) on a build of that commit whose routed DEF and netlist equal the closing run's ([release record](runs/19_release_2_1.rst)).
 
 Open:
 
-- The release bars of this commit, and its release record, follow after it.
 - Hold cells at macro inputs are 291, against release 1.2's 159 that was aimed at, because banks b2 and a3 stand short of the 35 ps lead at FF (28.9 and 33.4 ps), and the input registers' earliest leaves lie up to 13 ps before their mean. One attempt to bring them nearer by hanging the feed buffers again after the others were placed loaded the root net and lost the lead elsewhere ([run record](runs/18_power_recovery.rst)).
 - The ECO stage is kept for the next change on release 2.1's routed database and has not run on it.
 
@@ -60,6 +60,7 @@ Noticed and left alone:
 - The highest `clk` port register stands +27.4 ps from the mean at SS, inside the 30 ps bound.
 - The timing views leave out the recovery and removal arcs of `trst_n` at the 17 update flops, as in release 2.0.
 - `make monitor-compare` compares the testbenches on release 2.0's RTL; on this RTL its gated-copy step no longer applies.
+- The README inside commit f96d27d names its release record before it was written; the records commits after it add it.
 
 ## Using the repository
 
