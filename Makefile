@@ -8,18 +8,34 @@ SHELL := bash
 
 all: place
 
+# Layout
+# Release 2.1's layout (1.5:1) is built by default, in build/. DERIVATIVE=square builds release 3.0's
+# (1:1) in build/square/, from the same netlist sources, with its own outline, floorplan, pins, bumps and
+# sign-off configurations, so that both can build side by side.
+DERIVATIVE ?=
+ifeq ($(DERIVATIVE),)
+BUILD := build
+else ifeq ($(DERIVATIVE),square)
+BUILD := build/square
+else
+$(error DERIVATIVE is '$(DERIVATIVE)', not square or empty)
+endif
+export BUILD
+SYNTH_DIR ?= $(BUILD)/synth
+PLACED_NETLIST ?= $(BUILD)/layout/place.v
+
 # Tool command lines and the synthesis rule
 FLOW_INCLUDE ?= tools/flow.mk
 include $(FLOW_INCLUDE)
 
 # Design
 export DESIGN := inter_pred
-export NETLIST ?= build/synth/inter_pred.v
+export NETLIST ?= $(SYNTH_DIR)/inter_pred.v
 export CONSTRAINTS ?= constraints
 # Speed grade in MHz whose core period the constraints take. The layout is built and closed at the
 # faster grade, 1200 (0.833 ns); sign-off and the hand-off views take each grade in turn.
 export GRADE ?= 1200
-export LAYOUT ?= build/layout
+export LAYOUT ?= $(BUILD)/layout
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # Floorplan
@@ -40,6 +56,9 @@ export SIGNAL_LAYERS := M2-M7
 export WRITEBACK := u_writeback_pipe
 # Every signal pin is placed where release 1.3 has it
 export PIN_REFERENCE := signoff/release_1_3_pins.lef
+# Bump feed points and sign-off configurations, the slower grade first
+export BUMP_MAP := signoff/bumps.toml
+export SIGNOFF_CONFIGS := signoff/inter_pred.toml signoff/inter_pred_1200.toml
 
 # Scan
 # The chains are stitched in placement order once the flow has a stitching step. Until then the check
@@ -100,7 +119,7 @@ $(LAYOUT)/place.odb $(LAYOUT)/place.def $(LAYOUT)/place.v &: $(LAYOUT)/place.sum
 
 # Judge constraints and taps early
 early: $(LAYOUT)/place.def
-	signoff run signoff/$(DESIGN).toml -j 4 --early $(LAYOUT)/place.def
+	signoff run $(firstword $(SIGNOFF_CONFIGS)) -j 4 --early $(LAYOUT)/place.def
 
 # Check the floorplan and scan targets
 check-floorplan: $(LAYOUT)/place.def
@@ -108,38 +127,38 @@ check-floorplan: $(LAYOUT)/place.def
 
 # See the floorplan check fail on a layout with one reference macro turned round
 check-floorplan-fault: $(LAYOUT)/place.def
-	@mkdir -p build/ci
-	sed -E 's/(u_bank_a0\.u_macro fakeram_256x64 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) FN/\1 N/' $< > build/ci/turned_macro.def
-	@if python3 scripts/check_floorplan.py build/ci/turned_macro.def --unstitched > build/ci/turned_macro.log 2>&1; then \
+	@mkdir -p $(BUILD)/ci
+	sed -E 's/(u_bank_a0\.u_macro fakeram_256x64 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) FN/\1 N/' $< > $(BUILD)/ci/turned_macro.def
+	@if python3 scripts/check_floorplan.py $(BUILD)/ci/turned_macro.def --unstitched > $(BUILD)/ci/turned_macro.log 2>&1; then \
 	  echo "the floorplan check passed a turned macro"; exit 1; \
 	fi
-	@grep -q 'banks a0 and a1 do not face' build/ci/turned_macro.log || { cat build/ci/turned_macro.log; exit 1; }
+	@grep -q 'banks a0 and a1 do not face' $(BUILD)/ci/turned_macro.log || { cat $(BUILD)/ci/turned_macro.log; exit 1; }
 	@echo "The floorplan check fails on the turned macro, as it must"
 	sed -E 's/(u_reference_store\.u_bank_a0\.wd_q\\\[0\\\]\$$_DFF_P_ [^(]*\( )[0-9]+ [0-9]+/\110000 10000/' $< \
-	  > build/ci/moved_register.def
-	@if cmp -s $< build/ci/moved_register.def; then echo "no bank register to move"; exit 1; fi
-	@if python3 scripts/check_floorplan.py build/ci/moved_register.def --unstitched > build/ci/moved_register.log 2>&1; then \
+	  > $(BUILD)/ci/moved_register.def
+	@if cmp -s $< $(BUILD)/ci/moved_register.def; then echo "no bank register to move"; exit 1; fi
+	@if python3 scripts/check_floorplan.py $(BUILD)/ci/moved_register.def --unstitched > $(BUILD)/ci/moved_register.log 2>&1; then \
 	  echo "the floorplan check passed a bank register away from its channel"; exit 1; \
 	fi
-	@grep -q 'is not in the channel of bank a0' build/ci/moved_register.log || { cat build/ci/moved_register.log; exit 1; }
+	@grep -q 'is not in the channel of bank a0' $(BUILD)/ci/moved_register.log || { cat $(BUILD)/ci/moved_register.log; exit 1; }
 	@echo "The floorplan check fails on a bank register away from its channel, as it must"
 
 # See the check after the tree fail on another outline and on a utilization over the target's band
 check-floorplan-cts-fault: $(LAYOUT)/cts.def
-	@mkdir -p build/ci
-	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/DIEAREA ( 0 0 ) ( \1 158760 ) ;/' $< > build/ci/other_outline.def
-	@if cmp -s $< build/ci/other_outline.def; then echo "no outline to change"; exit 1; fi
-	@if python3 scripts/check_floorplan.py build/ci/other_outline.def --stage cts > build/ci/other_outline.log 2>&1; then \
+	@mkdir -p $(BUILD)/ci
+	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/DIEAREA ( 0 0 ) ( \1 158760 ) ;/' $< > $(BUILD)/ci/other_outline.def
+	@if cmp -s $< $(BUILD)/ci/other_outline.def; then echo "no outline to change"; exit 1; fi
+	@if python3 scripts/check_floorplan.py $(BUILD)/ci/other_outline.def --stage cts > $(BUILD)/ci/other_outline.log 2>&1; then \
 	  echo "the floorplan check passed another outline"; exit 1; \
 	fi
-	@grep -q 'not the frozen 236.520 x 157.680 um' build/ci/other_outline.log || { cat build/ci/other_outline.log; exit 1; }
+	@grep -q 'not the frozen 236.520 x 157.680 um' $(BUILD)/ci/other_outline.log || { cat $(BUILD)/ci/other_outline.log; exit 1; }
 	@echo "The floorplan check fails on another outline, as it must"
-	sed -E 's/ (BUFx2|BUFx4|HB[1-4]xp67)_ASAP7_75t_(R|L|SL) / BUFx16f_ASAP7_75t_\2 /' $< > build/ci/over_target.def
-	@if python3 scripts/check_floorplan.py build/ci/over_target.def --stage cts > build/ci/over_target.log 2>&1; then \
+	sed -E 's/ (BUFx2|BUFx4|HB[1-4]xp67)_ASAP7_75t_(R|L|SL) / BUFx16f_ASAP7_75t_\2 /' $< > $(BUILD)/ci/over_target.def
+	@if python3 scripts/check_floorplan.py $(BUILD)/ci/over_target.def --stage cts > $(BUILD)/ci/over_target.log 2>&1; then \
 	  echo "the floorplan check passed a utilization over the band"; exit 1; \
 	fi
-	@grep -E 'utilization 5[2-9]\.[0-9]% lies outside 0\.0% to 52\.5%' build/ci/over_target.log \
-	  || { cat build/ci/over_target.log; exit 1; }
+	@grep -E 'utilization 5[2-9]\.[0-9]% lies outside 0\.0% to 52\.5%' $(BUILD)/ci/over_target.log \
+	  || { cat $(BUILD)/ci/over_target.log; exit 1; }
 	@echo "The floorplan check fails on a utilization over 52.5% after the tree, as it must"
 
 # Check that no control output is unknown after reset, in four states with tck stopped, and that the
@@ -149,7 +168,7 @@ check-floorplan-cts-fault: $(LAYOUT)/cts.def
 # Synthesis appends the flop kind to a register's name, so each flop is found by the start of its name.
 RESET_NETLIST ?= $(NETLIST)
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
-RESET_DIR ?= build/reset
+RESET_DIR ?= $(BUILD)/reset
 RESET_SIM = $(call GATE_SIM_CMD,reset_tb,$(CELL_MODELS),$(wildcard tb/models/*.sv) $(TESTS)/reset/reset_tb.sv)
 TAP_FLOP = /^ *[A-Za-z0-9_]+ +\\u_tap_controller\.$(1)/,/\);/
 
@@ -180,7 +199,7 @@ reset-sim: $(RESET_NETLIST)
 	@echo "The reset check fails on a RUN flop that loads 1 after trst_n, as it must"
 
 # Run the TAP's own testbench on the RTL, and see it fail with the update back at the rising edge
-TAP_DIR ?= build/tap
+TAP_DIR ?= $(BUILD)/tap
 TAP_SOURCES = rtl/inter_pred_pkg.sv rtl/sync_cell.sv
 TAP_SIM = $(SIM_CMD) --timescale 1ns/1ps --top tap_tb $(TAP_SOURCES) $(1) $(TESTS)/tap/tap_tb.sv
 
@@ -213,14 +232,14 @@ $(LAYOUT)/place.png: $(LAYOUT)/pictures.sum | $(LAYOUT)/place.def
 
 # Write the bump feed points
 bumps: $(LAYOUT)/floorplan.def
-	python3 scripts/bumps.py $(LAYOUT)/floorplan.def signoff/bumps.toml
+	python3 scripts/bumps.py $(LAYOUT)/floorplan.def $(BUMP_MAP)
 
 # Run the checks of every landing
 ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf $(LAYOUT) build/synth
+	rm -rf $(LAYOUT) $(SYNTH_DIR)
 
 # Scan stitching, clock tree, routing and sign-off stages
 -include flow/scan.mk

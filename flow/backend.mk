@@ -238,8 +238,8 @@ check-congestion-fault: $(LAYOUT)/cts.odb $(LAYOUT)/final.def
 # The checks of the layout run once, those of the timing views at each grade, and the sign-off command
 # once for each grade's configuration.
 signoff: $(LAYOUT)/final.gds $(LAYOUT)/congestion.rpt
-	@echo "Sign-off of $(LAYOUT) at both grades, log in build/signoff.log"
-	bash scripts/signoff.sh 2>&1 | tee build/signoff.log
+	@echo "Sign-off of $(LAYOUT) at both grades, log in $(BUILD)/signoff.log"
+	bash scripts/signoff.sh 2>&1 | tee $(BUILD)/signoff.log
 
 # Draw the routed layout and the congestion map
 .PHONY: pictures-routed
@@ -262,10 +262,10 @@ clock-report-fault: $(CLOCK_LAYOUT)/final.spef
 # See the bump check fail on a copy with one point moved by 2 um
 .PHONY: check-bumps-fault
 check-bumps-fault: $(LAYOUT)/floorplan.def
-	@mkdir -p build/signoff_checks
-	python3 scripts/bumps.py $< build/signoff_checks/bumps.toml
-	sed '0,/\["M9", \([0-9.]*\),/s//["M9", 2.000,/' signoff/bumps.toml > build/signoff_checks/bumps_moved.toml
-	@if cmp -s build/signoff_checks/bumps.toml build/signoff_checks/bumps_moved.toml; then \
+	@mkdir -p $(BUILD)/signoff_checks
+	python3 scripts/bumps.py $< $(BUILD)/signoff_checks/bumps.toml
+	sed '0,/\["M9", \([0-9.]*\),/s//["M9", 2.000,/' $(BUMP_MAP) > $(BUILD)/signoff_checks/bumps_moved.toml
+	@if cmp -s $(BUILD)/signoff_checks/bumps.toml $(BUILD)/signoff_checks/bumps_moved.toml; then \
 	  echo "the bump check passed a moved point"; exit 1; \
 	fi
 	@echo "The bump check fails on a moved point, as it must"

@@ -3,8 +3,8 @@
 .PHONY: bist-sim bist-sim-fault
 
 # BIST_NETLIST can name a later netlist with the same ports, such as the routed one.
-BIST_NETLIST ?= build/synth/inter_pred.v
-BIST_DIR ?= build/bist/$(basename $(notdir $(BIST_NETLIST)))
+BIST_NETLIST ?= $(NETLIST)
+BIST_DIR ?= $(BUILD)/bist/$(basename $(notdir $(BIST_NETLIST)))
 
 # The platform's dff.v defines the plain flops a second time, for Verilator, so it is left out.
 KIT_MODELS ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v)

@@ -2,7 +2,7 @@
 
 .PHONY: eco eco-source eco-synth eco-final check-eco-views check-eco-views-fault
 
-ECO_DIR := build/eco
+ECO_DIR := $(BUILD)/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_LAYOUT := $(ECO_DIR)/layout
 
@@ -100,7 +100,7 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def
 
 # Compare the ECO's views with the base layout's: the LEF pins, and the scan definition
 # Copy the base layout's views to BASE_VIEWS before the ECO, since the ECO's views replace them.
-BASE_VIEWS ?= build/views_base
+BASE_VIEWS ?= $(BUILD)/views_base
 define lef_pins
 awk '/^  PIN /,/^  END /' $(1)
 endef

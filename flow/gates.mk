@@ -2,7 +2,7 @@
 
 .PHONY: gate-activity gate-activity-fault
 
-GATES_DIR ?= build/gate_activity
+GATES_DIR ?= $(BUILD)/gate_activity
 GATES_BENCH = $(wildcard tb/models/*.sv) tb/axi_memory.sv tb/inter_pred_tb.sv tests/gate_activity/gate_activity.sv
 
 gate-activity gate-activity-fault: SIM_THREADS = 2

@@ -2,7 +2,7 @@
 
 .PHONY: monitor-compare monitor-compare-fault
 
-MONITOR_DIR ?= build/monitor
+MONITOR_DIR ?= $(BUILD)/monitor
 # Release whose testbench and 256x64 model were locked
 MONITOR_LOCKED ?= 17139a2
 MONITOR_RECORD ?= tests/monitor/comparison.txt

@@ -2,9 +2,10 @@
 
 .PHONY: power-groups
 
-POWER_DIR ?= build/power
+POWER_DIR ?= $(BUILD)/power
 POWER_NETLIST ?= $(LAYOUT)/final.v
-POWER_SIGNOFF ?= build/signoff
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_RUNS := $(basename $(notdir $(SIGNOFF_CONFIGS)))
 POWER_SOURCES = $(wildcard tb/models/*.sv) $(RTL_FILES) tb/axi_memory.sv tb/inter_pred_tb.sv $(POWER_DIR)/power_monitor.sv
 
 power-groups: SIM_THREADS = 3
@@ -13,8 +14,8 @@ power-groups: SIM_THREADS = 3
 $(POWER_DIR)/groups.tsv $(POWER_DIR)/ungated_registers.tsv: $(POWER_NETLIST)
 	@mkdir -p $(POWER_DIR)
 	python3 scripts/power_groups.py $(POWER_NETLIST) \
-	  --power 1100 $(POWER_SIGNOFF)/inter_pred/power/instances.tsv \
-	  --power 1200 $(POWER_SIGNOFF)/inter_pred_1200/power/instances.tsv \
+	  --power 1100 $(POWER_SIGNOFF)/$(word 1,$(POWER_RUNS))/power/instances.tsv \
+	  --power 1200 $(POWER_SIGNOFF)/$(word 2,$(POWER_RUNS))/power/instances.tsv \
 	  --groups $(POWER_DIR)/groups.tsv --registers $(POWER_DIR)/ungated_registers.tsv
 
 $(POWER_DIR)/power_monitor.sv: $(POWER_DIR)/ungated_registers.tsv scripts/power_monitor.py
@@ -35,5 +36,5 @@ $(POWER_DIR)/workload_%.log: $(POWER_DIR)/power_monitor.sv
 power-groups: $(POWER_DIR)/groups.tsv $(POWER_DIR)/workload_1100.log $(POWER_DIR)/workload_1200.log
 	python3 scripts/power_report.py $(POWER_DIR)/groups.tsv \
 	  --loads 1100 $(POWER_DIR)/workload_1100.log --loads 1200 $(POWER_DIR)/workload_1200.log \
-	  --report 1100 $(POWER_SIGNOFF)/inter_pred/report.json --report 1200 $(POWER_SIGNOFF)/inter_pred_1200/report.json \
+	  --report 1100 $(POWER_SIGNOFF)/$(word 1,$(POWER_RUNS))/report.json --report 1200 $(POWER_SIGNOFF)/$(word 2,$(POWER_RUNS))/report.json \
 	  --rtl rtl | tee $(POWER_DIR)/report.txt

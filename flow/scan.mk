@@ -2,7 +2,7 @@
 
 .PHONY: stitch check-stitch shift-sim shift-sim-cut
 
-SCAN_DIR ?= build/scan
+SCAN_DIR ?= $(BUILD)/scan
 export LOCKUP_LATCH := DLLx1_ASAP7_75t_R
 
 # Clock that times the scan ports

@@ -2,7 +2,7 @@
 
 .PHONY: stream-account stream-account-fault
 
-STREAM_DIR ?= build/stream
+STREAM_DIR ?= $(BUILD)/stream
 STREAM_LOG = $(STREAM_DIR)/workload.log
 STREAM_SOURCES = $(wildcard tb/models/*.sv) $(RTL_FILES) tb/axi_memory.sv tb/inter_pred_tb.sv tb/stream_account.sv
 

@@ -4,8 +4,8 @@
   check-views-pins check-views-scan check-views-timing-fault check-views-load-fault check-views-lef-fault \
   check-views-pins-fault check-views-scan-fault
 
-VIEWS ?= build/views
-VIEW_LAYOUT ?= build/layout
+VIEWS ?= $(BUILD)/views
+VIEW_LAYOUT ?= $(BUILD)/layout
 VIEW_TARGETS := views views-layout views-timing check-views check-views-timing check-views-lef check-views-pins \
   check-views-scan check-views-timing-fault check-views-load-fault check-views-lef-fault check-views-pins-fault \
   check-views-scan-fault
@@ -60,7 +60,7 @@ views-layout:
 	  $(VIEW_PNR_CMD) flow/views_netlist.tcl > $(VIEWS)/work/netlist.log 2>&1 || { tail -20 $(VIEWS)/work/netlist.log; exit 1; }; \
 	  $(VIEW_PNR_CMD) flow/views_spef.tcl > $(VIEWS)/work/spef.log 2>&1 || { tail -20 $(VIEWS)/work/spef.log; exit 1; }; \
 	  $(VIEW_PNR_CMD) flow/views_lef.tcl > $(VIEWS)/work/lef.log 2>&1 || { tail -20 $(VIEWS)/work/lef.log; exit 1; }; \
-	  python3 scripts/abstract_lef.py write $(VIEWS)/work/abstract.lef $(LAYOUT)/final.def signoff/bumps.toml \
+	  python3 scripts/abstract_lef.py write $(VIEWS)/work/abstract.lef $(LAYOUT)/final.def $(BUMP_MAP) \
 	    $(VIEWS)/$(DESIGN).lef; \
 	  echo "Scan definition"; \
 	  python3 scripts/scandef.py write $(VIEWS)/$(DESIGN).v $(LAYOUT)/cts_chains.tsv $(VIEWS)/$(DESIGN).scandef; \
@@ -155,13 +155,13 @@ check-views-load-fault:
 
 # Hold the LEF to the routed DEF and the bump landings
 check-views-lef:
-	python3 scripts/abstract_lef.py check $(VIEWS)/$(DESIGN).lef $(LAYOUT)/final.def signoff/bumps.toml
+	python3 scripts/abstract_lef.py check $(VIEWS)/$(DESIGN).lef $(LAYOUT)/final.def $(BUMP_MAP)
 
 # See the LEF check fail on a pin moved by one track
 check-views-lef-fault:
 	@mkdir -p $(VIEW_CHECKS)
 	python3 scripts/abstract_lef.py move $(VIEWS)/$(DESIGN).lef $(VIEW_CHECKS)/moved_pin.lef --pin 'wb_in[7]' --down 0.144
-	@if python3 scripts/abstract_lef.py check $(VIEW_CHECKS)/moved_pin.lef $(LAYOUT)/final.def signoff/bumps.toml \
+	@if python3 scripts/abstract_lef.py check $(VIEW_CHECKS)/moved_pin.lef $(LAYOUT)/final.def $(BUMP_MAP) \
 	    > $(VIEW_CHECKS)/moved_pin.log 2>&1; then \
 	  cat $(VIEW_CHECKS)/moved_pin.log; echo "the LEF check passed a moved pin"; exit 1; \
 	fi

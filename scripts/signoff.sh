@@ -4,10 +4,12 @@
 set -u
 cd "$(dirname "$0")/.."
 
-LAYOUT=build/layout
-OUT=build/signoff_checks
+BUILD=${BUILD:-build}
+LAYOUT=${LAYOUT:-$BUILD/layout}
+OUT=$BUILD/signoff_checks
 GRADES="1100 1200"
-CONFIGS="signoff/inter_pred.toml signoff/inter_pred_1200.toml"
+CONFIGS=${SIGNOFF_CONFIGS:-signoff/inter_pred.toml signoff/inter_pred_1200.toml}
+BUMP_MAP=${BUMP_MAP:-signoff/bumps.toml}
 mkdir -p $OUT
 passed=0
 failed=0
@@ -50,7 +52,7 @@ check floorplan_cts_fault make check-floorplan-cts-fault
 # See the committed bump points match the floorplan
 # The title line names the DEF that the points came from, so it is left out of the comparison.
 check bumps bash -c "python3 scripts/bumps.py $LAYOUT/floorplan.def $OUT/bumps.toml && \
-  diff <(grep -v '^# Generated' $OUT/bumps.toml) <(grep -v '^# Generated' signoff/bumps.toml)"
+  diff <(grep -v '^# Generated' $OUT/bumps.toml) <(grep -v '^# Generated' $BUMP_MAP)"
 
 # See no global-route overflow on the whole die, and the check fail on a route that overflows
 check congestion python3 scripts/check_congestion.py $LAYOUT/congestion.rpt $LAYOUT/final.def
@@ -90,7 +92,7 @@ runs=()
 for config in $CONFIGS; do
   name=$(basename $config .toml)
   echo "Running the sign-off command with $config, log in $OUT/signoff_$name.log"
-  signoff run $config -j 4 --record --out build/signoff/$name > $OUT/signoff_$name.log 2>&1 &
+  signoff run $config -j 4 --record --out $BUILD/signoff/$name > $OUT/signoff_$name.log 2>&1 &
   runs+=($!)
 done
 wait "${runs[@]}"
