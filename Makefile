@@ -20,7 +20,7 @@ BUILD := build/square
 else
 $(error DERIVATIVE is '$(DERIVATIVE)', not square or empty)
 endif
-export BUILD
+export DERIVATIVE BUILD
 SYNTH_DIR ?= $(BUILD)/synth
 PLACED_NETLIST ?= $(BUILD)/layout/place.v
 
@@ -47,6 +47,9 @@ export ASPECT_RATIO := 1.5
 export CELL_AREA := 8738
 export FROZEN_DIE := 236.52 157.68
 export NORTH_BAND := 20
+# The eight reference macros stand in one row under the band, or in two tiers with a gap between them
+export REFERENCE_TIERS := 1
+export TIER_GAP := 0
 export EDGE_CLEARANCE := 14
 export CHANNEL_WIDTH := 12
 export ACCUMULATION_CHANNEL := 20
@@ -74,13 +77,21 @@ export PLACE_DENSITY := 0.62
 export BAND_DENSITY := 40
 # Write-back links to the micron over the reference row; the rest run below it and over the north band
 export LINKS_OVER_ROW := 7
+# The data gates in the channels take their inputs through feed buffers in the band, from every driver
+# away from the channel, or only from those in the band
+export CHANNEL_FEEDS := all
 export TIMING_MODES := func capture bist
+
+# Settings of the square derivative
+ifeq ($(DERIVATIVE),square)
+include flow/square.mk
+endif
 
 # Sum each stage's inputs
 # A stage runs again when the content of its scripts, inputs or settings changes, whatever the dates.
-FLOORPLAN_SETTINGS := DESIGN GRADE UTILIZATION ASPECT_RATIO CELL_AREA NORTH_BAND EDGE_CLEARANCE \
+FLOORPLAN_SETTINGS := DESIGN GRADE UTILIZATION ASPECT_RATIO CELL_AREA NORTH_BAND REFERENCE_TIERS TIER_GAP EDGE_CLEARANCE \
   CHANNEL_WIDTH ACCUMULATION_CHANNEL MACRO_HALO TAP_DISTANCE SIGNAL_LAYERS WRITEBACK SCAN_ENABLE SCAN_EXEMPT TAP_INSTANCE
-PLACE_SETTINGS := PLACE_THREADS PLACE_DENSITY BAND_DENSITY LINKS_OVER_ROW TIMING_MODES
+PLACE_SETTINGS := PLACE_THREADS PLACE_DENSITY BAND_DENSITY LINKS_OVER_ROW CHANNEL_FEEDS TIMING_MODES
 FLOORPLAN_INPUTS := $(NETLIST) $(PIN_REFERENCE) $(CONSTRAINTS)/*.sdc flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl \
   flow/scan_swap.tcl
 PLACE_INPUTS := $(LAYOUT)/floorplan.sum $(CONSTRAINTS)/*.sdc flow/setup.tcl flow/place.tcl flow/report.tcl
@@ -251,3 +262,4 @@ clean:
 -include flow/eco.mk
 -include flow/monitor.mk
 -include flow/power.mk
+-include flow/pins.mk

@@ -95,37 +95,49 @@ proc put_macro {inst x y orient} {
   return $box
 }
 
-# Place the reference row
+# Place the reference macros
 # Pairs face each other across a channel, the west macro mirrored so that its pins face east, and the
 # backs of neighbouring pairs abut. The groups abut too where the gap between them would be too narrow
-# for rows with taps.
+# for rows with taps. In two tiers each group's second pair stands under its first, their channels in
+# line, so that one channel carries the fill data down and the read words out through both tiers.
 puts "Macros:"
 lassign [macro_size [find_instance fakeram_256x64 u_reference_store/u_bank_a0/u_macro]] reference_width reference_height
+set tiers $::env(REFERENCE_TIERS)
+set tier_pairs [expr {4 / $tiers}]
 set pair_width [expr {2 * $reference_width + $channel}]
 set row_y [track_step [expr {$y1 - $::env(NORTH_BAND) - $reference_height}]]
 set edge [expr {$clearance + $halo}]
-set middle [expr {$width - 2 * $edge - 4 * $pair_width}]
+set middle [expr {$width - 2 * $edge - $tier_pairs * $pair_width}]
 if {$middle < $clearance + 2 * $halo} {
   set middle 0.0
-  set edge [expr {($width - 4 * $pair_width) / 2}]
+  set edge [expr {($width - $tier_pairs * $pair_width) / 2}]
 }
 if {$edge < $clearance + $halo} {
-  error "the core is too narrow for the reference row"
+  error "the core is too narrow for $tier_pairs reference pairs side by side"
 }
-puts [format "  %.2f um between the groups, %.2f um from the row to each side" $middle $edge]
-set x [expr {$x0 + $edge}]
+puts [format "  %d tiers, %.2f um between the groups, %.2f um from each tier to each side" $tiers $middle $edge]
 set channels {}
-foreach {west east} {a0 a1 a2 a3 b0 b1 b2 b3} {
-  put_macro [find_instance fakeram_256x64 u_reference_store/u_bank_$west/u_macro] $x $row_y MY
-  set x [expr {$x + $reference_width}]
-  lappend channels [list $x $row_y [expr {$x + $channel}] [expr {$row_y + $reference_height}]]
-  set x [expr {$x + $channel}]
-  put_macro [find_instance fakeram_256x64 u_reference_store/u_bank_$east/u_macro] $x $row_y R0
-  set x [expr {$x + $reference_width}]
-  if {$east eq "a3"} {
-    set x [expr {$x + $middle}]
+set group_pairs [expr {$tier_pairs / 2}]
+for {set tier 0} {$tier < $tiers} {incr tier} {
+  set x [expr {$x0 + $edge}]
+  set y [track_step [expr {$row_y - $tier * ($reference_height + $::env(TIER_GAP))}]]
+  set first [expr {$tier * $group_pairs}]
+  set pairs [concat [lrange {{a0 a1} {a2 a3}} $first [expr {$first + $group_pairs - 1}]] \
+    [lrange {{b0 b1} {b2 b3}} $first [expr {$first + $group_pairs - 1}]]]
+  foreach pair $pairs {
+    lassign $pair west east
+    put_macro [find_instance fakeram_256x64 u_reference_store/u_bank_$west/u_macro] $x $y MY
+    set x [expr {$x + $reference_width}]
+    lappend channels [list $x $y [expr {$x + $channel}] [expr {$y + $reference_height}]]
+    set x [expr {$x + $channel}]
+    put_macro [find_instance fakeram_256x64 u_reference_store/u_bank_$east/u_macro] $x $y R0
+    set x [expr {$x + $reference_width}]
+    if {$west eq "a[expr {2 * $first + 2 * $group_pairs - 2}]"} {
+      set x [expr {$x + $middle}]
+    }
   }
 }
+set row_y $y
 
 # Place the accumulation pair
 # Its channel is left open to the placer, so that the accumulator's registers stand between the pins of

@@ -346,7 +346,9 @@ puts "Repeated [expr {[llength $links] / 3}] write-back links in two channels"
 # channel on M6, the layer that the write-back links need there. Each such net gets a buffer of its own
 # for each channel, in the band above the channel, so that its wire runs along the band and then down the
 # channel. A channel's buffers are spread over the band's height in the order of their drivers' heights,
-# since at the band's bottom edge they overflowed it. The buffers are kept through repair.
+# since at the band's bottom edge they overflowed it. The buffers are kept through repair. In two tiers a
+# fed net from below the band, such as a bank's BIST compare, went up to the band and back down its
+# channel, which cost up to 97 ps, so there only the band's drivers are fed (CHANNEL_FEEDS band).
 set feed_low [expr {$row_top + $halo + $row_height}]
 set feed_high [expr {[[$block getCoreArea] yMax] - 2 * $row_height}]
 set feeds [dict create]
@@ -363,6 +365,9 @@ dict for {gate channel} $channel_gates {
       }
     }
     if {$driver eq "" || abs([lindex [$driver getLocation] 0] - $channel) < $::env(CHANNEL_WIDTH) / 2.0 * $dbu} {
+      continue
+    }
+    if {$::env(CHANNEL_FEEDS) eq "band" && [lindex [$driver getLocation] 1] < $row_top} {
       continue
     }
     dict lappend feeds [list $channel [$net getName] [lindex [$driver getLocation] 1]] \

@@ -172,14 +172,18 @@ check-views-lef-fault:
 # A clean checkout has no build of release 1.3, so its pin sections are kept in the repository, and the
 # floorplan places every signal pin from them.
 
+# A pin file without supply pins is compared with the LEF's signal pins alone (PIN_COMPARE_FLAGS), since
+# check-views-lef holds the supply pins to the bump map.
+PIN_COMPARE_FLAGS ?=
+
 check-views-pins:
-	python3 scripts/abstract_lef.py pins $(VIEWS)/$(DESIGN).lef $(PIN_REFERENCE)
+	python3 scripts/abstract_lef.py pins $(VIEWS)/$(DESIGN).lef $(PIN_REFERENCE) $(PIN_COMPARE_FLAGS)
 
 # See the pin comparison fail on a pin moved by one track
 check-views-pins-fault:
 	@mkdir -p $(VIEW_CHECKS)
 	python3 scripts/abstract_lef.py move $(VIEWS)/$(DESIGN).lef $(VIEW_CHECKS)/moved_pin.lef --pin 'wb_in[7]' --down 0.144
-	@if python3 scripts/abstract_lef.py pins $(VIEW_CHECKS)/moved_pin.lef $(PIN_REFERENCE) \
+	@if python3 scripts/abstract_lef.py pins $(VIEW_CHECKS)/moved_pin.lef $(PIN_REFERENCE) $(PIN_COMPARE_FLAGS) \
 	    > $(VIEW_CHECKS)/moved_pin_release.log 2>&1; then \
 	  cat $(VIEW_CHECKS)/moved_pin_release.log; echo "the pin comparison passed a moved pin"; exit 1; \
 	fi

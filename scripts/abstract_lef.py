@@ -228,6 +228,8 @@ def pin_sections(path):
 def compare_pins(arguments):
     new = pin_sections(arguments.lef)
     old = pin_sections(arguments.reference)
+    if arguments.signal_only:
+        new = [(name, body) for name, body in new if not re.search(r"^    USE (POWER|GROUND) ;", body, re.M)]
     new_pins, old_pins = dict(new), dict(old)
     problems = [f"pin {name} is not in the reference" for name in new_pins if name not in old_pins]
     problems += [f"pin {name} is not in the LEF" for name in old_pins if name not in new_pins]
@@ -261,6 +263,23 @@ def move(arguments):
     return 0
 
 
+def swap(arguments):
+    # Trade two pins' shapes
+    text = Path(arguments.lef).read_text()
+    ports = []
+    for name in (arguments.pin, arguments.other):
+        block = re.search(rf"^  PIN {re.escape(name)}\n.*?^  END {re.escape(name)}\n", text, re.M | re.S)
+        port = re.search(r"^    PORT\n.*?^    END\n", block.group(0), re.M | re.S) if block else None
+        if port is None:
+            raise AbstractError(f"{arguments.lef} has no pin {name} with a port")
+        ports.append((block.start() + port.start(), block.start() + port.end(), port.group(0)))
+    first, second = sorted(ports)
+    swapped = text[:first[0]] + second[2] + text[first[1]:second[0]] + first[2] + text[second[1]:]
+    Path(arguments.output).write_text(swapped)
+    print(f"Wrote {arguments.output}: {arguments.pin} and {arguments.other} swapped")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write and check the block's abstract LEF.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -278,6 +297,8 @@ def main():
     command = commands.add_parser("pins", help="compare the PIN sections with a reference")
     command.add_argument("lef")
     command.add_argument("reference", help="PIN sections of an earlier LEF")
+    command.add_argument("--signal-only", action="store_true",
+                         help="leave the LEF's supply pins out, for a reference without them")
     command.set_defaults(run=compare_pins)
     command = commands.add_parser("move", help="write a copy with one pin moved")
     command.add_argument("lef")
@@ -285,6 +306,12 @@ def main():
     command.add_argument("--pin", required=True)
     command.add_argument("--down", type=float, required=True, help="distance in um")
     command.set_defaults(run=move)
+    command = commands.add_parser("swap", help="write a copy with two pins in each other's place")
+    command.add_argument("lef")
+    command.add_argument("output")
+    command.add_argument("--pin", required=True)
+    command.add_argument("--with", dest="other", required=True, help="the other pin")
+    command.set_defaults(run=swap)
     arguments = parser.parse_args()
     try:
         return arguments.run(arguments)

@@ -356,30 +356,50 @@ class Checker:
                 problems.append(f"{name} turns its pins to the east core edge")
         self.report("macro edges", problems, f"{len(macros)} macros fixed, on grid and on track")
 
-        # Check the reference row
+        # Check the reference row or tiers
+        # In two tiers, each group's second pair stands under its first, with the same columns and the
+        # tier gap between them.
         problems = []
         middle = (low_x + high_x) / 2
-        tops = set()
+        tiers = int(setting("REFERENCE_TIERS"))
+        gap = float(setting("TIER_GAP"))
+        boxes = {}
         for west, east in REFERENCE_PAIRS:
             west_name = self.macro(f"u_reference_store/u_bank_{west}/u_macro")
             east_name = self.macro(f"u_reference_store/u_bank_{east}/u_macro")
             west_box, east_box = self.box(west_name), self.box(east_name)
-            tops.update((round(west_box[3], 3), round(east_box[3], 3)))
+            boxes[west], boxes[east] = west_box, east_box
             if self.pin_side(west_name) != "east" or self.pin_side(east_name) != "west":
                 problems.append(f"banks {west} and {east} do not face each other")
-            gap = east_box[0] - west_box[2]
-            if abs(gap - self.channel) > 1e-3:
-                problems.append(f"the channel between banks {west} and {east} is {gap:.3f} um")
+            gap_x = east_box[0] - west_box[2]
+            if abs(gap_x - self.channel) > 1e-3:
+                problems.append(f"the channel between banks {west} and {east} is {gap_x:.3f} um")
+            if abs(west_box[1] - east_box[1]) > 1e-6:
+                problems.append(f"banks {west} and {east} do not stand level")
             if west.startswith("a") and east_box[2] > middle + 1e-6:
                 problems.append(f"bank {east} of group A reaches into the east half")
             if west.startswith("b") and west_box[0] < middle - 1e-6:
                 problems.append(f"bank {west} of group B reaches into the west half")
+        if tiers == 1:
+            upper = [bank for pair in REFERENCE_PAIRS for bank in pair]
+        elif tiers == 2:
+            upper = ["a0", "a1", "b0", "b1"]
+            for top, bottom in (("a0", "a2"), ("a1", "a3"), ("b0", "b2"), ("b1", "b3")):
+                if abs(boxes[top][0] - boxes[bottom][0]) > 1e-6:
+                    problems.append(f"bank {bottom} is not under bank {top}")
+                elif abs(boxes[top][1] - gap - boxes[bottom][3]) > 0.048 + 1e-6:
+                    problems.append(f"bank {bottom} stands {boxes[top][1] - boxes[bottom][3]:.3f} um under bank {top}, "
+                                    f"not {gap} um")
+        else:
+            raise CheckError(f"REFERENCE_TIERS is {tiers}, not 1 or 2")
+        tops = {round(boxes[bank][3], 3) for bank in upper}
         if len(tops) != 1:
-            problems.append(f"the reference macros do not share one row: tops at {sorted(tops)}")
+            problems.append(f"the upper reference macros do not share one row: tops at {sorted(tops)}")
         depth = high_y - max(tops)
         if depth < self.band - 1e-6 or depth > self.band + 0.048 + 1e-6:
             problems.append(f"the row stands {depth:.3f} um below the north edge, not {self.band} um")
-        self.report("reference row", problems, f"4 pairs, {depth:.3f} um below the north edge")
+        arrangement = "4 pairs in a row" if tiers == 1 else "2 tiers of 2 pairs"
+        self.report("reference row", problems, f"{arrangement}, {depth:.3f} um below the north edge")
 
         # Check the other macros
         problems = []

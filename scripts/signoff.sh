@@ -70,12 +70,15 @@ check shift make shift-sim SHIFT_NETLIST=$LAYOUT/final.v SHIFT_RECORD=$LAYOUT/ct
 check bist make bist-sim BIST_NETLIST=$LAYOUT/final.v
 check reset make reset-sim RESET_NETLIST=$LAYOUT/final.v
 
-# Write the hand-off views and hold those of the layout to it and to release 1.3's pins
+# Write the hand-off views and hold those of the layout to it, to its pin file and to release 1.3's pin order
 check views make views
 check views_lef make check-views-lef
 check views_lef_fault make check-views-lef-fault
 check views_pins make check-views-pins
 check views_pins_fault make check-views-pins-fault
+check views_pins_swap_fault make check-views-pins-swap-fault
+check pin_order make check-pin-order
+check pin_order_fault make check-pin-order-fault
 check views_scan make check-views-scan
 check views_scan_fault make check-views-scan-fault
 

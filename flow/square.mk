@@ -1,0 +1,32 @@
+# Square derivative
+
+# Outline
+# A 1:1 core at the same 52% after the clock tree, sized by the floorplan stage from the same cell area,
+# gives 696 rows of 3,480 sites (187.92 um) and a die of 192.24 um with the 2.16 um margins.
+export ASPECT_RATIO := 1
+export FROZEN_DIE := 192.24 192.24
+
+# Reference macros in two tiers under the band
+# A row of four pairs (181.8 um) leaves 6.2 um of the 187.9 um core, too little for the edge clearance
+# and the write-back fences, so each group's pairs stand one above the other. An 8 um gap between the
+# tiers opens the channels at the upper tier's read pins and the lower tier's address pins. It left 1
+# gcell edge over capacity at placement against 7 with the tiers abutting, and it is the most that keeps
+# the lower tier clear of the boundary macro's halo.
+export REFERENCE_TIERS := 2
+export TIER_GAP := 8
+
+# Pins, bumps and sign-off
+export PIN_REFERENCE := signoff/square_pins.lef
+export BUMP_MAP := signoff/bumps_square.toml
+export SIGNOFF_CONFIGS := signoff/inter_pred_square.toml signoff/inter_pred_square_1200.toml
+
+# Write-back links over the tiers
+# The two tiers are 84 um tall, so 4 links a micron over them leave 176 links for the 22 um of the fences'
+# span beside them, about 8 a micron, against release 2.1's 10.
+export LINKS_OVER_ROW := 4
+export CHANNEL_FEEDS := band
+
+# Pin comparison
+# The pin file has no supply pins, since the hand-off LEF's come from the bump map, against which
+# check-views-lef holds them.
+export PIN_COMPARE_FLAGS := --signal-only

@@ -1,0 +1,36 @@
+# Inter prediction unit sign-off, square derivative, 1.1 GHz grade
+
+# The locked limits, the power feed points under the bumps, and what both grades share
+include = ["signoff/inter_pred_square.limits.toml", "signoff/bumps_square.toml", "signoff/inter_pred_common.toml"]
+design = "design.json"
+
+# The layout folder can be named on the command line (-D layout=FOLDER)
+[vars]
+layout = "build/square/layout"
+
+[files]
+synth = "build/square/synth/inter_pred.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# Modes, functional first
+# Each mode's constraints take the grade's core period from GRADE.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { GRADE = "1100" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "1100" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { GRADE = "1100" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+vars = { GRADE = "1100" }
