@@ -24,6 +24,9 @@ export CLOCK_BALANCE_WINDOW := 10
 # 10 + 14 + 5 + 6 = 35 ps at FF. The lead runs from the gate's clock pin through the gate to the macro's
 # pin. Paths into the macros keep over 400 ps of setup slack, and the read paths gain the lead.
 export MACRO_CLOCK_LEAD_FAST := 35
+# A table of each macro's correction of that aim, in ps, written by make lead-corrections from a routed
+# pass, or none
+export MACRO_LEAD_CORRECTIONS ?=
 # The macro's gate drives the 25 fF clock pin within the tree's slew aim at SS.
 export MACRO_GATE_CELLS := ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_SL
 # A gate whose lead at FF falls further short than the tolerance takes a feed buffer, which may reach a
@@ -70,7 +73,7 @@ export FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4
 # Sum each stage's inputs
 BACKEND_SCRIPTS := flow/backend_setup.tcl
 CTS_INPUTS := $(LAYOUT)/stitch.sum $(CONSTRAINTS)/*.sdc $(BACKEND_SCRIPTS) flow/cts.tcl flow/port_registers.tcl flow/scan_common.tcl \
-  flow/scan_order.tcl
+  flow/scan_order.tcl $(MACRO_LEAD_CORRECTIONS)
 CTS_SETTINGS := BACKEND_THREADS REPAIR_MODES CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_BALANCE_WINDOW \
   MACRO_CLOCK_LEAD_FAST MACRO_GATE_CELLS MACRO_LEAD_TOLERANCE MACRO_FEED_REACH PORT_REGISTER_LEAD PORT_SKEW_GUARD UPDATE_CLOCK_INVERTER SETUP_MARGIN HOLD_MARGIN MACRO_HALO SCAN_CLOCK \
   SCAN_END_LOADS SCAN_ORDER_ALLOWANCE SCAN_ORDER_WEIGHT
@@ -269,3 +272,10 @@ check-bumps-fault: $(LAYOUT)/floorplan.def
 	  echo "the bump check passed a moved point"; exit 1; \
 	fi
 	@echo "The bump check fails on a moved point, as it must"
+
+# Write each macro's lead correction from the routed pass's extracted leads at FF
+.PHONY: lead-corrections
+LEAD_TABLE ?= $(LAYOUT)/lead_corrections.tsv
+lead-corrections: $(CLOCK_LAYOUT)/clock_fast.log
+	python3 scripts/lead_corrections.py $< $(LEAD_TABLE) --aim $(MACRO_CLOCK_LEAD_FAST) \
+	  $(if $(MACRO_LEAD_CORRECTIONS),--previous $(MACRO_LEAD_CORRECTIONS))

@@ -454,6 +454,35 @@ proc input_registers {inst} {
 # and as large a share of the slow corner's insertion delay there.
 set gate_sizes [lmap name $::env(MACRO_GATE_CELLS) {[ord::get_db] findMaster $name}]
 set fast_mean [corner_mean fast]
+
+# Read the corrections of the aim
+# The stage estimates the tree's wires, and extraction after routing reads each macro's lead apart from
+# the aim. A table of corrections, measured on a routed pass of the same floorplan, moves each macro's
+# aim by the lead that the extracted layout lacked there.
+set lead_corrections [dict create]
+if {$::env(MACRO_LEAD_CORRECTIONS) ne ""} {
+  set table [open $::env(MACRO_LEAD_CORRECTIONS)]
+  foreach line [split [read $table] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\t(-?[0-9.]+)$} $line -> name correction] || [$block findInst $name] eq "NULL"} {
+      error "unparsed line in $::env(MACRO_LEAD_CORRECTIONS): $line"
+    }
+    dict set lead_corrections $name $correction
+  }
+  close $table
+  if {[dict size $lead_corrections] != [dict size $macro_clocks]} {
+    error "$::env(MACRO_LEAD_CORRECTIONS) corrects [dict size $lead_corrections] macros, not [dict size $macro_clocks]"
+  }
+}
+proc macro_lead {inst} {
+  global lead_corrections
+  if {![dict exists $lead_corrections [$inst getName]]} {
+    return $::env(MACRO_CLOCK_LEAD_FAST)
+  }
+  return [expr {$::env(MACRO_CLOCK_LEAD_FAST) + [dict get $lead_corrections [$inst getName]]}]
+}
 set macro_targets {}
 foreach inst [dict keys $macro_clocks] {
   set gate [dict get $macro_clocks $inst]
@@ -475,8 +504,9 @@ foreach inst [dict keys $macro_clocks] {
   }
   set pins [lmap register $registers {dict get $register_pins [string map {\\ {}} [$register getName]]}]
   lassign [sink_arrivals $pins] registers_mean registers_earliest registers_fast_mean
-  set targets [list [expr {$registers_mean - $::env(MACRO_CLOCK_LEAD_FAST) * $core_mean / $fast_mean}] \
-    [expr {$registers_fast_mean - $::env(MACRO_CLOCK_LEAD_FAST)}]]
+  set aim [macro_lead $inst]
+  set targets [list [expr {$registers_mean - $aim * $core_mean / $fast_mean}] \
+    [expr {$registers_fast_mean - $aim}]]
   dict set macro_targets $inst [list [llength $registers] $registers_mean $registers_fast_mean $targets]
 
   # Move the gate to the pin
@@ -504,7 +534,7 @@ foreach inst [dict keys $macro_clocks] {
   set pin [get_pins [$inst getName]/clk]
   lassign [dict get $macro_targets $inst] count registers_mean registers_fast_mean targets
   set lead [expr {$registers_fast_mean - [corner_arrival $pin fast]}]
-  if {$lead >= $::env(MACRO_CLOCK_LEAD_FAST) - $::env(MACRO_LEAD_TOLERANCE)} {
+  if {$lead >= [macro_lead $inst] - $::env(MACRO_LEAD_TOLERANCE)} {
     continue
   }
   set gate_input [$gate findITerm CLK]
