@@ -57,6 +57,15 @@ check floorplan make check-floorplan
 # See the floorplan check fail on a layout with one reference macro turned round
 check floorplan_fault make check-floorplan-fault
 
+# Place the square derivative and hold it to its floorplan targets, also on a bad layout
+check square_place make DERIVATIVE=square place
+check square_floorplan make DERIVATIVE=square check-floorplan
+check square_floorplan_fault make DERIVATIVE=square check-floorplan-fault
+
+# Compare the square derivative's pin file with release 1.3's pin order, also with pins swapped and moved
+check pin_order make check-pin-order PIN_ORDER_LEF=signoff/square_pins.lef PIN_ORDER_DIE="192.24 192.24"
+check pin_order_fault make check-pin-order-fault PIN_ORDER_LEF=signoff/square_pins.lef PIN_ORDER_DIE="192.24 192.24"
+
 # Stitch the chains, check them, and shift through every chain, also a cut one
 check stitch make stitch
 check chains make check-stitch
