@@ -162,7 +162,8 @@ check-floorplan-cts-fault: $(LAYOUT)/cts.def
 	@if python3 scripts/check_floorplan.py $(BUILD)/ci/other_outline.def --stage cts > $(BUILD)/ci/other_outline.log 2>&1; then \
 	  echo "the floorplan check passed another outline"; exit 1; \
 	fi
-	@grep -q 'not the frozen 236.520 x 157.680 um' $(BUILD)/ci/other_outline.log || { cat $(BUILD)/ci/other_outline.log; exit 1; }
+	@grep -q "not the frozen $$(printf '%.3f x %.3f' $(FROZEN_DIE)) um" $(BUILD)/ci/other_outline.log \
+	  || { cat $(BUILD)/ci/other_outline.log; exit 1; }
 	@echo "The floorplan check fails on another outline, as it must"
 	sed -E 's/ (BUFx2|BUFx4|HB[1-4]xp67)_ASAP7_75t_(R|L|SL) / BUFx16f_ASAP7_75t_\2 /' $< > $(BUILD)/ci/over_target.def
 	@if python3 scripts/check_floorplan.py $(BUILD)/ci/over_target.def --stage cts > $(BUILD)/ci/over_target.log 2>&1; then \

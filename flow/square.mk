@@ -10,8 +10,8 @@ export FROZEN_DIE := 192.24 192.24
 # A row of four pairs (181.8 um) leaves 6.2 um of the 187.9 um core, too little for the edge clearance
 # and the write-back fences, so each group's pairs stand one above the other. An 8 um gap between the
 # tiers opens the channels at the upper tier's read pins and the lower tier's address pins. It left 1
-# gcell edge over capacity at placement against 7 with the tiers abutting, and it is the most that keeps
-# the lower tier clear of the boundary macro's halo.
+# gcell edge over capacity at placement against 7 with the tiers abutting, and keeps the lower tier and
+# the second fence clear of the boundary macro's halo, which a 10 um gap would not.
 export REFERENCE_TIERS := 2
 export TIER_GAP := 8
 
@@ -21,10 +21,13 @@ export BUMP_MAP := signoff/bumps_square.toml
 export SIGNOFF_CONFIGS := signoff/inter_pred_square.toml signoff/inter_pred_square_1200.toml
 
 # Write-back links over the tiers
-# The two tiers are 84 um tall, so 4 links a micron over them leave 176 links for the 22 um of the fences'
-# span beside them, about 8 a micron, against release 2.1's 10.
+# The two tiers and their gap are 92 um tall, so 4 links a micron over them leave 144 links for the 22 um
+# of the fences' span beside them, about 6.5 a micron, against release 2.1's 10.
 export LINKS_OVER_ROW := 4
 export CHANNEL_FEEDS := band
+
+# Macro clock lead corrections, from the extracted leads of a routed pass of this floorplan
+export MACRO_LEAD_CORRECTIONS := flow/square_leads.tsv
 
 # Pin comparison
 # The pin file has no supply pins, since the hand-off LEF's come from the bump map, against which
