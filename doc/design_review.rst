@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan, which is now the :doc:`specification`, was reviewed before any design work, by reviewers who had no part in it and were given only the requirements and the plan. Concrete cases were worked through it step by step, in ordinary operation, at limits, errors and mode changes, and against its budgets, and a fault was reported only where a failing case could be shown. Each fault was then fixed in the plan. A later review of the same kind found two more cases, numbered on as R13 and R14. The plan of the ECO that makes release 1.3 (TAP update at the falling edge) was reviewed in the same way by a reviewer with no part in it, given the requirements, the plan with the ECO's section, and release 1.2's TAP and BIST RTL, constraints and limits. It found E1 to E3, and each was fixed in the plan's ECO section. The plan of release 2.0 (the 1.2 GHz speed grade on a new base layout) was reviewed in the same way, given the requirements, the whole plan, and release 1.3's constraints, ECO patches, run records and limits. It found S1 to S4, and the plan was fixed as each row states. The plan of release 2.1 (the gated SRAM clocks and request registers) was reviewed the same way, given the requirements, the whole plan with its release 2.1 section, release 2.0's SRAM wrappers, BIST, testbench and macro models, the tree stage, the power-by-mode script and the kit's fakeram views. It found P1 to P5 and P7, and P6 was found in reading the testbench as the plan was written. The status of each finding gives the last run of its cover, by commit. A finding stays open until that run or check has passed on the routed design. The figures of routed timing come from the whole sign-off run recorded in run record 04.
+The architecture plan, which is now the :doc:`specification`, was reviewed before any design work, by reviewers who had no part in it and were given only the requirements and the plan. Concrete cases were worked through it step by step, in ordinary operation, at limits, errors and mode changes, and against its budgets, and a fault was reported only where a failing case could be shown. Each fault was then fixed in the plan. A later review of the same kind found two more cases, numbered on as R13 and R14. The plan of the ECO that makes release 1.3 (TAP update at the falling edge) was reviewed in the same way by a reviewer with no part in it, given the requirements, the plan with the ECO's section, and release 1.2's TAP and BIST RTL, constraints and limits. It found E1 to E3, and each was fixed in the plan's ECO section. The plan of release 2.0 (the 1.2 GHz speed grade on a new base layout) was reviewed in the same way, given the requirements, the whole plan, and release 1.3's constraints, ECO patches, run records and limits. It found S1 to S4, and the plan was fixed as each row states. The plan of release 2.1 (the gated SRAM clocks and request registers) was reviewed the same way, given the requirements, the whole plan with its release 2.1 section, release 2.0's SRAM wrappers, BIST, testbench and macro models, the tree stage, the power-by-mode script and the kit's fakeram views. It found P1 to P5 and P7, and P6 was found in reading the testbench as the plan was written. The plan of release 3.0 (the square derivative of release 2.1) was reviewed the same way, given the requirements, the whole plan with its section on the derivative, release 2.1's floorplan, grid, tree and bump scripts, configurations, limits and records, the kit's macro LEFs and the sign-off command's notes. It found D1 to D3 against a plan that then put the derivative in a 180 um slot with spare cells. The status of each finding gives the last run of its cover, by commit. A finding stays open until that run or check has passed on the routed design. The figures of routed timing come from the whole sign-off run recorded in run record 04.
 
 .. list-table::
    :header-rows: 1
@@ -181,5 +181,23 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - The tree stage aims each macro 35 ps ahead of its input registers at FF (``MACRO_CLOCK_LEAD_FAST``, derived in ``flow/backend.mk``), and a gate that falls short takes a feed buffer from further up the tree.
      - ``make clock-report`` (each macro's lead at SS and FF), ``make hold-account`` (macro inputs) and sign-off ``slack`` at FF
      - partly met in the closing run of 425fd9c: ten macros at 38.0 to 52.7 ps of lead at FF, banks a3 and b2 at 33.4 and 28.9 ps, 291 hold cells at macro inputs, sign-off ``slack`` passes at FF with +6.5 ps
+   * - D1. A 180 um slot breaks the requirements' 52% utilization
+     - Release 2.1 holds about 18,270 um2 of cells, taps and macros after the tree. At 52% that needs a core of 35,135 um2, 187.4 um square, and a die of 191.7 um with the 2.16 um margins, over a 180 um slot. Sized for that slot, the derivative would stand at about 59.5%.
+     - high
+     - The derivative keeps 52% after the tree, and its 1:1 outline is sized from release 2.1's area: a core of 187.92 um and a die of 192.24 um square, 52.1% expected after the tree (:doc:`specification`, Floorplan of the square derivative). Locked goals hold the die's width and height each between 190 and 194 um.
+     - sign-off ``goals`` (``die_width_um`` and ``die_height_um``) at both grades, the floorplan check of the layout after the tree (the frozen 192.24 um die and utilization at or under 52.5%) in ``make DERIVATIVE=square signoff``, and the closing run of release 3.0 (runs/20_square_derivative.rst)
+     - open until the closing run of release 3.0
+   * - D2. Spare flops outside the chains break full scan
+     - One spare flop per group, left out of the chains, is reported by the scan check as not a scan flop, or, as an SDFH, as having SE off ``scan_en`` and no chain. About 16 to 20 such flops fail the floorplan check after the tree and after routing, and spare gates with tied inputs serve no function (S1).
+     - medium
+     - The derivative carries no spare cells, like releases 2.0 and 2.1. A later change uses the ECO stage's cone copy.
+     - the floorplan check's scan chains on the derivative's layout after the tree and after routing, the shift simulation of its routed netlist, and its cell count against release 2.1's, in the closing run of release 3.0 (runs/20_square_derivative.rst)
+     - taken: no file of ``flow/``, ``scripts/`` or ``constraints/`` adds a spare cell (searched at cf9b547); the closing run is open
+   * - D3. The derivative's pins would be placed from, and compared with, release 1.3's pin file
+     - The floorplan placed every signal pin at release 1.3's coordinates, which reach x = 236 um, outside a 192 um die, and ``make check-views-pins`` compared the LEF with the same file, so both would fail on the derivative.
+     - low
+     - The derivative's pins are its own, in ``signoff/square_pins.lef`` (``make square-pins``), which its floorplan places from and its LEF is compared with. ``make check-pin-order`` shows each edge's pin order equal to release 1.3's, which is release 2.1's. Release 2.1 keeps release 1.3's file.
+     - ``make check-pin-order`` and ``make check-pin-order-fault`` on the pin file in CI; ``check-views-pins``, ``check-views-pins-fault``, ``check-views-pins-swap-fault``, ``check-pin-order`` and ``check-pin-order-fault`` on the derivative's LEF in ``make DERIVATIVE=square signoff``; the closing run of release 3.0 (runs/20_square_derivative.rst)
+     - the pin file's order check passes at cf9b547 and fails on both its fault copies (two swapped north pins, a west pin moved past its neighbours); the LEF comparisons wait for the closing run
 
-The review also corrected the time of the March test, which takes about 5,200 cycles on the 256-word macros, not 2,600. The ECO's review noted that ``MASK`` can be rewritten while ``RUN`` is 1, which is no fault, because ``memory_bist`` samples the mask at the rise of ``RUN``. The review of release 2.0 also checked, and found no fault in, a worst path near -30 ps at 833 ps on release 1.3's layout, a reference read keeping about 416 ps plus the macros' lead, the write-back link needing about 200 ps of its cycle, a drop of about 1.9% at the 1.2 GHz workload, and the same hold checks in the 1.1 GHz sign-off of the same layout.
+The review also corrected the time of the March test, which takes about 5,200 cycles on the 256-word macros, not 2,600. The ECO's review noted that ``MASK`` can be rewritten while ``RUN`` is 1, which is no fault, because ``memory_bist`` samples the mask at the rise of ``RUN``. The review of release 2.0 also checked, and found no fault in, a worst path near -30 ps at 833 ps on release 1.3's layout, a reference read keeping about 416 ps plus the macros' lead, the write-back link needing about 200 ps of its cycle, a drop of about 1.9% at the 1.2 GHz workload, and the same hold checks in the 1.1 GHz sign-off of the same layout. The review of release 3.0 found no fault in the bump lattice on the square core, which gives VSS fewer bumps than release 2.1 and about a third more current on each, with a drop scaled from release 2.1's 1.13% of about 1.5%, or in the read wire of the farthest reference macro, which grows from about 110 to about 134 um in two tiers and keeps positive slack at 833 ps by estimate.

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The decoder chip carries six copies of ``inter_pred``. Each copy is a flat hard block of 236.52 x 157.68 um (core 230.04 x 153.36 um, 1.5:1) with its own twelve SRAM macros, three clocks, scan chains, memory BIST, TAP and power grid up to M9. The outline was fixed at RTL freeze and will not change. One layout serves two speed grades, 1.1 GHz and 1.2 GHz, which differ only in the core clock. Release 2.1 is a new layout of release 2.0's function in the same die, with the same pins and bumps and its SRAM clocks gated (see `Changes from release 2.0`_, which gives release 2.1's figures). Release 2.0 was a new layout of release 1.3's function (see `Changes from release 1.3`_). The other timing, power and drop figures below come from the routed layout of release 2.0, and each figure names the run it comes from (see `Sources of the figures`_). Figures that rest on the fakeram macros' typical-only timing and power views are marked as estimates.
+The decoder chip carries six copies of ``inter_pred``. Each copy is a flat hard block of 236.52 x 157.68 um (core 230.04 x 153.36 um, 1.5:1) with its own twelve SRAM macros, three clocks, scan chains, memory BIST, TAP and power grid up to M9. The outline was fixed at RTL freeze and will not change. One layout serves two speed grades, 1.1 GHz and 1.2 GHz, which differ only in the core clock. Release 2.1 is a new layout of release 2.0's function in the same die, with the same pins and bumps and its SRAM clocks gated (see `Changes from release 2.0`_, which gives release 2.1's figures). Release 2.0 was a new layout of release 1.3's function (see `Changes from release 1.3`_). Release 3.0 is release 2.1 in a square die of 192.24 x 192.24 um, with its own pins and bumps (see `Square derivative (release 3.0)`_). The other timing, power and drop figures below come from the routed layout of release 2.0, and each figure names the run it comes from (see `Sources of the figures`_). Figures that rest on the fakeram macros' typical-only timing and power views are marked as estimates.
 
 The ports and registers are specified in :doc:`interface`, and the floorplan and clocking in :doc:`specification`.
 
@@ -442,6 +442,106 @@ Hand-off views
    * - BIST and TAP register map
      -
      - in :doc:`interface`
+
+Square derivative (release 3.0)
+-------------------------------
+
+Release 3.0 is release 2.1 in a square outline, for a chip floorplan with square slots: a flat hard block of 192.24 x 192.24 um (core 187.92 x 187.92 um, 1:1). Its function, ports, register map, ``IDCODE`` (0x20A7_0001), speed grades, port budgets, resets and the scan and BIST procedures are release 2.1's, so the sections above apply to it except where this one says otherwise. It is built with ``make DERIVATIVE=square`` in ``build/square/``, and its floorplan is described in :doc:`specification` (Floorplan of the square derivative).
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each interface keeps its edge and layer, and the pins of each edge come in release 2.1's order, spread over the new edges. Every pin moves, so the chip's wiring to a release 2.1 copy does not fit the derivative. The places are kept in ``signoff/square_pins.lef``, from which the floorplan places every signal pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 12 38
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span (um from the die's lower-left corner)
+   * - West
+     - ``cmd_*``, ``tpl_*``
+     - M4
+     - y 1.0 to 111.6
+   * - West
+     - ``wb_in[511:0]``
+     - M4, M6
+     - y 111.7 to 189.5
+   * - East
+     - ``pred_*``
+     - M4
+     - y 97.7 to 108.6
+   * - East
+     - ``wb_out[511:0]``
+     - M4, M6
+     - y 111.7 to 189.5
+   * - North
+     - ``axi_*``
+     - M5
+     - x 22.1 to 170.0
+   * - South
+     - ``apb_*``, ``tap_*``, ``scan_*``, ``test_mode``, clocks and resets
+     - M5
+     - x 0.5 to 96.1 (the west half)
+
+``wb_in[i]`` and ``wb_out[i]`` still stand at the same height and on the same layer, even bits on M4 and odd bits on M6, now one pair of bits about every 0.3 um. The write-back fences are WB1 at x 2.16 to 16.16 um and WB2 at x 176.08 to 190.08 um, both from y 76.05 to 190.08 um, and the latency stays two ``clk`` cycles.
+
+``make DERIVATIVE=square views`` writes the derivative's hand-off views from its routed layout into ``build/square/views/``, the timing views into ``grade_1100/`` and ``grade_1200/`` below it, as in `Hand-off views`_. The LEF is ``build/square/views/inter_pred.lef``. Its signal pins equal those of ``signoff/square_pins.lef``, and its VDD and VSS pins lie on the M9 straps under the bumps below. ``make DERIVATIVE=square signoff`` checks both.
+
+Bumps of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bumps keep release 2.1's rules: 16 um landings on three M9 straps of one rail, each rail's bumps on a 50 um pitch in x and y, and the two rails offset by half a pitch. The bump positions lie on a lattice of 25 um steps centred on the core. On the 187.92 um core, (187.92 - 16) / 25 = 6.9, so six steps and 7 positions fit on each axis with the whole landing inside the core, from 21.12 to 171.12 um. The rails alternate along both axes. VDD takes the positions where both indices are odd (the first, third, fifth and seventh), which gives 4 x 4 = 16 bumps, and VSS those where both are even, which gives 3 x 3 = 9. The other positions carry no bump.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps a copy
+     - Bump centres, x (um)
+     - Bump centres, y (um)
+   * - VDD
+     - 16
+     - 21.12, 71.12, 121.12, 171.12
+     - 21.12, 71.12, 121.12, 171.12
+   * - VSS
+     - 9
+     - 46.12, 96.12, 146.12
+     - 46.12, 96.12, 146.12
+
+Release 2.1's 230.04 x 153.36 um core holds 9 x 6 positions, which give 15 VDD and 12 VSS bumps. The sign-off drop analysis of the derivative is fed at 9 points on the straps under each bump, 144 for VDD and 81 for VSS (``signoff/bumps_square.toml``). With 9 VSS bumps against 12, each VSS bump carries about a third more current than in release 2.1, which the chip's path from the package to the bumps must allow for. As for release 2.1, a column carries one rail only, so along x the bump array fixes each copy's position to the 50 um pitch.
+
+Figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Release 3.0
+   * - ``clk`` insertion delay, mean at SS / FF
+     - pending
+   * - ``pclk`` and ``tck`` insertion delay, mean at SS
+     - pending
+   * - Power at the sustained workload, TT, 1.2 / 1.1 GHz (estimate)
+     - pending
+   * - Static drop at the 1.2 GHz workload, VDD / VSS (estimate)
+     - pending
+
+Changes for the chip from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The die is 192.24 x 192.24 um instead of 236.52 x 157.68 um, and fits a square slot.
+- Every signal pin moves (see `Pins of the derivative`_). Each interface keeps its edge and layer, and each edge keeps release 2.1's pin order, so the chip's wiring keeps its topology but must be drawn again to the new LEF.
+- The bumps are 16 VDD and 9 VSS at new positions (see `Bumps of the derivative`_).
+- The write-back pins span y 111.7 to 189.5 um, and ``wb_out`` still equals ``wb_in`` of two ``clk`` edges earlier.
+- The netlist, parasitics, GDS and scan definition are new, so scan patterns must be generated again from the derivative's netlist and scan definition. The Liberty and SDC views are new at each grade.
+- The insertion delays, power and drop are the derivative's own (see `Figures of the derivative`_).
+- ``IDCODE`` is 0x20A7_0001 as in release 2.1, so the chip must know from its own revision which of the two layouts a copy carries.
+- The function, register map, port budgets, clocks, resets and the scan and BIST procedures do not change, and the layout carries no spare cells.
 
 Changes from release 2.0
 ------------------------

@@ -618,6 +618,183 @@ Signals are routed on M1 to M7. M8 and M9 carry power alone. Power comes from VD
 
 Release 2.0 keeps release 1.3's die, pins and pin order, bumps and power grid, and release 2.1 keeps release 2.0's, so the chip's six placements and its grid stay as they are. ``make signoff`` compares the LEF's pins with release 1.3's, which are release 2.0's. The macros keep their places unless a path report shows that their placement limits timing at 833 ps.
 
+Floorplan of the square derivative
+----------------------------------
+
+Release 3.0 is release 2.1 in a square outline, for a chip floorplan whose slots are square. The RTL, testbench, constraints, modes, clocks and port budgets are those of release 2.1 (commit f96d27d), and so is the 52% utilization after the clock tree. The outline, the macro placement, the pins, the bump map and the tree's lead aim are its own. Like release 2.1 it carries no spare cells (design review D2). You build it with ``make DERIVATIVE=square``, which adds the settings of ``flow/square.mk`` and builds in ``build/square/``, beside release 2.1's layout in ``build/``. Without the setting, make builds release 2.1 as before.
+
+.. code-block:: text
+
+    north: AXI pins
+    +-----+-----------------------------------------------+-----+
+    |     | AXI port registers, window fill      (20 um)  |     |
+    |     | A0> <A1   (42 um)                 B0> <B1     |     |
+    | WB1 |                      (8 um)                   | WB2 |  wb_in / wb_out pins
+    |     | A2> <A3   (42 um)                 B2> <B3     |     |
+    +-----+    read ports, group select, rotators         +-----+
+    | cmd   sequencer    template match    interpolator          | pred
+    | [TPL]                                        obmc  [BND]   |
+    |       APB   TAP   BIST     clk root      [ACC0]> <[ACC1]   |
+    +------------------------------------------------------------+
+    south: APB, TAP, scan, clocks and resets (west half)
+
+Outline
+~~~~~~~
+
+The floorplan stage sizes the core as it does for release 2.1, from the same standard-cell area after the clock tree (``CELL_AREA``, 8,738 um2). Of that area the netlist holds 7,146 um2 and the scan flops add 881 um2, and the clock tree and repair give the rest. With the 9,452 um2 of macros and about 203 um2 of taps, 52% needs (8,738 + 9,452 + 203) / 0.52 = 35,371 um2 of core, 188.1 um square. Rounded to an even number of rows, the core is 696 rows of 0.27 um and 3,480 sites of 0.054 um, which is 187.920 x 187.920 um, and the utilization expected after the clock tree is 52.1%. The margin is 2.16 um on every side, because the side margins are the outline's ratio times the 2.16 um at the north and south edges, so the die is 192.240 x 192.240 um. The locked goals hold its width and height each between 190 and 194 um (design review D1).
+
+Reference tiers
+~~~~~~~~~~~~~~~
+
+A row of four facing pairs is 4 x (2 x 16.72 + 12) = 181.76 um wide, which leaves 6.16 um of the 187.92 um core. The eight reference macros therefore stand in two tiers under the 20 um north band. Each group is two facing pairs, one above the other with their channels in line, so that one 12 um channel runs north to south through both tiers: a0 and a1 over a2 and a3 at the west, b0 and b1 over b2 and b3 at the east. Each tier stands 14 + 2 = 16 um (clearance and halo) from the west and east core edges, and the two groups stand 187.92 - 2 x 16 - 2 x 45.44 = 65.04 um apart. The tiers are 8 um apart (``TIER_GAP``).
+
+The ``fakeram_256x64`` has all its pins on one vertical edge: ``rd_out`` from 0.05 to 18.2 um above the macro's bottom, ``wd_in`` from 19.1 to 37.2 um, and the address, ``we_in``, ``ce_in`` and ``clk`` from 38.2 to 41.7 um. In each tier the read pins are therefore at the south end and the address and control pins at the north end, and the gap between the tiers lies where the upper tier's read pins meet the lower tier's address and control pins in the channel.
+
+.. list-table:: Arrangements of the reference macros
+   :header-rows: 1
+   :widths: 22 12 16 14 10 26
+
+   * - Arrangement
+     - Setting
+     - Worst slack at placement (``func``, SS)
+     - Gcell edges over capacity
+     - Wire
+     - Result
+   * - One row of four pairs
+     - ``REFERENCE_TIERS`` 1
+     - not run
+     -
+     -
+     - 6.16 um is left, so a macro would stand 6 um from an edge, or the write-back fences would have no room at the row's ends
+   * - Two tiers abutting
+     - ``TIER_GAP`` 0
+     - +2.6 ps (-72.2 ps)
+     - 7 (38)
+     - 591.7 mm
+     -
+   * - Two tiers 8 um apart
+     - ``TIER_GAP`` 8
+     - +2.0 ps (-97.4 ps)
+     - 1 (1)
+     - 587.0 mm
+     - taken
+
+Slack is taken at placement with estimated wires, and the edges over capacity come from placement's global route. The figures in parentheses were measured before the channel feed rule below. The tiers 8 um apart are taken, because they leave 1 edge over capacity against 7, with less wire, at 0.6 ps less slack. At 8 um the WB2 fence and the halo of bank b3 stay clear of the halo of the boundary macro under them, and at 10 um they would overlap it.
+
+As in release 2.1, each register that drives a bank pin is placed in its bank's half of the channel level with that pin, and each net from the band to the banks' data gates gets a feed buffer in the band above the channel. Release 2.1 also feeds nets from every other driver away from the channel (``CHANNEL_FEEDS`` all). In two tiers that sent the BIST compare of banks a1 and b0 in the upper tier, and a3, b2 and b3 in the lower, up to a feed buffer in the north band and back down the channel to its bank's data gate, which gave the slack in parentheses above. The derivative feeds only the nets driven from the band (``CHANNEL_FEEDS`` band).
+
+Macros and fences
+~~~~~~~~~~~~~~~~~
+
+The accumulation pair stands on the south edge at the east with its 20 um channel, the template macro flush with the west edge and centred 0.4 of the way up to the lower tier, and the boundary macro flush with the east edge, one halo above accumulation bank 1, all by the rules of release 2.1. The floorplan stage prints these places (um from the die's lower-left corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Macro or fence
+     - Orientation
+     - x
+     - y
+   * - Banks a0 and a2
+     - MY
+     - 18.160 to 34.880
+     - 128.064 to 170.064 (a0), 78.048 to 120.048 (a2)
+   * - Banks a1 and a3
+     - R0
+     - 46.880 to 63.600
+     - as a0 and a2
+   * - Banks b0 and b2
+     - MY
+     - 128.640 to 145.360
+     - as a0 and a2
+   * - Banks b1 and b3
+     - R0
+     - 157.360 to 174.080
+     - as a0 and a2
+   * - Accumulation bank 0
+     - MY
+     - 103.580 to 136.830
+     - 2.160 to 48.960
+   * - Accumulation bank 1
+     - R0
+     - 156.830 to 190.080
+     - 2.160 to 48.960
+   * - Template macro
+     - MY
+     - 2.160 to 18.880
+     - 21.696 to 43.296
+   * - Boundary macro
+     - R0
+     - 173.360 to 190.080
+     - 50.928 to 72.528
+   * - Fence WB1
+     -
+     - 2.16 to 16.16
+     - 76.05 to 190.08
+   * - Fence WB2
+     -
+     - 176.08 to 190.08
+     - 76.05 to 190.08
+
+The fences are 14 um wide, the least width whose rows get taps, and reach from the lower tier's bottom less its halo to the core's top. The write-back bus has 4 links to the micron over the tiers and the gap between them (``LINKS_OVER_ROW``), 4 x 92 = 368 links, and the other 144 run in the 22 um of the fences' span beside the tiers, 2 um below them and 20 um in the band, about 6.5 to the micron. Each link runs from the east edge of WB1 to the west edge of WB2, about 160 um against about 186 um between release 2.1's fences, and stays one cycle. It is repeated by a BUFx4 in the channel of group A and in that of group B, as in release 2.1, so its longest piece is the one between the groups' channels, about 110 um.
+
+Pins, bumps and grid
+~~~~~~~~~~~~~~~~~~~~
+
+The pins keep release 2.1's edges, layers and order on each edge, spread over the new edges. ``make square-pins`` (``scripts/square_pins.py``) writes them to ``signoff/square_pins.lef`` from release 1.3's pin file, whose pins are release 2.1's. Each pin's place along its edge is scaled to the new edge (x by 192.24 / 236.52 on the north and south edges, y by 192.24 / 157.68 on the west and east), snapped to its layer's tracks, and pushed apart where needed to keep release 1.3's spacing on one layer (0.096 um on M4 and M5, 0.192 um on M6). No pin moves more than 0.234 um from its scaled place. The floorplan places every signal pin from that file (``PIN_REFERENCE``), and the hand-off LEF is compared with it (design review D3). :doc:`integration` gives the pin map. Note that the command pins above 76 um and all the prediction pins now lie beside the fences, so their wires cross a fence to reach their registers.
+
+The power grid is release 2.1's. Its M9 straps lie under a bump lattice centred on the core, which gives the derivative 16 VDD and 9 VSS bumps against release 2.1's 15 and 12 (see :doc:`integration`). Each VSS bump therefore carries about a third more current than in release 2.1.
+
+Lead corrections of the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage aims each macro's clock 35 ps ahead of its input registers' mean at FF (see `Hold at the macros`_), on its own estimate of the tree's wires. Extraction after routing read release 2.1's leads at 28.9 to 52.7 ps. The tree stage can therefore raise each macro's aim by the lead that it lacked on a routed pass of the same floorplan. ``make lead-corrections`` reads that pass's clock report at FF and writes a table with one correction a macro: the aim less the extracted lead, added to the correction that the pass was built with and held between 0 and 30 ps. A macro with more lead than aimed keeps its aim, because more lead only helps its input hold and its read paths. The tree stage reads the table that ``MACRO_LEAD_CORRECTIONS`` names, and stops on a line that it cannot read or on a table that does not name every gated macro. Without a table it aims as before.
+
+What differs from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 2.1
+     - Release 3.0
+   * - Die
+     - 236.52 x 157.68 um, 1.5:1
+     - 192.24 x 192.24 um, 1:1
+   * - Core
+     - 230.04 x 153.36 um, 568 rows of 4,260 sites
+     - 187.92 x 187.92 um, 696 rows of 3,480 sites
+   * - Margins
+     - 3.24 um west and east, 2.16 um south and north
+     - 2.16 um on every side
+   * - Reference macros
+     - one row of four pairs, the groups abutting, 24.14 um from each side
+     - two tiers of two pairs 8 um apart, the groups 65.04 um apart, 16 um from each side
+   * - Write-back fences
+     - 22.14 x 64.0 um at the row's ends
+     - 14.0 x 114.0 um beside both tiers and the band
+   * - Links over the macros
+     - 7 to the micron
+     - 4 to the micron
+   * - Link repeaters
+     - channels of pairs a2/a3 and b0/b1
+     - channel of group A and channel of group B
+   * - Channel feeds
+     - from every driver away from the channel
+     - from the band's drivers only
+   * - Pins
+     - release 1.3's pin file
+     - ``signoff/square_pins.lef``, in the same order on each edge
+   * - Bumps
+     - 15 VDD and 12 VSS
+     - 16 VDD and 9 VSS
+   * - Macro lead aim
+     - 35 ps at FF on the tree stage's estimate
+     - the same, raised for each macro by a table of corrections if one is given
+
 Clock structure
 ---------------
 

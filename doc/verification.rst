@@ -177,6 +177,9 @@ The project's own scripts cover the targets that sign-off does not measure, and 
    * - Hand-off views
      - the Liberty views of each grade time every port within 3 ps of flat timing of the routed netlist with its parasitics and that grade's constraints, in every mode at SS and FF; the LEF's pins match the DEF's and equal release 1.3's, and its supply pins lie on the M9 straps; the SCANDEF's chains are those that a shift of the routed netlist passes through
      - views written from the routed layout in ``make signoff``, the timing views once for each grade
+   * - Pin order
+     - on each edge every signal pin is on the same layer and in the same order as in release 1.3's pin file, which holds release 2.1's pins; pins of two layers closer than a track of the coarser layer may come in either order
+     - the square derivative's pin file in continuous integration, the hand-off LEF of either layout in ``make signoff``
    * - Skew at the port registers
      - every register behind a port's logic is clocked within 30 ps of its clock's mean arrival, with the insertion delay, the macros' lead and the clock pins' slew reported, at SS and at FF; a register that the falling edge clocks, such as the TAP's 17 update flops, counts from that edge (design review S2)
      - routed layout with extracted parasitics
@@ -196,7 +199,7 @@ The project's own scripts cover the targets that sign-off does not measure, and 
      - the March test run through the TAP passes on all twelve macros, with IDCODE, BYPASS, the run length and the result registers checked
      - stitched netlist in continuous integration, routed netlist in ``make signoff``
 
-Each is seen to fail on a bad input: the floorplan check on a layout with one reference macro turned round, on one with a bank register moved out of its channel, and after the clock tree on a copy with a taller die and on one whose small buffers and delay cells are swapped for BUFx16f to go over 52.5% (``make check-floorplan-cts-fault``), the congestion check on a route of the layout without M6 and M7 and on an empty report, the view checks on a Liberty view with one arc removed, on one with a wrong pin capacitance, on a LEF with one pin moved, on a comparison of the LEF's pins with release 1.3's after one pin is moved by a track, and on a SCANDEF with two flops swapped, the reset check on a netlist whose TDO register has lost its clear and on one whose ``RUN`` flop's data input is tied to 1 (both in ``make reset-sim``), the TAP testbench on a copy of ``tap_controller`` with the update moved back to the rising edge (in ``make tap-sim``), the shift simulation on a chain cut at flop 300 of chain 5, the BIST simulation on a copy of the 256x64 model with bit 17 of word 0x5a stuck at 1 in macro 6 alone (which must fail with that macro and address only), and the skew check at a bound of 5 ps. The bump check fails on a copy of the points with one point moved (``make check-bumps-fault``). The drop analysis itself found the stale points of the earlier outline on no strap.
+Each is seen to fail on a bad input: the floorplan check on a layout with one reference macro turned round, on one with a bank register moved out of its channel, and after the clock tree on a copy with a taller die and on one whose small buffers and delay cells are swapped for BUFx16f to go over 52.5% (``make check-floorplan-cts-fault``), the congestion check on a route of the layout without M6 and M7 and on an empty report, the view checks on a Liberty view with one arc removed, on one with a wrong pin capacitance, on a LEF with one pin moved, on a comparison of the LEF's pins with release 1.3's after one pin is moved by a track, and after ``axi_rdata[5]`` and ``axi_rdata[7]`` are swapped, the pin order check on a copy with those two pins swapped and on one with ``cmd_data[64]`` moved 0.48 um down past its neighbours, and on a SCANDEF with two flops swapped, the reset check on a netlist whose TDO register has lost its clear and on one whose ``RUN`` flop's data input is tied to 1 (both in ``make reset-sim``), the TAP testbench on a copy of ``tap_controller`` with the update moved back to the rising edge (in ``make tap-sim``), the shift simulation on a chain cut at flop 300 of chain 5, the BIST simulation on a copy of the 256x64 model with bit 17 of word 0x5a stuck at 1 in macro 6 alone (which must fail with that macro and address only), and the skew check at a bound of 5 ps. The bump check fails on a copy of the points with one point moved (``make check-bumps-fault``). The drop analysis itself found the stale points of the earlier outline on no strap.
 
 The block is flat, with one level, so there is no hierarchy to time flat. Its own Liberty views are checked against flat timing of the block as above. Two ports are compared in a stated way: ``rst_n`` and ``scan_in[0]`` reach registers of another clock under ``set_max_delay -ignore_clock_latency``, whose latency a view's check arc holds, so their arcs alone are compared, and a recovery check from an unbuffered input can read up to the chip driver's delay into a lumped pin capacitance pessimistic in the view, which the check prints.
 
@@ -226,6 +229,39 @@ Clock gates of release 2.1
 A gate held open changes no port value, and the sign-off testbench must not reach inside the design, so ``make gate-activity`` binds a monitor (``tests/gate_activity/gate_activity.sv``) beside the testbench. For each of the 27 new gates it counts the rising edges at the gate's output and the ``clk`` edges that need one, worked out from the design's own signals and never from the gate's enable pin: an access (``ce_q``) for a macro's gate, a new request (the request's ``ce`` after the BIST select) for a request gate, a push for ``region_slot``, the two setup states for ``start_address``, and a reset, a clear with a fail flag set or a new fail for the BIST's failing addresses. Counts must be equal and match cycle by cycle over the whole workload (14,000 cycles, every macro reached), a March run (12,000 cycles) and the BIST fault run, with ``scan_en`` low. ``make gate-activity-fault`` must see it fail on copies with the template RAM's macro gate, bank b2's request gate and the region gate held open, and on one whose request gate in accumulation bank 1 is enabled by ``ce_q`` (design review P1 and P5). Continuous integration runs both.
 
 The change of the access monitor was compared on release 2.0's RTL and synthesized netlist before the RTL changed: ``make monitor-compare`` runs the locked and the changed testbench on the twelve sign-off runs and three fault cases and writes ``tests/monitor/comparison.txt``, in which every figure, access count and verdict is the same. On a copy of the 256x64 wrapper with its macro clock gated, the locked monitor fails (16 word writes in one fill, expected 8) and the changed one passes with the same counts, and ``make monitor-compare-fault`` sees the comparison fail when the locked monitor stands in for the changed one. That comparison applies to release 2.0's RTL, at commit 1378868.
+
+Square derivative
+-----------------
+
+The square derivative (release 3.0) has release 2.1's RTL, testbench and constraints, so the testbench runs, mutants, coverage and gate-level simulations above hold for it, and continuous integration runs them once. Its layout is checked as follows. Continuous integration (``make ci``) adds five checks of the derivative:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - What it runs
+   * - ``square_place``
+     - ``make DERIVATIVE=square place``, the derivative's synthesis and placement in ``build/square/``, with the timing of ``func``, ``capture`` and ``bist`` at placement
+   * - ``square_floorplan``
+     - ``make DERIVATIVE=square check-floorplan``, the floorplan check of the placed derivative against its own settings: the frozen 192.24 um die at 1:1, the utilization, each lower bank under its upper bank and 8 um below it, the row 20 um under the north edge, the fences, halos, channels, pin sides, scan flops and routing layers
+   * - ``square_floorplan_fault``
+     - ``make DERIVATIVE=square check-floorplan-fault``, the same check on copies of the placed derivative with bank a0 turned round and with one of bank a0's registers moved out of its channel, each of which must fail
+   * - ``pin_order``
+     - ``make check-pin-order`` on ``signoff/square_pins.lef`` (die given as 192.24 x 192.24 um, since a pin file has no size)
+   * - ``pin_order_fault``
+     - ``make check-pin-order-fault`` on the same file, which must fail on ``axi_rdata[5]`` and ``axi_rdata[7]`` swapped on the north edge and on ``cmd_data[64]`` moved down past its neighbours on the west edge, each with its own message
+
+``make DERIVATIVE=square signoff`` runs ``scripts/signoff.sh`` on the derivative's routed layout in ``build/square/layout``, with every check and fault case that it runs on release 2.1 (see `Project scripts`_). The checks take the derivative's own references:
+
+- the floorplan check after the tree and after routing holds the layout to the 192.24 um die and to 52.5% after the tree
+- the bump check writes the feed points from the derivative's floorplan and compares them with ``signoff/bumps_square.toml``, and the LEF check holds the LEF's supply pins to the same file
+- ``views_pins`` compares the LEF's pins with ``signoff/square_pins.lef`` with ``--signal-only``, because the pin file has no supply pins (the LEF's VDD and VSS pins follow the bump map, which the LEF check covers)
+- ``views_pins_fault`` and ``views_pins_swap_fault`` see that comparison fail on a LEF with ``wb_in[7]`` moved by a track and on one with ``axi_rdata[5]`` and ``axi_rdata[7]`` swapped
+- ``pin_order`` and ``pin_order_fault`` run the pin order check and its two fault copies on the derivative's LEF, ``build/square/views/inter_pred.lef``
+- the sign-off command runs with ``signoff/inter_pred_square.toml`` and ``signoff/inter_pred_square_1200.toml``. They include the locked limits of the derivative, which are release 2.1's with goals of 190 to 194 um on the die's width and height in place of its die-area goal, and ``signoff/bumps_square.toml`` for the drop analysis
+
+Release 2.1's ``make signoff`` now also runs ``pin_order`` and ``pin_order_fault`` on its LEF, whose pins are release 1.3's, and ``views_pins_swap_fault``, which sees the comparison of that LEF with release 1.3's pins fail on the two swapped pins.
 
 Mutant survivors
 ----------------
