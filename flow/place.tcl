@@ -298,6 +298,9 @@ set position 0.5
 foreach entry $bus {
   lassign $entry pin_y inst sink
   set y [expr {round([run_height $position])}]
+  if {$::env(LINK_HEIGHTS) eq "pins"} {
+    set y $pin_y
+  }
   stand_in_row $inst $driver_edge east $y drivers_used
   stand_in_row $sink $flop_edge west $y flops_used
   set position [expr {$position + 1}]
