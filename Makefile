@@ -82,6 +82,10 @@ export LINKS_OVER_ROW := 7
 export CHANNEL_FEEDS := all
 # Each link runs at a height spread over the fences' span, or at the height of its bit's pins
 export LINK_HEIGHTS := spread
+# The first-stage flops stand at their pins' height, or where global placement left them in the fence
+export INPUT_FLOPS_AT_PINS := no
+# Each link is repeated in the channels of pairs a2-a3 and b0-b1, or at the thirds of its length
+export LINK_REPEATERS := channels
 export TIMING_MODES := func capture bist
 
 # Settings of the square derivative
@@ -93,7 +97,7 @@ endif
 # A stage runs again when the content of its scripts, inputs or settings changes, whatever the dates.
 FLOORPLAN_SETTINGS := DESIGN GRADE UTILIZATION ASPECT_RATIO CELL_AREA NORTH_BAND REFERENCE_TIERS TIER_GAP EDGE_CLEARANCE \
   CHANNEL_WIDTH ACCUMULATION_CHANNEL MACRO_HALO TAP_DISTANCE SIGNAL_LAYERS WRITEBACK SCAN_ENABLE SCAN_EXEMPT TAP_INSTANCE
-PLACE_SETTINGS := PLACE_THREADS PLACE_DENSITY BAND_DENSITY LINKS_OVER_ROW CHANNEL_FEEDS LINK_HEIGHTS TIMING_MODES
+PLACE_SETTINGS := PLACE_THREADS PLACE_DENSITY BAND_DENSITY LINKS_OVER_ROW CHANNEL_FEEDS LINK_HEIGHTS INPUT_FLOPS_AT_PINS LINK_REPEATERS TIMING_MODES
 FLOORPLAN_INPUTS := $(NETLIST) $(PIN_REFERENCE) $(CONSTRAINTS)/*.sdc flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl \
   flow/scan_swap.tcl
 PLACE_INPUTS := $(LAYOUT)/floorplan.sum $(CONSTRAINTS)/*.sdc flow/setup.tcl flow/place.tcl flow/report.tcl

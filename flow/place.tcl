@@ -303,6 +303,17 @@ foreach entry $bus {
   }
   stand_in_row $inst $driver_edge east $y drivers_used
   stand_in_row $sink $flop_edge west $y flops_used
+
+  # Stand the first-stage flop at its pin
+  # A timing view lumps the wire behind a pin into the pin's load, so a long input wire sets the view's
+  # timing at the port apart from flat timing.
+  if {$::env(INPUT_FLOPS_AT_PINS) eq "yes"} {
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        stand_in_row [$iterm getInst] $driver_edge east $pin_y drivers_used
+      }
+    }
+  }
   set position [expr {$position + 1}]
 }
 puts [format "Stood %d write-back links: %.0f over the row, %.1f a micron beside it" $links $over_row $density_beside]
@@ -318,6 +329,15 @@ proc channel_middle {west east} {
   return [expr {([$west_box xMax] + [$east_box xMin]) / 2}]
 }
 set channel_x [list [channel_middle a2 a3] [channel_middle b0 b1]]
+
+# Repeat at the thirds of the link instead
+# In two tiers the groups' channels stand 110 um apart with 65 um of open core between the groups, and the
+# middle piece of each link needed a BUFx5 and a stronger second-stage flop. Repeaters at a third and two
+# thirds of the way between the fences cut the link into three equal pieces.
+if {$::env(LINK_REPEATERS) eq "thirds"} {
+  set span [expr {$flop_edge - $driver_edge}]
+  set channel_x [list [expr {$driver_edge + round($span / 3.0)}] [expr {$driver_edge + round(2 * $span / 3.0)}]]
+}
 set links {}
 foreach inst [[[$block findRegion WB1] getGroups] getInsts] {
   if {[[$inst getMaster] getName] ne "INVx4_ASAP7_75t_R"} {

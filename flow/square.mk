@@ -33,3 +33,15 @@ export MACRO_LEAD_CORRECTIONS := flow/square_leads.tsv
 # The pin file has no supply pins, since the hand-off LEF's come from the bump map, against which
 # check-views-lef holds them.
 export PIN_COMPARE_FLAGS := --signal-only
+
+# First write-back stage at its pins
+# The pins span 78 um of the fence's 114 um, and global placement left the first-stage flops at the
+# fence's bottom, up to 74 um of input wire below their pins.
+export INPUT_FLOPS_AT_PINS := yes
+
+
+# Write-back link repeaters
+# The groups' channels stand 110 um apart, and the middle piece of each link took a BUFx5 and 130 of the
+# second-stage flops an SDFHx2. Repeaters at the thirds of the link, in the open core between the groups,
+# give three pieces of about 53 um.
+export LINK_REPEATERS := thirds
