@@ -186,18 +186,18 @@ The architecture plan, which is now the :doc:`specification`, was reviewed befor
      - high
      - The derivative keeps 52% after the tree, and its 1:1 outline is sized from release 2.1's area: a core of 187.92 um and a die of 192.24 um square, 52.1% expected after the tree (:doc:`specification`, Floorplan of the square derivative). Locked goals hold the die's width and height each between 190 and 194 um.
      - sign-off ``goals`` (``die_width_um`` and ``die_height_um``) at both grades, the floorplan check of the layout after the tree (the frozen 192.24 um die and utilization at or under 52.5%) in ``make DERIVATIVE=square signoff``, and the closing run of release 3.0 (runs/20_square_derivative.rst)
-     - open until the closing run of release 3.0
+     - met in the closing run of 708a9b9: sign-off ``goals`` pass at both grades with a die of 192.24 x 192.24 um, and the floorplan check passes with 51.9% after the tree
    * - D2. Spare flops outside the chains break full scan
      - One spare flop per group, left out of the chains, is reported by the scan check as not a scan flop, or, as an SDFH, as having SE off ``scan_en`` and no chain. About 16 to 20 such flops fail the floorplan check after the tree and after routing, and spare gates with tied inputs serve no function (S1).
      - medium
      - The derivative carries no spare cells, like releases 2.0 and 2.1. A later change uses the ECO stage's cone copy.
      - the floorplan check's scan chains on the derivative's layout after the tree and after routing, the shift simulation of its routed netlist, and its cell count against release 2.1's, in the closing run of release 3.0 (runs/20_square_derivative.rst)
-     - taken: no file of ``flow/``, ``scripts/`` or ``constraints/`` adds a spare cell (searched at cf9b547); the closing run is open
+     - met in the closing run of 708a9b9: 12,082 scan flops and 28 exempt flops, 16 chains of 755 to 756 after the tree and routed, shift simulation of the routed netlist passing, 53,583 routed cells against release 2.1's 53,464, none of them a spare
    * - D3. The derivative's pins would be placed from, and compared with, release 1.3's pin file
      - The floorplan placed every signal pin at release 1.3's coordinates, which reach x = 236 um, outside a 192 um die, and ``make check-views-pins`` compared the LEF with the same file, so both would fail on the derivative.
      - low
      - The derivative's pins are its own, in ``signoff/square_pins.lef`` (``make square-pins``), which its floorplan places from and its LEF is compared with. ``make check-pin-order`` shows each edge's pin order equal to release 1.3's, which is release 2.1's. Release 2.1 keeps release 1.3's file.
      - ``make check-pin-order`` and ``make check-pin-order-fault`` on the pin file in CI; ``check-views-pins``, ``check-views-pins-fault``, ``check-views-pins-swap-fault``, ``check-pin-order`` and ``check-pin-order-fault`` on the derivative's LEF in ``make DERIVATIVE=square signoff``; the closing run of release 3.0 (runs/20_square_derivative.rst)
-     - the pin file's order check passes at cf9b547 and fails on both its fault copies (two swapped north pins, a west pin moved past its neighbours); the LEF comparisons wait for the closing run
+     - met in the closing run of 708a9b9: the LEF's signal pins equal the pin file, each edge's order equals release 1.3's, and the comparison and the order check fail on a moved pin and on two swapped pins; the order check of the pin file passes in CI
 
 The review also corrected the time of the March test, which takes about 5,200 cycles on the 256-word macros, not 2,600. The ECO's review noted that ``MASK`` can be rewritten while ``RUN`` is 1, which is no fault, because ``memory_bist`` samples the mask at the rise of ``RUN``. The review of release 2.0 also checked, and found no fault in, a worst path near -30 ps at 833 ps on release 1.3's layout, a reference read keeping about 416 ps plus the macros' lead, the write-back link needing about 200 ps of its cycle, a drop of about 1.9% at the 1.2 GHz workload, and the same hold checks in the 1.1 GHz sign-off of the same layout. The review of release 3.0 found no fault in the bump lattice on the square core, which gives VSS fewer bumps than release 2.1 and about a third more current on each, with a drop scaled from release 2.1's 1.13% of about 1.5%, or in the read wire of the farthest reference macro, which grows from about 110 to about 134 um in two tiers and keeps positive slack at 833 ps by estimate.

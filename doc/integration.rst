@@ -520,16 +520,16 @@ Figures of the derivative
    :header-rows: 1
    :widths: 55 45
 
-   * - Figure
+   * - Figure (closing run of 708a9b9)
      - Release 3.0
    * - ``clk`` insertion delay, mean at SS / FF
-     - pending
+     - 256.4 / 159.9 ps (228.1 to 283.5 ps at SS)
    * - ``pclk`` and ``tck`` insertion delay, mean at SS
-     - pending
+     - 252.4 and 227.6 ps
    * - Power at the sustained workload, TT, 1.2 / 1.1 GHz (estimate)
-     - pending
+     - 54.1 / 51.6 mW (release 2.1: 53.8 / 51.4 mW)
    * - Static drop at the 1.2 GHz workload, VDD / VSS (estimate)
-     - pending
+     - 1.16% / 1.55% (release 2.1: 1.15% / 1.13%)
 
 Changes for the chip from release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

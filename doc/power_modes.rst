@@ -96,6 +96,20 @@ Mode                    1.1 GHz   1.2 GHz
 ``bist``                35.0      38.0
 ======================  ========  ========
 
+Totals on release 3.0's closing layout of commit 708a9b9 (``make DERIVATIVE=square power-modes``), against release 2.1's, in mW at TT without the allowance:
+
+======================  ===========  ===========  ===========  ===========
+Mode                    2.1, 1.1     3.0, 1.1     2.1, 1.2     3.0, 1.2
+======================  ===========  ===========  ===========  ===========
+``func``                41.8         42.4         45.5         46.1
+``shift``               16.1         16.2         16.1         16.2
+``capture`` at 0.5      134.5        135.5        146.6        147.6
+``capture`` at 0.2      58.4         59.0         63.6         64.2
+``bist``                35.0         35.4         38.0         38.5
+======================  ===========  ===========  ===========  ===========
+
+The square derivative draws 0.4 to 1.0 mW more in every mode, the extra clock buffers of its six-level tree toggling at every edge.
+
 With the allowance of 22.4 mW, ``func`` at the stated activity of 0.1 comes to 67.9 mW at 1.2 GHz, against sign-off's 53.8 mW at the sustained workload's own activity, whose registers and logic toggle less.
 
 ``shift`` runs every clock at 100 MHz and is the same at both grades. In ``capture`` at 0.5 release 2.1 saves less than in ``func``, because the gates are taken open in half the cycles. The ``capture`` figures assume at-speed capture at every cycle, while a pattern captures for only a few cycles between shifts.

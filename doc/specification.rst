@@ -737,7 +737,9 @@ The accumulation pair stands on the south edge at the east with its 20 um channe
      - 176.08 to 190.08
      - 76.05 to 190.08
 
-The fences are 14 um wide, the least width whose rows get taps, and reach from the lower tier's bottom less its halo to the core's top. The write-back bus has 4 links to the micron over the tiers and the gap between them (``LINKS_OVER_ROW``), 4 x 92 = 368 links, and the other 144 run in the 22 um of the fences' span beside the tiers, 2 um below them and 20 um in the band, about 6.5 to the micron. Each link runs from the east edge of WB1 to the west edge of WB2, about 160 um against about 186 um between release 2.1's fences, and stays one cycle. It is repeated by a BUFx4 in the channel of group A and in that of group B, as in release 2.1, so its longest piece is the one between the groups' channels, about 110 um.
+The fences are 14 um wide, the least width whose rows get taps, and reach from the lower tier's bottom less its halo to the core's top. The write-back bus has 4 links to the micron over the tiers and the gap between them (``LINKS_OVER_ROW``), 4 x 92 = 368 links, and the other 144 run in the 22 um of the fences' span beside the tiers, 2 um below them and 20 um in the band, about 6.5 to the micron. Each link runs from the east edge of WB1 to the west edge of WB2, about 160 um against about 186 um between release 2.1's fences, and stays one cycle. Release 2.1 repeats each link by a BUFx4 in the channels of pairs a2-a3 and b0-b1. In two tiers those channels stand about 110 um apart, and in the first closing run that middle piece took a BUFx5 on 397 links and 130 of the write-back flops took an SDFHx2. The derivative repeats each link at a third and two thirds of the way between the fences (``LINK_REPEATERS`` thirds), at about 69 and 123 um in the open core between the groups, which gives three pieces of about 53 um.
+
+Each first-stage flop stands in the row of its ``wb_in`` pin, beside its link's driver (``INPUT_FLOPS_AT_PINS``). Left to global placement, those flops gathered at the fence's bottom, up to 74 um of wire below their pins, and a timing view, which lumps that wire into the pin's load, then read some ``wb_in`` ports up to 4.94 ps apart from flat timing.
 
 Pins, bumps and grid
 ~~~~~~~~~~~~~~~~~~~~

@@ -42,6 +42,6 @@ export INPUT_FLOPS_AT_PINS := yes
 
 # Write-back link repeaters
 # The groups' channels stand 110 um apart, and the middle piece of each link took a BUFx5 and 130 of the
-# second-stage flops an SDFHx2. Repeaters at the thirds of the link, in the open core between the groups,
+# write-back flops an SDFHx2. Repeaters at the thirds of the link, in the open core between the groups,
 # give three pieces of about 53 um.
 export LINK_REPEATERS := thirds

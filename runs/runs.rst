@@ -276,3 +276,21 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 on the whole die
      - release bars SIGNOFF PASS for both configurations (29 passed, record 20 of 20 each)
      - as the closing run of 425fd9c
+   * - :doc:`20_square_derivative`
+     - 3f411ae, first closing run of release 3.0 (square derivative)
+     - one ``make DERIVATIVE=square signoff`` from an empty build folder in a clean clone
+     - +27.9 at 833 ps, +87.6 at 909 ps
+     - 0
+     - +5.4 (FF)
+     - 0 on the whole die
+     - SIGNOFF PASS at both grades; the own view checks failed at ``wb_in`` (4.94 ps)
+     - 51.9%; 53,248 cells; 54.2 mW at 1.2 GHz and 51.7 mW at 1.1 GHz
+   * - :doc:`20_square_derivative`
+     - 708a9b9, closing run of release 3.0 (square derivative)
+     - one ``make DERIVATIVE=square signoff`` from an empty build folder in a clean clone
+     - +26.4 at 833 ps, +95.9 at 909 ps, in all three modes
+     - 0
+     - +5.9 (FF, every mode, both grades)
+     - 0 on the whole die
+     - 0 router violations, DRC pass, SIGNOFF PASS at both grades; 27 of 31 own checks (the view check and its load fault fail at each grade)
+     - 8,700 um2 routed, 51.9%; 53,583 cells; 54.1 mW at 1.2 GHz and 51.6 mW at 1.1 GHz; head builds release 2.1 byte for byte

@@ -53,3 +53,39 @@ inter_pred_eco,setup_slack_ns,0.046004
 inter_pred_eco,synth_cells,46599
 inter_pred_eco,timed_endpoints,115739
 inter_pred_eco,wire_length_um,495020
+inter_pred_square,bench_columns,4
+inter_pred_square,bench_cu_cycles,671
+inter_pred_square,bench_stream_cycles,1409
+inter_pred_square,cell_area_um2,8699.97
+inter_pred_square,core_area_um2,35313.9
+inter_pred_square,cu_cycles_times_columns,2684
+inter_pred_square,die_area_um2,36956.2
+inter_pred_square,excepted_endpoints,1224
+inter_pred_square,exceptions,23
+inter_pred_square,hold_slack_ns,0.005862
+inter_pred_square,max_delays_ns,0.909
+inter_pred_square,multicycles,3
+inter_pred_square,period_ns,0.909
+inter_pred_square,power_mw,51.5794
+inter_pred_square,setup_slack_ns,0.095856
+inter_pred_square,synth_cells,46861
+inter_pred_square,timed_endpoints,116657
+inter_pred_square,wire_length_um,514900
+inter_pred_square_1200,bench_columns,4
+inter_pred_square_1200,bench_cu_cycles,671
+inter_pred_square_1200,bench_stream_cycles,1409
+inter_pred_square_1200,cell_area_um2,8699.97
+inter_pred_square_1200,core_area_um2,35313.9
+inter_pred_square_1200,cu_cycles_times_columns,2684
+inter_pred_square_1200,die_area_um2,36956.2
+inter_pred_square_1200,excepted_endpoints,1224
+inter_pred_square_1200,exceptions,23
+inter_pred_square_1200,hold_slack_ns,0.005862
+inter_pred_square_1200,max_delays_ns,0.833
+inter_pred_square_1200,multicycles,3
+inter_pred_square_1200,period_ns,0.833
+inter_pred_square_1200,power_mw,54.0577
+inter_pred_square_1200,setup_slack_ns,0.026359
+inter_pred_square_1200,synth_cells,46861
+inter_pred_square_1200,timed_endpoints,116657
+inter_pred_square_1200,wire_length_um,514900
