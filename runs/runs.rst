@@ -294,3 +294,12 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 on the whole die
      - 0 router violations, DRC pass, SIGNOFF PASS at both grades; 27 of 31 own checks (the view check and its load fault fail at each grade)
      - 8,700 um2 routed, 51.9%; 53,583 cells; 54.1 mW at 1.2 GHz and 51.6 mW at 1.1 GHz; head builds release 2.1 byte for byte
+   * - :doc:`21_release_3_0`
+     - 01b229b (release 3.0)
+     - ``make DERIVATIVE=square final`` from an empty build folder in a clean clone, routed DEF and netlist equal to the closing run's, then the release bars of both square configurations
+     - +26.4 at 833 ps, +95.9 at 909 ps
+     - 0
+     - +5.9 (FF)
+     - 0 on the whole die
+     - release bars SIGNOFF PASS for both configurations (29 passed, record 20 of 20 each)
+     - as the closing run of 708a9b9

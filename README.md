@@ -4,7 +4,7 @@
 
 <img src="runs/images/release_3_0_final.png" width="360" alt="Routed layout of release 3.0: reference macros in two tiers under the north band, accumulation pair at the south-east">
 
-Release 3.0 is the commit that adds this paragraph ([run record](runs/20_square_derivative.rst); its release record, runs/21_release_3_0.rst, is written after it). It is release 2.1's function, netlist sources, constraints and pin order in a square die of 192.24 um, at 52% utilization after the clock tree, with the reference macros in two tiers, its own pin file, bump map and grid, built by `make DERIVATIVE=square` in `build/square/` and closed with the core clock at 0.833 ns. One `make DERIVATIVE=square signoff` from an empty build folder in a clean clone of commit 708a9b9, whose layout and sign-off files are the release's, gives SIGNOFF PASS for `signoff/inter_pred_square.toml` (1.1 GHz) and `signoff/inter_pred_square_1200.toml` (1.2 GHz). Four of the 31 own checks fail there (the timing-view check and its load fault, at each grade), and power at the 1.2 GHz workload and the hold cells at port inputs miss their targets; each stands in `signoff/pending`. The head's default build gives release 2.1's routed DEF and netlist byte for byte (clean clone of 708a9b9).
+Release 3.0 is commit 01b229b ([release record](runs/21_release_3_0.rst), [run record](runs/20_square_derivative.rst)); the commits after it add records and the tools notes only. In a clean clone of that commit `make DERIVATIVE=square final` gives the closing run's routed DEF and netlist byte for byte, and `signoff run --release` passes for both square configurations (29 passed, record 20 of 20 each). It is release 2.1's function, netlist sources, constraints and pin order in a square die of 192.24 um, at 52% utilization after the clock tree, with the reference macros in two tiers, its own pin file, bump map and grid, built by `make DERIVATIVE=square` in `build/square/` and closed with the core clock at 0.833 ns. One `make DERIVATIVE=square signoff` from an empty build folder in a clean clone of commit 708a9b9, whose layout and sign-off files are the release's, gives SIGNOFF PASS for `signoff/inter_pred_square.toml` (1.1 GHz) and `signoff/inter_pred_square_1200.toml` (1.2 GHz). Four of the 31 own checks fail there (the timing-view check and its load fault, at each grade), and power at the 1.2 GHz workload and the hold cells at port inputs miss their targets; each stands in `signoff/pending`. The head's default build gives release 2.1's routed DEF and netlist byte for byte (clean clone of 708a9b9).
 
 Release 2.1 is commit f96d27d ([release record](runs/19_release_2_1.rst), [run record](runs/18_power_recovery.rst)); the commits after it add records only. It is a new layout of release 2.0's function in release 2.0's die, pins, pin order, bumps and power grid, with the SRAM macros' clocks and the wrappers' request registers gated, built and closed with the core clock at 0.833 ns. Every port's value at every cycle is release 2.0's. One `make signoff` from an empty build folder in a clean clone of commit 425fd9c, whose layout and sign-off files are this commit's, gives SIGNOFF PASS for `signoff/inter_pred.toml` (1.1 GHz) and `signoff/inter_pred_1200.toml` (1.2 GHz) on the same layout, with every own check passing.
 
@@ -48,6 +48,7 @@ Closed at this commit:
 - The derivative's pins keep release 2.1's edges and order (`make check-pin-order`, also in CI on its pin file), its LEF equals its pin file, and both checks fail on swapped and moved pins.
 - The tree stage corrects each macro's lead aim from a routed pass (`make lead-corrections`); the macro inputs of release 3.0 take 75 hold cells.
 - The head's default build gives release 2.1's routed DEF and netlist byte for byte (clean clone of 708a9b9).
+- The release bars of 01b229b: `signoff run --release` passes for both square configurations (29 passed, record 20 of 20 each) on a build whose routed DEF and netlist equal the closing run's ([release record](runs/21_release_3_0.rst)).
 - The gated SRAM clocks (a strong ICG beside each macro, enabled by the registered `ce`) and request registers (a gate enabled by the selected request's `ce`), and gates on three more enabled groups, with the BIST select copied for the request and each 16 bits of write data ([specification](doc/specification.rst), Clock gating).
 - The testbench's access monitor takes each access at the macro's own edge; on release 2.0's RTL it prints the same figures, counts and verdicts as before (commit 1378868, `tests/monitor/comparison.txt`). `tb/inter_pred_tb.sv` and `tb/models/fakeram_256x64.sv` stand at this commit for their lock.
 - The gate-activity simulation in CI, the clock report's leads and gated branches, power by mode with each gate at its mode's rate at both grades (`make power-modes`), and the power analysis of both releases ([power](doc/power.rst)).
@@ -68,7 +69,7 @@ Noticed and left alone:
 - The highest `clk` port register stands +27.4 ps from the mean at SS, inside the 30 ps bound.
 - The timing views leave out the recovery and removal arcs of `trst_n` at the 17 update flops, as in release 2.0.
 - `make monitor-compare` compares the testbenches on release 2.0's RTL; on this RTL its gated-copy step no longer applies.
-- The README inside commit f96d27d names its release record before it was written; the records commits after it add it.
+- The READMEs inside commits f96d27d and 01b229b describe their releases before their release records were written; the records commits after them add the records.
 
 ## Using the repository
 
