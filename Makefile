@@ -241,6 +241,36 @@ tap-sim:
 	@grep -m 3 '^TAP FAIL' $(TAP_DIR)/rising.log
 	@echo "The TAP testbench fails on an update at the rising edge, as it must"
 
+# Hold every BIST select copy constant in func and bist, and see the check fail on constraints that
+# leave out the copies that drive the macro input multiplexers
+# Each SRAM wrapper has bist_q's select bit and the copies for the request and each 16 bits of write
+# data: 12 + 12 + 72.
+SELECTS_NETLIST ?= $(NETLIST)
+SELECTS_DIR ?= $(BUILD)/selects
+SELECT_COPIES := 96
+SELECTS_CHECK = MODE=$(1) CONSTRAINTS=$(2) NETLIST=$(SELECTS_NETLIST) SELECT_COPIES=$(SELECT_COPIES) \
+  $(PNR_CMD) flow/mode_selects.tcl
+
+.PHONY: check-mode-selects
+check-mode-selects: $(SELECTS_NETLIST)
+	@mkdir -p $(SELECTS_DIR)/fault
+	@for mode in func bist; do \
+	  echo "BIST selects in $$mode on $(SELECTS_NETLIST), log in $(SELECTS_DIR)/$$mode.log"; \
+	  $(call SELECTS_CHECK,$$mode,$(CONSTRAINTS)) > $(SELECTS_DIR)/$$mode.log 2>&1; \
+	  grep -E '^(func|bist): |^  timed|^MODE SELECTS' $(SELECTS_DIR)/$$mode.log; \
+	  grep -qx "MODE SELECTS PASS: $$mode" $(SELECTS_DIR)/$$mode.log || exit 1; \
+	done
+
+	@echo "BIST selects in func with only bist_q's select held, log in $(SELECTS_DIR)/fault.log"
+	cp $(CONSTRAINTS)/*.sdc $(SELECTS_DIR)/fault/
+	sed -i '/_select_q/d' $(SELECTS_DIR)/fault/func.sdc
+	@if cmp -s $(CONSTRAINTS)/func.sdc $(SELECTS_DIR)/fault/func.sdc; then echo "no select copy to leave out"; exit 1; fi
+	@if $(call SELECTS_CHECK,func,$(SELECTS_DIR)/fault) > $(SELECTS_DIR)/fault.log 2>&1; then \
+	  echo "the select check passed constraints that leave the copies free"; exit 1; fi
+	@grep -E '^func: [0-9]+ of' $(SELECTS_DIR)/fault.log
+	@grep -qx 'MODE SELECTS FAIL: func' $(SELECTS_DIR)/fault.log || { tail -5 $(SELECTS_DIR)/fault.log; exit 1; }
+	@echo "The select check fails on constraints that leave the copies free, as it must"
+
 # Draw the placed layout
 pictures: $(LAYOUT)/place.png
 

@@ -54,6 +54,9 @@ check place make place
 # Hold the placed layout to the floorplan and scan targets
 check floorplan make check-floorplan
 
+# Hold every BIST select copy in func and bist, also with the multiplexers' copies left free
+check mode_selects make check-mode-selects
+
 # See the floorplan check fail on a layout with one reference macro turned round
 check floorplan_fault make check-floorplan-fault
 

@@ -54,6 +54,10 @@ check floorplan_cts_fault make check-floorplan-cts-fault
 check bumps bash -c "python3 scripts/bumps.py $LAYOUT/floorplan.def $OUT/bumps.toml && \
   diff <(grep -v '^# Generated' $OUT/bumps.toml) <(grep -v '^# Generated' $BUMP_MAP)"
 
+# Hold every BIST select copy of the routed netlist in func and bist, also with the multiplexers'
+# copies left free
+check mode_selects make check-mode-selects SELECTS_NETLIST=$LAYOUT/final.v SELECTS_DIR=$OUT/selects
+
 # See no global-route overflow on the whole die, and the check fail on a route that overflows
 check congestion python3 scripts/check_congestion.py $LAYOUT/congestion.rpt $LAYOUT/final.def
 check congestion_fault make check-congestion-fault

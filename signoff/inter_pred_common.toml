@@ -94,7 +94,7 @@ reason = "APB registers are 32-bit words, so address bits 1:0 are ignored, and e
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func", "bist"]
-reason = "each reset is asserted asynchronously and released through its own synchronizer, and rst_n reaches the APB domain only through a sync_cell"
+reason = "rst_n and presetn are each sampled by three flops of their own clock with no asynchronous clear, and the raw rst_n reaches the APB domain only through a sync_cell"
 
 [[crossing]]
 scheme = "other"
@@ -112,17 +112,17 @@ reason = "IEEE 1149.1 TRST clears the TAP state, instruction and BIST request fl
 [[crossing]]
 scheme = "synchroniser"
 from = [
-  "u_apb_registers.enable_q*", "core_busy*", "u_window_fetch.axi_error*", "u_tap_controller.run_q*",
-  "u_memory_bist.done_q*", "u_memory_bist.active_q*",
+  "u_apb_registers.enable_q*", "core_busy*", "busy_or_ready*", "u_window_fetch.axi_error*", "u_tap_controller.run_q*",
+  "u_memory_bist.done_q*", "u_memory_bist.active_q*", "u_tap_controller.u_done_sync.q*",
 ]
-reason = "CTRL.ENABLE, the core busy and AXI error flags, BIST RUN, and BIST DONE and BUSY each pass a two-flop sync_cell"
+reason = "CTRL.ENABLE, the core's two busy flags and AXI error flag, BIST RUN, BIST DONE and BUSY, and the TAP's synchronized DONE back into the core each pass a two-flop sync_cell"
 
 # Data held while a synchronized flag qualifies it
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_registers.cfg_q*"]
 gated_by = ["u_enable_sync.q*"]
-reason = "the static configuration may change only while the synchronized CTRL.ENABLE is low, and is read by the core only after it has risen"
+reason = "the configuration changes only while CTRL.ENABLE is low or at an APB reset, which clears ENABLE at the same edge, and the core copies it only while the synchronized ENABLE is high and the core holds no command, then takes commands only while ENABLE is still seen high two edges after the copy, so a copy taken across a change is never used"
 
 [[crossing]]
 scheme = "qualified"
@@ -134,7 +134,7 @@ reason = "the BIST mask is sampled once, on the rise of the synchronized RUN"
 scheme = "qualified"
 from = ["u_memory_bist.fail_q*", "u_memory_bist.fail_addr_q*", "u_memory_bist.pass_q*"]
 gated_by = ["u_tap_controller.u_done_sync.q*"]
-reason = "the BIST results hold from before DONE rises until RUN falls, and the TAP captures them only while the synchronized DONE is high"
+reason = "the BIST results hold from before DONE rises until the TAP's synchronized DONE has been seen low in the core, a core reset included, and the TAP captures them only while that synchronized DONE is high"
 
 # Coverage
 [[coverage.exclude]]
