@@ -60,7 +60,7 @@ define gate_fault
 	@test "$$(grep -c faulty $(GATES_DIR)/$(1)/$(notdir $(2)))" = 3 || { echo "no gate to change in $(2)"; exit 1; }
 	$(call gate_run,$(1),$(patsubst $(2),$(GATES_DIR)/$(1)/$(notdir $(2)),$(RTL_FILES)),$(GATES_BIST))
 	@test "$$(cat $(GATES_DIR)/$(1).status)" != 0 || { echo "the gate activity passed $(5).$(3) enabled by $(6)"; exit 1; }
-	@grep -qx 'GATE ACTIVITY FAIL $(words $(5).$(3) $(7)) of 27 gates: $(strip $(5).$(3) $(7))' $(GATES_DIR)/$(1).log \
+	@grep -qx 'GATE ACTIVITY FAIL $(words $(5).$(3) $(7)) of 28 gates: $(strip $(5).$(3) $(7))' $(GATES_DIR)/$(1).log \
 	  || { echo "expected $(strip $(5).$(3) $(7)) to fail"; exit 1; }
 	@echo "The gate activity fails on $(5).$(3) enabled by $(6), as it must"
 endef

@@ -40,7 +40,7 @@
 
 module gate_activity;
 
-  localparam int GATES = 27;
+  localparam int GATES = 28;
 
   typedef enum int {
     MACRO,
@@ -101,15 +101,19 @@ module gate_activity;
         && (`DUT.u_window_fetch.setup_state == `DUT.u_window_fetch.SETUP_BASE_LOW
             || `DUT.u_window_fetch.setup_state == `DUT.u_window_fetch.SETUP_BASE_HIGH))
 
-  // Failing addresses, in reset, at a clear with a flag set, and at a new fail
+  // Failing addresses, at a clear with a flag set once the TAP's DONE is seen low, and at a new fail
   `GATE(26, "u_memory_bist.u_fail_gate", REGISTER, `DUT.u_memory_bist.u_fail_gate.gclk,
-        !`DUT.u_memory_bist.rst_n
-        || ((`DUT.u_memory_bist.state_next == `DUT.u_memory_bist.IDLE
-             || `DUT.u_memory_bist.state_next == `DUT.u_memory_bist.WAIT)
-            && `DUT.u_memory_bist.fail_q != 0)
+        ((`DUT.u_memory_bist.state_next == `DUT.u_memory_bist.IDLE
+          || `DUT.u_memory_bist.state_next == `DUT.u_memory_bist.WAIT)
+         && !`DUT.u_memory_bist.done_held
+         && `DUT.u_memory_bist.fail_q != 0)
         || ((`DUT.u_memory_bist.bist_fail & `DUT.u_memory_bist.mask_q & ~`DUT.u_memory_bist.fail_q) != 0
             && (`DUT.u_memory_bist.state == `DUT.u_memory_bist.MARCH
                 || `DUT.u_memory_bist.state == `DUT.u_memory_bist.DRAIN)))
+
+  // Configuration copy, with ENABLE seen high, no copy standing and no command held
+  `GATE(27, "u_cfg_gate", REGISTER, `DUT.u_cfg_gate.gclk,
+        `DUT.core_enable && `DUT.cfg_settle == 2'd0 && !`DUT.core_holds)
 
   // Open the window once every need is known, and close it after the set number of clock cycles
   // Both happen at a falling edge, so that no gate edge falls on the window's bounds.
