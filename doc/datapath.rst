@@ -208,4 +208,4 @@ The sequencer starts a CU when its command has been decoded, its template (if an
 
 Template matching of hypothesis k + 1 runs beside pass k, and of hypothesis 1 beside the neighbor-vector passes and pass 0, on the matching read port. A pass waits for the previous pass's last tile write, and for the refinement of its own hypothesis. Window k is released for the next CU's fill when pass k ends.
 
-At four columns a CU with four hypotheses and both boundaries takes 4 x 136 + 109 cycles of passes, with about 10 cycles of turnaround for each pass, about 720 in all, counted from the last fill write of the CU's windows to its last prediction beat. The budget is 3200 / COLUMNS cycles.
+At four columns a CU with four hypotheses and both boundaries takes 4 x 136 + 109 cycles of passes, with about 10 cycles of turnaround for each pass, about 720 in all, counted from the last read beat of its window fill to its last prediction beat. The budget is 3200 / COLUMNS cycles.

@@ -360,7 +360,7 @@ The TAP loads its instruction register and ``BIST_CTRL`` at the falling edge of 
    * - Difference
      - What it means at the ports
    * - ``tap_tdo`` is launched on the rising edge of ``tck``, not the falling edge, so that it meets the half-period budget (10 ns at 50 MHz)
-     - ``tap_tdo`` changes just after each rising edge. Capture it on the next rising edge, because a falling-edge capture leaves no time within the block's budget. The chip's TAP linking must retime it, and the rising-edge stage adds one bit to the length of every instruction and data register as seen from the chip's TDO, which the chip's test description must count.
+     - ``tap_tdo`` changes just after each rising edge. Capture it on the next rising edge, because a falling-edge capture leaves no time within the block's budget. The chip's TAP linking must retime it. That rising-edge retiming stage is the bit added to the length of every instruction and data register as seen from the chip's TDO, which the chip's test description must count.
    * - The manufacturer field of ``IDCODE`` (bits 11:1) is 0, which is no JEDEC code
      - Every copy returns 0x20A7_0001 (version 2, part 0x0A70). The chip must set the manufacturer code in its own IDCODE or supply it in its test description, and must tell the six copies apart by their position in the TAP linking.
 

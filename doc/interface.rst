@@ -22,7 +22,7 @@ Clocks and resets
      - 50 MHz (20 ns); 100 MHz in scan shift
      - TAP controller and its data registers
 
-The three clocks are asynchronous to one another. Every port belongs to one clock, given in the port tables below, and is sampled or launched on that clock's rising edge. ``tap_tdo`` is launched on the rising edge of ``tck``, not the falling edge that a boundary-scan TAP uses; see :doc:`integration`.
+The three clocks are asynchronous to one another. Every port belongs to one clock, given in the port tables below, and is sampled or launched on that clock's rising edge. ``pclk`` and ``tck`` may stop at any time, and ``clk`` while the core is idle and ``wb_in`` carries nothing. ``tap_tdo`` is launched on the rising edge of ``tck``, not the falling edge that a boundary-scan TAP uses; see :doc:`integration`.
 
 Ports
 -----
@@ -181,10 +181,10 @@ Beat 0, the CU header:
      - Meaning
    * - 12:0
      - ``cu_x``
-     - luma column of the CU's top-left sample, a multiple of 16
+     - luma column of the CU's top-left sample, a multiple of 16, below the luma width
    * - 25:13
      - ``cu_y``
-     - luma row, a multiple of 16
+     - luma row, a multiple of 16, below the luma height
    * - 27:26
      - ``hyp_count``
      - number of hypotheses less one (0 to 3)
@@ -246,7 +246,7 @@ Beats 1 and 2 hold hypotheses 0 and 1, and 2 and 3, one in each 64-bit half (hyp
      -
      - reserved
 
-Commands are executed in order. The block holds up to two commands beyond the one it is executing, so ``cmd_ready`` can stay high through bursts of back-to-back commands.
+Commands are executed in order. The block holds up to two commands beyond the one it is executing, so ``cmd_ready`` can stay high through bursts of back-to-back commands. A CU is executing from the start of its passes. While its windows are filled it is one of the two held, so from idle two commands are taken at once and the third when the first CU's passes start.
 
 Templates
 ---------
@@ -309,7 +309,7 @@ The APB slave has no wait states: ``apb_pready`` is high in the access phase of 
      - ``STATUS``
      - RO, core side
      - 0
-     - [0] ``BUSY``: a command is queued or in progress; [1] ``AXI_ERROR``: a read response was not OKAY since the last core reset
+     - [0] ``BUSY``: a command is queued or in progress, from the cycle in which its first beat is taken, and with ``ENABLE`` 0 also while ``cmd_ready`` is high; [1] ``AXI_ERROR``: a read response was not OKAY since the last core reset
    * - 0x010
      - ``PIC_SIZE``
      - RW, config
@@ -356,16 +356,16 @@ The APB slave has no wait states: ``apb_pready`` is high in the access phase of 
      - 0
      - [7:0] Cr base, bits 39:32
 
-The configuration registers (marked config) are read by the core without synchronization, so they must be stable while the core uses them. A write to a configuration register while ``CTRL.ENABLE`` is 1 completes with ``apb_pslverr`` and is ignored. Reads are always allowed.
+The core works from its own copy of the configuration registers (marked config). It takes the copy once it sees ``CTRL.ENABLE`` high and holds no command, and every command uses the copy in force when its first beat is taken, through an APB reset too. A write to a configuration register while ``CTRL.ENABLE`` is 1 completes with ``apb_pslverr`` and is ignored. Reads are always allowed.
 
-``CTRL.ENABLE`` reaches the core through a synchronizer. While the core sees it low, ``cmd_ready`` stays low. Clearing it stops the acceptance of new commands, and the commands already accepted complete. A command whose first beat has been taken is always taken whole. Poll ``STATUS.BUSY`` for 0 before you change the configuration.
+``CTRL.ENABLE`` reaches the core through a synchronizer. While the core sees it low, ``cmd_ready`` stays low. Once it is set, ``cmd_ready`` rises at the sixth ``clk`` edge after the ``pclk`` edge of the write (the seventh with synchronizer phase), or, if the core still holds commands, at the fourth ``clk`` edge after their last prediction beat. Clearing it stops the acceptance of new commands, and the commands already accepted complete. A command whose first beat has been taken is always taken whole. Poll ``STATUS.BUSY`` for 0 before you change the configuration.
 
-``STATUS`` is read from the core through synchronizers and may lag the core by three ``pclk`` cycles. An access to ``STATUS`` while the core is in reset completes with ``apb_pslverr`` and reads 0.
+``STATUS`` is read from the core through synchronizers. A first beat taken, the last prediction beat and a read beat that is not OKAY each show in a read whose setup phase ends at the third ``pclk`` edge (the fourth with synchronizer phase) after the ``clk`` edge that follows the beat, so up to one ``clk`` and three ``pclk`` cycles after it. An access to ``STATUS`` whose setup phase ends from the third ``pclk`` edge at which ``rst_n`` is seen low up to the second at which it is seen high again completes with ``apb_pslverr`` and reads 0 (each edge one later with synchronizer phase).
 
 TAP and BIST registers
 ----------------------
 
-The TAP is an IEEE 1149.1 controller with the 16 standard states, a 4-bit instruction register and the data registers below, selected by the instruction. The Capture-IR value is ``0001``. Test-Logic-Reset selects ``IDCODE``. An instruction not listed selects ``BYPASS``. Every register shifts from ``tap_tdi`` towards ``tap_tdo``, least significant bit first out. The block has no boundary-scan register.
+The TAP is an IEEE 1149.1 controller with the 16 standard states, a 4-bit instruction register and the data registers below, selected by the instruction. The Capture-IR value is ``0001``. Test-Logic-Reset selects ``IDCODE``. An instruction not listed selects ``BYPASS``. Every register shifts from ``tap_tdi`` towards ``tap_tdo``, least significant bit first out. In Shift-IR and Shift-DR, ``tap_tdo`` shows bit 0 of the selected register from the rising edge that enters the state, and the next bit after each rising edge that shifts. The block has no boundary-scan register.
 
 The instruction register takes the shifted instruction at the falling edge of ``tck`` in Update-IR. ``BIST_CTRL`` takes the shifted value at the falling edge in Update-DR while ``BIST_CTRL`` is selected. At the falling edge in Test-Logic-Reset the instruction register loads ``IDCODE`` and ``BIST_CTRL`` is cleared. ``trst_n`` low clears both at once, without a clock. A new instruction or ``BIST_CTRL`` value therefore acts while ``tck`` is low in Update-IR or Update-DR, and stays in effect if ``tck`` stops there.
 
@@ -568,7 +568,7 @@ With the core idle, ``DONE`` rises in the ``clk`` domain 5,133 ``clk`` cycles (4
 Running the test
 ~~~~~~~~~~~~~~~~
 
-Start a run only with no template outstanding, because the macros' contents are lost, the templates held in the block among them. A tester runs the test through the TAP as follows:
+Start a run only with no template outstanding, and send no template from the request until ``DONE``, because the macros' contents are lost, the templates held in the block among them. A tester runs the test through the TAP as follows:
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +596,7 @@ Start a run only with no template outstanding, because the macros' contents are 
      - IR ``1000``, DR ``{MASK, 0}``
      - clears ``RUN``, which clears ``DONE``, ``BUSY``, the results and the addresses
 
-``BUSY`` is 1 from the request until ``DONE``. From the request to ``DONE``, ``cmd_ready`` is low once any command already begun is complete, and ``tpl_ready`` is low while the March test runs. ``DONE`` and the results hold until ``RUN`` is cleared.
+``BUSY`` is 1 from the request until ``DONE``. From the request to ``DONE``, ``cmd_ready`` is low once any command already begun is complete, and ``tpl_ready`` is low while the March test runs. With ``ENABLE`` 1, ``cmd_ready`` rises again at the ``clk`` edge after ``DONE`` rises. ``DONE`` and the results hold until ``RUN`` is cleared.
 
 During a run
 ~~~~~~~~~~~~
@@ -616,7 +616,7 @@ A run is requested only by a rise of ``RUN``, seen in ``clk`` through a synchron
    * - ``trst_n``, or Test-Logic-Reset reached through ``tap_tms``
      - as ``RUN`` cleared, since ``BIST_CTRL`` is cleared
    * - ``rst_n`` low during the run
-     - the run stops when the internal reset acts (see `Resets`_); ``BUSY``, ``DONE`` and the results read 0 from then on, and with ``RUN`` kept at 1 no run starts after the release, so ``DONE`` stays 0 until ``RUN`` is cleared and set again; the core accepts commands after the release as after any core reset
+     - the run stops when the internal reset acts (see `Resets`_). ``BUSY`` and ``DONE`` read 0 in every capture from the third ``tck`` edge after that on, and the results read 0 whenever ``DONE`` does, while a capture that still shows ``DONE`` 1 shows the run's results. With ``RUN`` kept at 1 no run starts after the release, so ``DONE`` stays 0 until ``RUN`` is cleared and set again; the core accepts commands after the release as after any core reset
    * - ``RUN`` cleared after ``DONE``
      - ``DONE``, ``PASS``, ``FAIL`` and ``BIST_ADDR`` read 0 in every capture from the third ``tck`` edge after the update on
 
@@ -637,7 +637,7 @@ Each domain has its own reset, and a reset of one domain alone leaves the others
      - write-back stages pass data on; APB accesses to ``STATUS`` complete with ``apb_pslverr``; a BIST run is aborted, and ``BIST_STATUS`` reads ``DONE`` 0 until ``RUN`` is cleared and set again
    * - ``presetn``
      - APB registers, which return to their reset values; ``CTRL.ENABLE`` falls, so the core stops accepting commands and finishes the ones it has
-     - the core reads the configuration registers directly, so commands whose windows are fetched after the reset use the reset values and their prediction is undefined; reset the APB domain alone only while the core is idle or streaming its last command
+     - the commands already taken complete with the configuration copy in force when they were taken
    * - ``trst_n``
      - TAP state (to Test-Logic-Reset), instruction register and ``BIST_CTRL``; asynchronous, with ``tck`` stopped if need be
      - a BIST run in progress is aborted, since ``RUN`` falls
@@ -647,7 +647,7 @@ Each domain has its own reset, and a reset of one domain alone leaves the others
 - The handshake outputs ``cmd_ready``, ``tpl_ready``, ``axi_arvalid``, ``axi_rready`` and ``pred_valid`` are low from edge 3 onwards, so that no transfer completes at edge 4 or later.
 - A transfer that completes at edge 1, 2 or 3 is taken by logic that is not yet in reset, and is then discarded.
 - The internal reset is asserted after edge 3, and the logic takes its reset state at edge 4.
-- After ``rst_n`` rises, the handshake outputs may rise at the fourth edge at which it is seen high, and the logic behind them is then out of reset. An access that waits at the port from the first cycle after the release is taken as soon as its ready is high.
+- After ``rst_n`` rises, the handshake outputs may rise at the fourth edge at which it is seen high, and the logic behind them is then out of reset. With ``CTRL.ENABLE`` 1 and no BIST run requested, ``cmd_ready`` rises at the seventh such edge, once the core has taken its configuration copy. An access that waits at the port from the first cycle after the release is taken as soon as its ready is high.
 
 ``rst_n`` is also the ARESETn of the AXI port, and the chip resets the fabric's port with it, so no read response from before a core reset reaches the block after it. ``axi_arvalid`` falls within three ``clk`` edges of ``rst_n`` falling, and the fabric ignores the port while it is in reset.
 
@@ -665,13 +665,13 @@ Order where requests meet
    * - Requests
      - Outcome
    * - APB write to a configuration register while the core may use it
-     - refused with ``apb_pslverr`` while ``CTRL.ENABLE`` is 1; with ``ENABLE`` 0 the write completes, and you must wait for ``STATUS.BUSY`` 0 before writing
+     - refused with ``apb_pslverr`` while ``CTRL.ENABLE`` is 1; with ``ENABLE`` 0 the write completes and applies only to commands taken after ``ENABLE`` is set again
    * - APB write to ``CTRL`` during a command
      - the core sees the new ``ENABLE`` within three ``clk`` cycles of the synchronizer; commands already accepted complete
    * - APB access to ``STATUS`` during a core reset
      - ``apb_pslverr``, read data 0
    * - TAP ``RUN`` while the core is busy
-     - the run waits until the core is idle; ``cmd_ready`` is low from the moment the run is requested
+     - the run waits until the core is idle; ``cmd_ready`` is low from the fourth ``clk`` edge after the ``tck`` edge that sets ``RUN`` (the fifth with synchronizer phase), and a command whose first beat is taken at that edge or before is taken whole and waited for
    * - TAP ``RUN`` cleared during a run, ``trst_n``, or a core reset during a run
      - the run is aborted, with the outcomes given in `During a run`_
    * - window fill and reads of the same reference group

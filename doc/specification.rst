@@ -141,7 +141,7 @@ Sizes and margins
 Cycle budget
 ~~~~~~~~~~~~
 
-One output row of a strip takes one cycle once the eight-row store is full. A luma strip of 16 rows reads 16 + 7 = 23 reference rows and a chroma strip of 8 rows with the 4-tap filter reads 8 + 3 = 11. At four columns a CU with four hypotheses, luma, both chroma components and OBMC on both sides takes these cycles from resident windows, counted from ``cmd_valid`` of its first beat to its last ``pred_data`` beat:
+One output row of a strip takes one cycle once the eight-row store is full. A luma strip of 16 rows reads 16 + 7 = 23 reference rows and a chroma strip of 8 rows with the 4-tap filter reads 8 + 3 = 11. At four columns a CU with four hypotheses, luma, both chroma components and OBMC on both sides takes these cycles from resident windows, counted from the last read beat of its window fill to its last prediction beat:
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ A reference read takes one cycle, from the macro input register to the read data
      - 492
      - 416
 
-The early clock of the macros (see `Hold at the macros`_) adds its lead, at least 35 ps at FF and about twice that at SS, to this slack. The BIST select is folded into the D side of the macro input registers, and no gate stands between a register and a macro pin. The select is registered in one copy for the request's enable, write enable and address, and in one copy for each 16 bits of write data, because a single select flop fanned out to every input multiplexer of a wrapper and was the worst ``capture`` path at placement (-185.4 ps on the first gated layout). The read data feeds the BIST comparators and the read data register alike.
+The early clock of the macros (see `Hold at the macros`_) adds its lead, at least 35 ps at FF and about twice that at SS, to this slack. The BIST select is folded into the D side of the macro input registers, and no gate stands between a register and a macro pin. The select is registered in one copy for the request's enable, write enable and address, and in one copy for each 16 bits of write data, because a single select flop fanned out to every input multiplexer of a wrapper and was the worst ``capture`` path at placement (-185.4 ps on the first gated layout). The case analysis of ``func`` and ``bist`` holds these copies and ``bist_q``'s select bit, 96 flops in all, and ``make check-mode-selects`` sees none of them launch a timed path in either mode. The read data feeds the BIST comparators and the read data register alike.
 
 Reference windows
 ~~~~~~~~~~~~~~~~~
@@ -504,9 +504,9 @@ The macro's ``clk`` pin is 25 fF. An ICGx1 gives about 190 ps of delay and 385 p
 
 The wrapper's ``we``, ``addr`` and write data load only at an edge that takes a new request, through a gate of their own (``u_request_gate``) enabled by ``ce_d``, the selected request's enable after the BIST select. A gate enabled by ``ce_q`` would miss the first request after an idle cycle, and the macro would then run the previous request (design review P1). ``ce_q`` stays on the free clock, because it must clear when no access comes. Held ``addr`` and data reach the macro with ``ce_in`` low on idle cycles, which the view ignores.
 
-Three other groups with an enable in the RTL and at least 32 flops on the free clock have gates of their own: ``region_slot`` (68 flops, enabled by ``region_push``), ``start_address`` (36 flops, enabled in the two setup states that add the plane base) and the BIST's first failing addresses (96 flops, enabled at reset, at a clear with a fail flag set, and at a new fail). The write-back link has no valid bit and must pass data at every cycle, so its 1,024 flops stay ungated. The groups with an enable and fewer than 32 flops, and those without an enable, are listed with their power in :doc:`power`.
+Three other groups with an enable in the RTL and at least 32 flops on the free clock have gates of their own: ``region_slot`` (68 flops, enabled by ``region_push``), ``start_address`` (36 flops, enabled in the two setup states that add the plane base) the BIST's first failing addresses (96 flops, enabled at a clear with a fail flag set and at a new fail) and the core's configuration copy (487 flops, enabled when the copy is taken). The write-back link has no valid bit and must pass data at every cycle, so its 1,024 flops stay ungated. The groups with an enable and fewer than 32 flops, and those without an enable, are listed with their power in :doc:`power`.
 
-Every new gate's ``SE`` follows ``scan_en``, as the other gates' do, so shift clocks every flop and macro, and the gates are not scan cells. In ``capture`` the functional enables decide. A gate held open changes no port, so ``make gate-activity`` counts the edges behind each of the 27 new gates against the accesses and loads that need them (see :doc:`verification`).
+Every new gate's ``SE`` follows ``scan_en``, as the other gates' do, so shift clocks every flop and macro, and the gates are not scan cells. In ``capture`` the functional enables decide. A gate held open changes no port, so ``make gate-activity`` counts the edges behind each of the 28 new gates against the accesses and loads that need them (see :doc:`verification`).
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -806,7 +806,7 @@ Clock structure
 
 Synthesis puts one inverter ahead of the TAP's 17 update flops, and the tree builder hangs it below a leaf of the ``tck`` tree like any other sink. At SS the tree's buffers pass the falling edge about 25 ps after the rising one and the inverter adds about 20 ps, so below a leaf the 17 flops would stand about 42 ps after ``tck``'s mean arrival. That is over the 30 ps bound that the port budgets rest on, and ``trst_n`` reaches these flops (design review S2). The tree stage (``flow/cts.tcl``) therefore makes the inverter an INVx4 of the clock buffers' LVT threshold and connects its input to the net that drives its leaf buffer, one level above the leaf, so that the inverted edge skips that buffer. It stops with an error unless exactly one inverter clocks the 17 flops. ``make clock-report`` counts each register from the edge that clocks it and holds the 17 flops to the 30 ps bound at SS and FF. In ECO 1 of release 1.3 the same arrangement put them at +19.8 ps at SS, against +41.7 ps below the leaf.
 
-Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, and the macros' gates ICGx8DC cells behind ``macro_clock_gate``, with their ``SE`` pin driven by ``scan_en``. Signals cross between the clocks only through ``sync_cell`` and ``reset_sync``, or as data that stays static while the other side reads it (the configuration, the BIST mask and the BIST results).
+Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, and the macros' gates ICGx8DC cells behind ``macro_clock_gate``, with their ``SE`` pin driven by ``scan_en``. Signals cross between the clocks only through ``sync_cell`` and ``reset_sync``, or as data that stays static while the other side reads it. The core copies the configuration only while it sees ``CTRL.ENABLE`` high and holds no command, and takes commands only once ``ENABLE`` is still seen high two edges after the copy, so a copy taken across a change of the APB registers is never used. The BIST takes the mask at the rise of its synchronized ``RUN``. The BIST results have no core reset and clear only once the TAP's synchronized ``DONE`` is seen low in ``clk``, so a capture that shows ``DONE`` always shows the run's results.
 
 Test
 ----

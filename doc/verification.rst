@@ -226,7 +226,7 @@ The ECO stage (``flow/eco.tcl`` and the cone copy ``scripts/eco_cones.py``) stay
 Clock gates of release 2.1
 --------------------------
 
-A gate held open changes no port value, and the sign-off testbench must not reach inside the design, so ``make gate-activity`` binds a monitor (``tests/gate_activity/gate_activity.sv``) beside the testbench. For each of the 27 new gates it counts the rising edges at the gate's output and the ``clk`` edges that need one, worked out from the design's own signals and never from the gate's enable pin: an access (``ce_q``) for a macro's gate, a new request (the request's ``ce`` after the BIST select) for a request gate, a push for ``region_slot``, the two setup states for ``start_address``, and a reset, a clear with a fail flag set or a new fail for the BIST's failing addresses. Counts must be equal and match cycle by cycle over the whole workload (14,000 cycles, every macro reached), a March run (12,000 cycles) and the BIST fault run, with ``scan_en`` low. ``make gate-activity-fault`` must see it fail on copies with the template RAM's macro gate, bank b2's request gate and the region gate held open, and on one whose request gate in accumulation bank 1 is enabled by ``ce_q`` (design review P1 and P5). Continuous integration runs both.
+A gate held open changes no port value, and the sign-off testbench must not reach inside the design, so ``make gate-activity`` binds a monitor (``tests/gate_activity/gate_activity.sv``) beside the testbench. For each of the 28 new gates it counts the rising edges at the gate's output and the ``clk`` edges that need one, worked out from the design's own signals and never from the gate's enable pin: an access (``ce_q``) for a macro's gate, a new request (the request's ``ce`` after the BIST select) for a request gate, a push for ``region_slot``, the two setup states for ``start_address``, a clear with a fail flag set once the TAP's ``DONE`` is seen low or a new fail for the BIST's failing addresses, and the synchronized ``ENABLE`` high with no copy standing and no command held for the configuration copy. Counts must be equal and match cycle by cycle over the whole workload (14,000 cycles, every macro reached), a March run (12,000 cycles) and the BIST fault run, with ``scan_en`` low. ``make gate-activity-fault`` must see it fail on copies with the template RAM's macro gate, bank b2's request gate and the region gate held open, and on one whose request gate in accumulation bank 1 is enabled by ``ce_q`` (design review P1 and P5). Continuous integration runs both.
 
 The change of the access monitor was compared on release 2.0's RTL and synthesized netlist before the RTL changed: ``make monitor-compare`` runs the locked and the changed testbench on the twelve sign-off runs and three fault cases and writes ``tests/monitor/comparison.txt``, in which every figure, access count and verdict is the same. On a copy of the 256x64 wrapper with its macro clock gated, the locked monitor fails (16 word writes in one fill, expected 8) and the changed one passes with the same counts, and ``make monitor-compare-fault`` sees the comparison fail when the locked monitor stands in for the changed one. That comparison applies to release 2.0's RTL, at commit 1378868.
 
