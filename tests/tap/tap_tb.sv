@@ -22,6 +22,7 @@ module tap_tb;
   logic         bist_run;
   logic         tck_run = 1'b1;
   logic [11:0]  bist_mask;
+  logic         bist_done_seen;
   bist_result_t bist_result = '0;
 
   tap_controller dut (.*);
