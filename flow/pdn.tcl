@@ -20,15 +20,16 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offse
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
 
 # Lay M9 straps under the bumps
-# Each rail's bumps stand 50 um apart, the rails half a pitch apart, on a lattice centred on the core
-# with every 16 um landing inside it. Three straps of a rail run under each column of its bumps.
+# The bumps stand 50 um apart in x and y on an array centred on the core, with every 16 um landing
+# inside it. Columns of VDD and VSS bumps alternate, so a rail's columns are two pitches apart, and
+# three straps of that rail run under each of its columns.
 set bump_pitch 50.0
 set landing 16.0
-set columns [expr {int(floor(([$core dx] / double($dbu) - $landing) / ($bump_pitch / 2))) + 1}]
-set first_column [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu - ($bump_pitch / 2) * ($columns - 1) / 2}]
-foreach {net centre} [list VDD $first_column VSS [expr {$first_column + $bump_pitch / 2}]] {
+set columns [expr {int(floor(([$core dx] / double($dbu) - $landing) / $bump_pitch)) + 1}]
+set first_column [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu - $bump_pitch * ($columns - 1) / 2}]
+foreach {net centre} [list VDD $first_column VSS [expr {$first_column + $bump_pitch}]] {
   foreach shift {-6.0 0.0 6.0} {
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch -nets $net \
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch [expr {2 * $bump_pitch}] -nets $net \
       -offset [expr {$centre + $shift - [$core xMin] / double($dbu)}]
   }
 }
