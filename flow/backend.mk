@@ -262,7 +262,8 @@ clock-report-fault: $(CLOCK_LAYOUT)/final.spef
 	@grep -q '^CLOCK FAIL' $(CLOCK_LAYOUT)/clock_fault.log || { tail -5 $(CLOCK_LAYOUT)/clock_fault.log; exit 1; }
 	@echo "The skew check fails at a 5 ps bound, as it must"
 
-# See the bump check fail on a copy with one point moved by 2 um
+# See the bump check fail on a copy with one point moved by 2 um, and the spacing check on a copy with
+# the first VDD bump's nine points moved by half a pitch in x and y, 35.4 um from its neighbours
 .PHONY: check-bumps-fault
 check-bumps-fault: $(LAYOUT)/floorplan.def
 	@mkdir -p $(BUILD)/signoff_checks
@@ -272,6 +273,17 @@ check-bumps-fault: $(LAYOUT)/floorplan.def
 	  echo "the bump check passed a moved point"; exit 1; \
 	fi
 	@echo "The bump check fails on a moved point, as it must"
+	awk -F', ' '/^sources.VDD/ { moved = 9; print; next } \
+	  moved > 0 { moved--; printf "  [\"M9\", %.3f, %.3f],\n", $$2 + 25, $$3 + 25; next } { print }' \
+	  $(BUMP_MAP) > $(BUILD)/signoff_checks/bumps_dense.toml
+	@if cmp -s $(BUMP_MAP) $(BUILD)/signoff_checks/bumps_dense.toml; then echo "no VDD bump to move"; exit 1; fi
+	@if python3 scripts/bumps.py --check $(BUILD)/signoff_checks/bumps_dense.toml \
+	    > $(BUILD)/signoff_checks/bumps_dense.log 2>&1; then \
+	  echo "the spacing check passed bumps 35.4 um apart"; exit 1; \
+	fi
+	@grep -m 2 'stands 35.4 um from' $(BUILD)/signoff_checks/bumps_dense.log \
+	  || { cat $(BUILD)/signoff_checks/bumps_dense.log; exit 1; }
+	@echo "The spacing check fails on bumps 35.4 um apart, as it must"
 
 # Write each macro's lead correction from the routed pass's extracted leads at FF
 .PHONY: lead-corrections

@@ -2,9 +2,11 @@
 # Bump feed points
 
 import argparse
+import itertools
 import math
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 PITCH = 50.0
@@ -52,11 +54,61 @@ def array(low, high):
     return [first + index * PITCH for index in range(count)]
 
 
+def bump_centres(path):
+    # Group a map's feed points by bump
+    # Each bump's points stand in a block of their own, so a bump's centre is their mean.
+    sources = tomllib.loads(Path(path).read_text())["power"]["sources"]
+    per_bump = STRAPS_PER_BUMP * len(POINT_OFFSETS)
+    centres = {}
+    for net in ("VDD", "VSS"):
+        points = sources.get(net, [])
+        if not points or len(points) % per_bump:
+            raise ValueError(f"{path} gives {len(points)} {net} points, not {per_bump} a bump")
+        centres[net] = []
+        for start in range(0, len(points), per_bump):
+            block = points[start:start + per_bump]
+            x = sum(point[1] for point in block) / per_bump
+            y = sum(point[2] for point in block) / per_bump
+            if any(abs(point[1] - x) > LANDING / 2 or abs(point[2] - y) > LANDING / 2 for point in block):
+                raise ValueError(f"{path}: {net} points {start} to {start + per_bump - 1} do not lie under one landing")
+            centres[net].append((x, y))
+    return centres
+
+
+def check_spacing(path, name=None):
+    # See every two bumps, of either rail, at least a pitch apart
+    try:
+        centres = bump_centres(path)
+    except (OSError, KeyError, IndexError, TypeError, ValueError, tomllib.TOMLDecodeError) as error:
+        print(f"bumps: {error}")
+        return 1
+    bumps = [(net, x, y) for net in ("VDD", "VSS") for x, y in centres[net]]
+    nearest = math.inf
+    problems = []
+    for (net_a, x_a, y_a), (net_b, x_b, y_b) in itertools.combinations(bumps, 2):
+        distance = math.hypot(x_a - x_b, y_a - y_b)
+        nearest = min(nearest, distance)
+        if distance < PITCH - 1e-3:
+            problems.append(f"{net_a} bump at ({x_a:.3f}, {y_a:.3f}) stands {distance:.1f} um from "
+                            f"{net_b} bump at ({x_b:.3f}, {y_b:.3f}), under the {PITCH:.0f} um pitch")
+    for problem in problems:
+        print(f"bumps: {problem}")
+    print(f"{name or path}: {len(centres['VDD'])} VDD and {len(centres['VSS'])} VSS bumps, nearest two {nearest:.1f} um apart, "
+          f"{len(problems)} pairs under {PITCH:.0f} um")
+    return 1 if problems else 0
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write the sign-off feed points under the supply bumps.")
-    parser.add_argument("layout", help="DEF with the power grid")
-    parser.add_argument("output", help="TOML file to write")
+    parser = argparse.ArgumentParser(description="Write the sign-off feed points under the supply bumps, "
+                                     "and check that no two bumps stand closer than the pitch.")
+    parser.add_argument("layout", nargs="?", help="DEF with the power grid")
+    parser.add_argument("output", nargs="?", help="TOML file to write")
+    parser.add_argument("--check", metavar="MAP", help="only check the spacing of the bumps in MAP")
     arguments = parser.parse_args()
+    if arguments.check:
+        return check_spacing(arguments.check)
+    if arguments.output is None:
+        parser.error("give a layout and an output, or --check MAP")
     try:
         die, core, straps = read_layout(arguments.layout)
     except (OSError, ValueError, AttributeError) as error:
@@ -100,8 +152,15 @@ def main():
         lines.append(f"sources.{net} = [")
         lines += [f'  ["M9", {x:.3f}, {y:.3f}],' for x, y in points[net]]
         lines.append("]")
-    Path(arguments.output).write_text("\n".join(lines) + "\n")
-    print(f"Wrote {arguments.output}: {len(points['VDD'])} VDD and {len(points['VSS'])} VSS points")
+    # Check the spacing before the map replaces the old one
+    output = Path(arguments.output)
+    written = output.with_name(output.name + ".new")
+    written.write_text("\n".join(lines) + "\n")
+    if check_spacing(written, output):
+        written.unlink()
+        return 1
+    written.replace(output)
+    print(f"Wrote {output}: {len(points['VDD'])} VDD and {len(points['VSS'])} VSS points")
     return 0
 
 
