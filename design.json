@@ -82,7 +82,10 @@
       "+test=obmc_far",
       "+test=tm_ties",
       "+test=edges",
-      "+test=apb"
+      "+test=apb",
+      "+test=enable_race",
+      "+test=reset_apb_fill",
+      "+test=bist_reset_capture"
     ]
   },
   "spec": "doc/specification.rst",
