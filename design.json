@@ -75,17 +75,14 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_apb +enable_race +reset_apb_fill",
       "+test=reset_tap",
       "+test=bist",
       "+test=bist_faults +fault_macro=u_bank_a3,u_bank_b1,u_bank1,u_boundary_ram +fault_addr=200,255,63,100 +fault_bit=5,63,255,0 +fault_value=0,1,0,0",
-      "+test=obmc_far",
+      "+test=obmc_far +bist_reset_capture",
       "+test=tm_ties",
       "+test=edges",
-      "+test=apb",
-      "+test=enable_race",
-      "+test=reset_apb_fill",
-      "+test=bist_reset_capture"
+      "+test=apb"
     ]
   },
   "spec": "doc/specification.rst",
