@@ -89,16 +89,16 @@ A macro model holds cells at a fixed value when you give it four plusargs, each 
      - The same set with another pattern of stalls and order.
    * - ``+test=reset_core``
      - A 16-cycle core reset while a burst is half delivered, then a long one with APB and TAP accesses inside it. ``STATUS`` must end in ``apb_pslverr``, the other domains must answer, and a command and a template waiting from the first cycle after release must be taken. A third reset comes in test mode while a prediction beat waits for ``pred_ready``, and every handshake output must be low from the second edge at which ``rst_n`` is seen low.
-   * - ``+test=reset_apb``
-     - An APB reset in the access phase of a read while CUs run. The registers return to their reset values, ``cmd_ready`` stays low while ``CTRL.ENABLE`` is 0, the accepted CUs complete, and an access in the first cycle after release completes.
+   * - ``+test=reset_apb +enable_race +reset_apb_fill``
+     - An APB reset in the access phase of a read while CUs run. The registers return to their reset values, ``cmd_ready`` stays low while ``CTRL.ENABLE`` is 0, the accepted CUs complete, and an access in the first cycle after release completes. Then, on two picture sets of different sizes and bases (``workload`` and ``edges``), 21 trials clear ``CTRL.ENABLE`` while a command's first beat arrives, from about two ``clk`` cycles before the write to three after it. ``STATUS`` is read from the next transfer on and polled to ``BUSY`` 0, the other set's configuration is written, and ``ENABLE`` is set again. No read may show ``BUSY`` 0 while a taken command is pending, that command must complete on the picture in force when it was taken with every burst inside it, and a command on the other set must then run. Last, four trials hold ``presetn`` low for 4 to 12 ``pclk`` cycles with three commands accepted and a window fill under way. ``CTRL`` and the configuration must read 0 after it, the accepted commands must complete on their picture with every burst inside it, and a new configuration must work.
    * - ``+test=reset_tap``
      - First ``trst_n`` is pulsed and released with ``tck`` stopped. TMS 0, 1, 1, 0, 0 from the first edge must reach Shift-IR and capture ``0001``. A second reset with BYPASS loaded must select IDCODE. Then BYPASS is loaded with Pause-IR in the middle of the shift, an Update-IR straight from Capture-IR must select IDCODE, IDCODE is read in two halves around Pause-DR, and an Update-DR straight from Capture-DR must leave ``BIST_CTRL`` as it was. Then, while CUs run, come a TAP reset in the middle of a BYPASS shift and another during a BIST run. IDCODE is selected after each, the BIST run is aborted, ``BIST_CTRL`` is clear, and the CUs go on. Last, with a mask and ``BYPASS`` loaded, ``trst_n`` is asserted with ``tck`` running and released in the time step of a falling edge of ``tck``. A data scan without an instruction must then read ``IDCODE``, ``BIST_STATUS`` and ``BIST_CTRL`` must read 0, and a new ``BIST_CTRL`` value must read back.
    * - ``+test=bist``
      - The March test on all twelve macros through the TAP. ``BIST_CTRL`` captures its own value, ``BUSY`` is seen, ``DONE`` does not come before 5,120 cycles, ``PASS`` is set with no ``FAIL`` bit, ``BIST_ADDR`` reads 0 and clearing ``RUN`` clears ``DONE``. The first request comes while a CU is still fetching its windows, and the run must wait for it; a second request comes behind the next CU. A third request waits behind a CU whose prediction is held back, and clearing ``RUN`` there must leave ``DONE`` and ``BUSY`` at 0 and the CU intact. With the core idle, a whole run is timed by ``tpl_ready``, and the next run is aborted by ``trst_n`` six cycles before that end. Then ``RUN`` is written as 1 and ``tck`` is stopped low just after its falling edge in Update-DR, for the time of two March tests while ``clk`` runs. The March test must run while ``tck`` is stopped, and the first ``BIST_STATUS`` read after ``tck`` resumes must show ``DONE`` and ``PASS``, or the run fails with ``RUN did not load at the falling edge``. The remaining CUs of the ``obmc_far`` set follow.
    * - ``+test=bist_faults`` with ``+fault_macro=u_bank_a3,u_bank_b1,u_bank1,u_boundary_ram``, ``+fault_addr=200,255,63,100``, ``+fault_bit=5,63,255,0``, ``+fault_value=0,1,0,0``
      - March tests through the TAP with four faulty macros (3, 5, 9 and 11), between CUs of the ``obmc_far`` set. In each, ``PASS`` and ``FAIL`` must read 0 until ``DONE``, and then ``FAIL`` must name exactly the failing tested macros and ``BIST_ADDR`` give each one's faulty address. The masks test macro 3 alone of the four, then none of them (``PASS`` set). Then ``MASK`` is loaded with ``RUN`` kept at 1, about 400 cycles into the March test and before either fault is reached, to test macro 3 instead of macro 5, and the result must follow the first mask. Next, ``RUN`` is cleared 1,500 cycles into a run, after every fault has been found: ``tpl_ready`` must rise within four ``clk`` cycles, every field must read 0 and a CU must run. Next, the core is reset 1,500 cycles into a run: every field must read 0, a CU must run with ``RUN`` kept at 1, and ``DONE`` must still be 0 past the end of the aborted run. Last, ``RUN`` is cleared and set again with every macro tested, ``BIST_ADDR`` is read as 0 while the run goes on, and the result names all four faulty macros.
-   * - ``+test=obmc_far``
-     - The ``obmc_far`` set, with neighbor vectors 10 to 60 samples from the CU's own, and left-boundary sums on and just below a rounding step.
+   * - ``+test=obmc_far +bist_reset_capture``
+     - First, with the core idle, nine passing March runs each followed by a ``BIST_STATUS`` scan, with ``rst_n`` falling from one ``tck`` period before the edge that enters Select-DR to 1.5 periods after it and held for 7 to 11 ``clk`` cycles. A capture that shows ``DONE`` 1 must show ``PASS`` 1 and no ``FAIL`` bit, one that shows ``DONE`` 0 must show no result, and the next capture and ``BIST_ADDR`` must read 0. Then the ``obmc_far`` set, with neighbor vectors 10 to 60 samples from the CU's own, and left-boundary sums on and just below a rounding step.
    * - ``+test=tm_ties``
      - The ``tm_ties`` set, whose tied templates give a different prediction under any other tie-break, and whose flat templates make every bit of every template lane decide the match.
    * - ``+test=edges``
@@ -115,7 +115,7 @@ These checks run in each cycle of the runs:
 - ``tap_tdo`` changes only at a rising edge of ``tck`` and is low outside Shift-IR and Shift-DR
 - ``cmd_ready`` is low during a BIST run and while ``CTRL.ENABLE`` is 0
 - AXI requests and responses keep to the read channel's rules
-- in the runs without a BIST run or a core reset in mid-traffic (``workload``, ``random``, ``reset_apb``, ``obmc_far``, ``tm_ties``, ``edges`` and ``apb``), the reference macros' pins obey two bounds. Each window row gets exactly as many word writes in one fill as its region's pitch (8 for luma, 4 or 2 for chroma and the neighbor areas, 7 for the luma top area), and no write falls outside a region. Each window is read by each CU that uses it at most as often as its pass, its refinement and its neighbor area need: 92 + 44 reads a pass at four columns, 36 a refinement (see :doc:`specification`), and 44, 23, 20 and 22 for the luma top, luma left, chroma top and chroma left areas. These counts are taken from the models of macros 0 to 7, so the bounds hold the netlists too.
+- in the runs without a BIST run or a core reset in mid-traffic (``workload``, ``random``, ``reset_apb`` with its two chained scenarios, the CUs of ``obmc_far``, ``tm_ties``, ``edges`` and ``apb``), the reference macros' pins obey two bounds. Each window row gets exactly as many word writes in one fill as its region's pitch (8 for luma, 4 or 2 for chroma and the neighbor areas, 7 for the luma top area), and no write falls outside a region. Each window is read by each CU that uses it at most as often as its pass, its refinement and its neighbor area need: 92 + 44 reads a pass at four columns, 36 a refinement (see :doc:`specification`), and 44, 23, 20 and 22 for the luma top, luma left, chroma top and chroma left areas. These counts are taken from the models of macros 0 to 7, so the bounds hold the netlists too.
 - the run stops with ``BENCH FAIL`` after 20,000 cycles without a transfer or after 100,000 cycles in all
 
 Figures
