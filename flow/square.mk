@@ -29,11 +29,6 @@ export CHANNEL_FEEDS := band
 # Macro clock lead corrections, from the extracted leads of a routed pass of this floorplan
 export MACRO_LEAD_CORRECTIONS := flow/square_leads.tsv
 
-# Pin comparison
-# The pin file has no supply pins, since the hand-off LEF's come from the bump map, against which
-# check-views-lef holds them.
-export PIN_COMPARE_FLAGS := --signal-only
-
 # First write-back stage at its pins
 # The pins span 78 um of the fence's 114 um, and global placement left the first-stage flops at the
 # fence's bottom, up to 74 um of input wire below their pins.

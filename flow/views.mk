@@ -172,9 +172,9 @@ check-views-lef-fault:
 # A clean checkout has no build of release 1.3, so its pin sections are kept in the repository, and the
 # floorplan places every signal pin from them.
 
-# A pin file without supply pins is compared with the LEF's signal pins alone (PIN_COMPARE_FLAGS), since
-# check-views-lef holds the supply pins to the bump map.
-PIN_COMPARE_FLAGS ?=
+# The comparison takes the signal pins alone (PIN_COMPARE_FLAGS), since check-views-lef holds the supply
+# pins to the bump map.
+PIN_COMPARE_FLAGS ?= --signal-only
 
 check-views-pins:
 	python3 scripts/abstract_lef.py pins $(VIEWS)/$(DESIGN).lef $(PIN_REFERENCE) $(PIN_COMPARE_FLAGS)

@@ -230,6 +230,7 @@ def compare_pins(arguments):
     old = pin_sections(arguments.reference)
     if arguments.signal_only:
         new = [(name, body) for name, body in new if not re.search(r"^    USE (POWER|GROUND) ;", body, re.M)]
+        old = [(name, body) for name, body in old if not re.search(r"^    USE (POWER|GROUND) ;", body, re.M)]
     new_pins, old_pins = dict(new), dict(old)
     problems = [f"pin {name} is not in the reference" for name in new_pins if name not in old_pins]
     problems += [f"pin {name} is not in the LEF" for name in old_pins if name not in new_pins]
