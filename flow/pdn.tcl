@@ -17,7 +17,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 1.0
 
 # Lay the M8 mesh
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+# M8 carries each bump's current sideways to the cells between its rail's columns, so its straps take
+# the layer's widest width and the spacing that width needs.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
 
 # Lay M9 straps under the bumps
 # The bumps stand 50 um apart in x and y on an array centred on the core, with every 16 um landing
