@@ -237,7 +237,7 @@ Power
 Bumps
 ~~~~~
 
-Each copy is fed from VDD and VSS bumps that land directly on its M9 straps. The straps run north to south over the whole core, three 1.6 um straps of one rail under each 16 um bump landing. VDD columns and VSS columns alternate every 25 um, so each rail's bumps lie on a 50 um pitch in x and y, and the two rails are offset by half a pitch:
+Each copy is fed from VDD and VSS bumps that land directly on its M9 straps. The bumps stand on an array with 50 um between neighbouring bumps in x and y, centred on the core with every 16 um landing inside it. The straps run north to south over the whole core, three 1.6 um straps of one rail under each landing, and the columns of the array alternate between VDD and VSS, starting with VDD at the west:
 
 .. list-table::
    :header-rows: 1
@@ -247,15 +247,15 @@ Each copy is fed from VDD and VSS bumps that land directly on its M9 straps. The
      - Bump centres, x (um)
      - Bump centres, y (um)
    * - VDD
-     - 15
-     - 18.26, 68.26, 118.26, 168.26, 218.26
-     - 16.34, 66.34, 116.34
+     - 9
+     - 18.26, 118.26, 218.26
+     - 28.84, 78.84, 128.84
    * - VSS
-     - 12
-     - 43.26, 93.26, 143.26, 193.26
-     - 41.34, 91.34, 141.34
+     - 6
+     - 68.26, 168.26
+     - 28.84, 78.84, 128.84
 
-Coordinates are from the die's lower-left corner, and the sign-off drop analysis is fed at points on the straps under these bumps. Place each copy so that the chip's bump array puts a VDD bump on every VDD position and a VSS bump on every VSS position. Along x this fixes each copy's position to the 50 um bump pitch, because a column carries one rail only. Along y the straps connect a bump anywhere on its column, but the drop figures below hold for the rows given.
+Coordinates are from the die's lower-left corner, and the sign-off drop analysis is fed at 9 points on the straps under each bump, 81 for VDD and 54 for VSS (``signoff/bumps.toml``). Place each copy so that the chip's bump array puts a VDD bump on every VDD position and a VSS bump on every VSS position. Along x this fixes each copy's position to the 50 um bump pitch, and to an odd or even column of it, because a column carries one rail only. Along y the straps connect a bump anywhere on its column, but the drop figures below hold for the rows given.
 
 Static drop
 ~~~~~~~~~~~
@@ -493,7 +493,7 @@ Each interface keeps its edge and layer, and the pins of each edge come in relea
 Bumps of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The bumps keep release 2.1's rules: 16 um landings on three M9 straps of one rail, each rail's bumps on a 50 um pitch in x and y, and the two rails offset by half a pitch. The bump positions lie on a lattice of 25 um steps centred on the core. On the 187.92 um core, (187.92 - 16) / 25 = 6.9, so six steps and 7 positions fit on each axis with the whole landing inside the core, from 21.12 to 171.12 um. The rails alternate along both axes. VDD takes the positions where both indices are odd (the first, third, fifth and seventh), which gives 4 x 4 = 16 bumps, and VSS those where both are even, which gives 3 x 3 = 9. The other positions carry no bump.
+The bumps follow the same rules as on release 2.1's outline: 16 um landings on three M9 straps of one rail, 50 um between neighbouring bumps, and columns that alternate between VDD and VSS from the west. On the 187.92 um core, (187.92 - 16) / 50 = 3.4, so four columns and four rows fit with every landing inside the core, from 21.12 to 171.12 um.
 
 .. list-table::
    :header-rows: 1
@@ -503,15 +503,15 @@ The bumps keep release 2.1's rules: 16 um landings on three M9 straps of one rai
      - Bump centres, x (um)
      - Bump centres, y (um)
    * - VDD
-     - 16
-     - 21.12, 71.12, 121.12, 171.12
+     - 8
+     - 21.12, 121.12
      - 21.12, 71.12, 121.12, 171.12
    * - VSS
-     - 9
-     - 46.12, 96.12, 146.12
-     - 46.12, 96.12, 146.12
+     - 8
+     - 71.12, 171.12
+     - 21.12, 71.12, 121.12, 171.12
 
-Release 2.1's 230.04 x 153.36 um core holds 9 x 6 positions, which give 15 VDD and 12 VSS bumps. The sign-off drop analysis of the derivative is fed at 9 points on the straps under each bump, 144 for VDD and 81 for VSS (``signoff/bumps_square.toml``). With 9 VSS bumps against 12, each VSS bump carries about a third more current than in release 2.1, which the chip's path from the package to the bumps must allow for. As for release 2.1, a column carries one rail only, so along x the bump array fixes each copy's position to the 50 um pitch.
+The sign-off drop analysis of the derivative is fed at 9 points on the straps under each bump, 72 for each rail (``signoff/bumps_square.toml``). Each rail's columns are 100 um apart, so a strip of about 69 um along one edge has no column of that rail: the east edge for VDD and the west edge for VSS. The write-back fences stand in those strips, and the M8 straps carry their current sideways from the nearest column. As on release 2.1's outline, along x the bump array fixes each copy's position to the 50 um pitch.
 
 Figures of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~

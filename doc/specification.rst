@@ -614,7 +614,7 @@ The write-back stages stand in the fenced columns WB1 and WB2 at the two ends of
    * - South (west half)
      - APB, TAP, scan ports, clocks and resets
 
-Signals are routed on M1 to M7. M8 and M9 carry power alone. Power comes from VDD and VSS bumps, each rail's bumps on a 50 um pitch in x and y and the two rails offset by half a pitch, each bump a 16 um landing on M9. The grid has M1 and M2 rails, M5 and M6 straps (M5 over the macros meets their M4 pins), M7 straps, and M8 and M9 straps. The drop analysis is fed at points on the M9 straps under each bump.
+Signals are routed on M1 to M7. M8 and M9 carry power alone. Power comes from VDD and VSS bumps on an array with 50 um between neighbouring bumps in x and y, each bump a 16 um landing on M9, in columns that alternate between the rails. The grid has M1 and M2 rails, M5 and M6 straps (M5 over the macros meets their M4 pins), M7 straps, M8 straps of 2.0 um at a 6 um pitch, the layer's widest, which carry the current sideways between a rail's columns 100 um apart, and three M9 straps under each bump column. The drop analysis is fed at points on the M9 straps under each bump.
 
 Release 2.0 keeps release 1.3's die, pins and pin order, bumps and power grid, and release 2.1 keeps release 2.0's, so the chip's six placements and its grid stay as they are. ``make signoff`` compares the LEF's pins with release 1.3's, which are release 2.0's. The macros keep their places unless a path report shows that their placement limits timing at 833 ps.
 
@@ -746,7 +746,7 @@ Pins, bumps and grid
 
 The pins keep release 2.1's edges, layers and order on each edge, spread over the new edges. ``make square-pins`` (``scripts/square_pins.py``) writes them to ``signoff/square_pins.lef`` from release 1.3's pin file, whose pins are release 2.1's. Each pin's place along its edge is scaled to the new edge (x by 192.24 / 236.52 on the north and south edges, y by 192.24 / 157.68 on the west and east), snapped to its layer's tracks, and pushed apart where needed to keep release 1.3's spacing on one layer (0.096 um on M4 and M5, 0.192 um on M6). No pin moves more than 0.234 um from its scaled place. The floorplan places every signal pin from that file (``PIN_REFERENCE``), and the hand-off LEF is compared with it (design review D3). :doc:`integration` gives the pin map. Note that the command pins above 76 um and all the prediction pins now lie beside the fences, so their wires cross a fence to reach their registers.
 
-The power grid is release 2.1's. Its M9 straps lie under a bump lattice centred on the core, which gives the derivative 16 VDD and 9 VSS bumps against release 2.1's 15 and 12 (see :doc:`integration`). Each VSS bump therefore carries about a third more current than in release 2.1.
+The power grid is release 2.1's. Its M9 straps lie under a bump array centred on the core, which gives the derivative four columns of four bumps, 8 VDD and 8 VSS, against the 9 VDD and 6 VSS of release 2.1's outline (see :doc:`integration`).
 
 Lead corrections of the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -791,8 +791,8 @@ What differs from release 2.1
      - release 1.3's pin file
      - ``signoff/square_pins.lef``, in the same order on each edge
    * - Bumps
-     - 15 VDD and 12 VSS
-     - 16 VDD and 9 VSS
+     - 9 VDD and 6 VSS
+     - 8 VDD and 8 VSS
    * - Macro lead aim
      - 35 ps at FF on the tree stage's estimate
      - the same, raised for each macro by a table of corrections if one is given
