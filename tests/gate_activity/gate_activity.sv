@@ -101,12 +101,14 @@ module gate_activity;
         && (`DUT.u_window_fetch.setup_state == `DUT.u_window_fetch.SETUP_BASE_LOW
             || `DUT.u_window_fetch.setup_state == `DUT.u_window_fetch.SETUP_BASE_HIGH))
 
-  // Failing addresses, at a clear with a flag set once the TAP's DONE is seen low, and at a new fail
+  // Failing addresses, once the TAP's DONE is seen low at a clear with a flag set and in a run's first
+  // cycle of waiting, and at a new fail
   `GATE(26, "u_memory_bist.u_fail_gate", REGISTER, `DUT.u_memory_bist.u_fail_gate.gclk,
         ((`DUT.u_memory_bist.state_next == `DUT.u_memory_bist.IDLE
           || `DUT.u_memory_bist.state_next == `DUT.u_memory_bist.WAIT)
          && !`DUT.u_memory_bist.done_held
-         && `DUT.u_memory_bist.fail_q != 0)
+         && (`DUT.u_memory_bist.fail_q != 0
+             || (`DUT.u_memory_bist.state == `DUT.u_memory_bist.WAIT && `DUT.u_memory_bist.settle == 2'd0)))
         || ((`DUT.u_memory_bist.bist_fail & `DUT.u_memory_bist.mask_q & ~`DUT.u_memory_bist.fail_q) != 0
             && (`DUT.u_memory_bist.state == `DUT.u_memory_bist.MARCH
                 || `DUT.u_memory_bist.state == `DUT.u_memory_bist.DRAIN)))
