@@ -303,3 +303,30 @@ Every run that decided something is listed here, failed ones too, with its recor
      - 0 on the whole die
      - release bars SIGNOFF PASS for both configurations (29 passed, record 20 of 20 each)
      - as the closing run of 708a9b9
+   * - :doc:`22_configuration_copy`
+     - b4c7bf6, first closing run of both outlines with the four mends
+     - ``make signoff`` and ``make DERIVATIVE=square signoff`` side by side from empty build folders in clean clones
+     - sign-off slack passed at 909 ps on both; the 833 ps runs were killed by the machine's memory
+     - 0
+     - not reached
+     - one gcell edge over on release 2.1's outline, none on the square
+     - own checks failed: gate-level BIST (failing addresses unknown), utilization after the tree, the congestion edge
+     - 52.54% and 52.56% after the tree
+   * - :doc:`22_configuration_copy`
+     - 8c84ded, closing run of release 2.1's outline
+     - one ``make signoff`` from an empty build folder in a clean clone
+     - +30.4 at 833 ps, +98.8 at 909 ps, in all three modes
+     - 0
+     - +7.5 (FF, every mode, both grades)
+     - 0 on the whole die
+     - DRC pass, SIGNOFF PASS at both grades (28 passed each); 32 of 32 own checks
+     - 8,923 um2 of cells, 52.45% after the tree; 54,505 cells; 54.0 mW at 1.2 GHz and 51.5 mW at 1.1 GHz; drop 1.78%
+   * - :doc:`22_configuration_copy`
+     - 8c84ded, closing run of the square outline
+     - ``make DERIVATIVE=square signoff`` from an empty build folder in a clean clone, then again alone in the same clone after its 1.1 GHz sign-off was killed by the machine's memory
+     - +21.7 at 833 ps, +68.5 at 909 ps, in all three modes
+     - 0
+     - +6.8 (FF, every mode, both grades)
+     - 0 on the whole die
+     - DRC pass, SIGNOFF PASS at both grades (28 passed each; the 1.1 GHz run from the second make); 30 of 32 own checks (utilization after the tree, clk port register skew)
+     - 52.52% after the tree; 54,595 cells; 53.9 mW at 1.2 GHz and 51.41 mW at 1.1 GHz; drop 1.77%
