@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The decoder chip carries six copies of ``inter_pred``. Each copy is a flat hard block of 236.52 x 157.68 um (core 230.04 x 153.36 um, 1.5:1) with its own twelve SRAM macros, three clocks, scan chains, memory BIST, TAP and power grid up to M9. The outline was fixed at RTL freeze and will not change. One layout serves two speed grades, 1.1 GHz and 1.2 GHz, which differ only in the core clock. Release 2.1 is a new layout of release 2.0's function in the same die, with the same pins and bumps and its SRAM clocks gated (see `Changes from release 2.0`_, which gives release 2.1's figures). Release 2.0 was a new layout of release 1.3's function (see `Changes from release 1.3`_). Release 3.0 is release 2.1 in a square die of 192.24 x 192.24 um, with its own pins and bumps (see `Square derivative (release 3.0)`_). The other timing, power and drop figures below come from the routed layout of release 2.0, and each figure names the run it comes from (see `Sources of the figures`_). Figures that rest on the fakeram macros' typical-only timing and power views are marked as estimates.
+The decoder chip carries six copies of ``inter_pred``. Each copy is a flat hard block of 236.52 x 157.68 um (core 230.04 x 153.36 um, 1.5:1) with its own twelve SRAM macros, three clocks, scan chains, memory BIST, TAP and power grid up to M9. The outline was fixed at RTL freeze and will not change. One layout serves two speed grades, 1.1 GHz and 1.2 GHz, which differ only in the core clock. Release 2.1 is a new layout of release 2.0's function in the same die, with the same pins and bumps and its SRAM clocks gated (see `Changes from release 2.0`_, which gives release 2.1's figures). Release 2.0 was a new layout of release 1.3's function (see `Changes from release 1.3`_). Release 3.0 is release 2.1 in a square die of 192.24 x 192.24 um, with its own pins and bumps (see `Square derivative (release 3.0)`_). The head builds both outlines with four faults mended and the bumps on a 50 um array (see `Changes in the head from releases 2.1 and 3.0`_, which gives their figures). The other timing, power and drop figures below come from the routed layout of release 2.0, and each figure names the run it comes from (see `Sources of the figures`_). Figures that rest on the fakeram macros' typical-only timing and power views are marked as estimates.
 
 The ports and registers are specified in :doc:`interface`, and the floorplan and clocking in :doc:`specification`.
 
@@ -260,7 +260,7 @@ Coordinates are from the die's lower-left corner, and the sign-off drop analysis
 Static drop
 ~~~~~~~~~~~
 
-The limit is 3% per rail at 1.25 times the sustained-workload power, and the chip's package, bump and grid drops add to the block's own. The workload draws more at 1.2 GHz than at 1.1 GHz, so the figures below are those of the faster grade. The block's own drop, from the closing run of release 2.0 at the 1.2 GHz workload's power of 84.4 mW (TT), is:
+The limit is 3% per rail at 1.25 times the sustained-workload power, and the chip's package, bump and grid drops add to the block's own. The workload draws more at 1.2 GHz than at 1.1 GHz, so the figures below are those of the faster grade. The block's own drop on release 2.1's outline, from the closing run of commit 8c84ded at the 1.2 GHz workload's power of 53.96 mW (TT), is:
 
 .. list-table::
    :header-rows: 1
@@ -270,15 +270,15 @@ The limit is 3% per rail at 1.25 times the sustained-workload power, and the chi
      - At 1.25 times
      - Left to the chip of the 3%
    * - VDD
-     - 1.43% (10.0 mV)
-     - 1.78%
-     - 1.22% (8.5 mV)
+     - 1.78% (12.5 mV)
+     - 2.22%
+     - 0.78% (5.4 mV)
    * - VSS
-     - 1.90% (13.3 mV)
-     - 2.37%
-     - 0.63% (4.4 mV)
+     - 1.67% (11.7 mV)
+     - 2.09%
+     - 0.91% (6.4 mV)
 
-These are estimates, because the macro power rests on the typical-only views. At 1.25 times the workload's power a copy draws about 151 mA (105.5 mW), so the chip's path from the package to one copy's 12 VSS bumps must stay under about 29 mOhm in all, and to its 15 VDD bumps under about 56 mOhm.
+These are estimates, because the macro power rests on the typical-only views. Both worst points lie at a clock leaf in the channel beside bank a3. At 1.25 times the workload's power a copy draws about 96 mA (67.5 mW), about 16 mA on each of its 6 VSS bumps and 11 mA on each of its 9 VDD bumps, so the chip's path from the package to one copy's VSS bumps must stay under about 66 mOhm in all, and to its VDD bumps under about 56 mOhm.
 
 Power by mode
 ~~~~~~~~~~~~~
@@ -543,6 +543,39 @@ Changes for the chip from release 2.1
 - ``IDCODE`` is 0x20A7_0001 as in release 2.1, so the chip must know from its own revision which of the two layouts a copy carries.
 - The function, register map, port budgets, clocks, resets and the scan and BIST procedures do not change, and the layout carries no spare cells.
 
+Changes in the head from releases 2.1 and 3.0
+---------------------------------------------
+
+The head keeps both outlines and mends four faults of releases 2.1 and 3.0. Commit 8c84ded builds and signs off both layouts (see `Sources of the figures`_). For the chip it changes:
+
+- The core works from its own copy of the configuration registers, so a command completes with the configuration in force when its first beat was taken, through an APB reset alone or a configuration write after ``CTRL.ENABLE`` is cleared. Once ``ENABLE`` is set, ``cmd_ready`` rises at the sixth ``clk`` edge after the write (the seventh with synchronizer phase), and after a core reset with ``ENABLE`` 1 at the seventh edge at which ``rst_n`` is seen high, three edges later than before (:doc:`interface`, APB registers and Resets).
+- With ``ENABLE`` 0, ``STATUS.BUSY`` also reads 1 while ``cmd_ready`` is high, so that a command taken just after the write that clears ``ENABLE`` shows as busy until it completes.
+- The BIST results hold through a core reset until the TAP's synchronized ``DONE`` is seen low, so a capture that shows ``DONE`` always shows the run's results.
+- The ``func`` and ``bist`` timing views hold every BIST select copy, so they no longer carry the other mode's arcs into the macro input registers.
+- The bumps stand 50 um from their neighbours, 9 VDD and 6 VSS on release 2.1's outline and 8 and 8 on the square one (see `Bumps`_ and `Bumps of the derivative`_), and the M8 straps are 2.0 um wide at a 6 um pitch. The chip's bump array and each copy's place along x must follow, and the chip's path to each copy's bumps must allow for about 16 mA on each VSS bump of release 2.1's outline at 1.25 times the workload's power (see `Static drop`_).
+- Each layout's netlist, parasitics, GDS, scan definition and timing views are new, so scan patterns must be generated again. The 16 chains hold 786 flops each.
+- ``IDCODE`` stays 0x20A7_0001 and ``BUILD`` 0x1A70_0104, so the chip must know from its own revision whether a copy carries these changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (closing runs of 8c84ded)
+     - Release 2.1's outline
+     - Square outline
+   * - ``clk`` insertion delay, mean at SS / FF
+     - 253.7 / 155.8 ps
+     - 270.8 / 165.2 ps
+   * - ``pclk`` and ``tck`` insertion delay, mean at SS
+     - 241.0 and 245.1 ps
+     - 266.5 and 255.3 ps
+   * - Power at the sustained workload, TT, 1.2 / 1.1 GHz (estimate)
+     - 54.0 / 51.5 mW
+     - 53.9 / 51.4 mW
+   * - Static drop at the 1.2 GHz workload, VDD / VSS (estimate)
+     - 1.78% / 1.67%
+     - 1.77% / 1.57%
+
 Changes from release 2.0
 ------------------------
 
@@ -660,8 +693,10 @@ Sources of the figures
 
    * - Figures
      - Run
-   * - Outline, pin spans, fences, bump positions
-     - the floorplan and power grid scripts, unchanged since release 1.2, as measured on the routed layout of commit 2a2d80c; release 2.0's LEF pins compared with release 1.3's in its closing run
+   * - Outline, pin spans, fences
+     - the floorplan scripts, unchanged since release 1.2, as measured on the routed layout of commit 2a2d80c; release 2.0's LEF pins compared with release 1.3's in its closing run
+   * - Bump positions and the head's figures
+     - the power grid script and ``make bumps`` at commit 8c84ded, and the closing runs of that commit (``make signoff`` and ``make DERIVATIVE=square signoff``)
    * - Port budgets
      - constraints by mode and grade, and the locked limits of both grades
    * - Insertion delay and skew at the port registers

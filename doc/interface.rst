@@ -596,7 +596,7 @@ Start a run only with no template outstanding, and send no template from the req
      - IR ``1000``, DR ``{MASK, 0}``
      - clears ``RUN``, which clears ``DONE``, ``BUSY``, the results and the addresses
 
-``BUSY`` is 1 from the request until ``DONE``. From the request to ``DONE``, ``cmd_ready`` is low once any command already begun is complete, and ``tpl_ready`` is low while the March test runs. With ``ENABLE`` 1, ``cmd_ready`` rises again at the ``clk`` edge after ``DONE`` rises. ``DONE`` and the results hold until ``RUN`` is cleared.
+``BUSY`` is 1 from the request until ``DONE``. From the request to ``DONE``, ``cmd_ready`` is low once any command already begun is complete, and ``tpl_ready`` is low while the March test runs. With ``ENABLE`` 1, ``cmd_ready`` rises again at the ``clk`` edge after ``DONE`` rises. ``DONE`` and the results hold until ``RUN`` is cleared or the core is reset (see `During a run`_).
 
 During a run
 ~~~~~~~~~~~~

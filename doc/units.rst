@@ -225,12 +225,12 @@ Inside ``reference_store``, the interpolation port reads four consecutive words 
 Configuration and status
 ------------------------
 
-``apb_registers`` gives ``cfg`` (``cfg_t``, ``pclk`` domain, static while ``CTRL.ENABLE`` is 1) and ``ctrl_enable``. ``window_fetch`` reads ``cfg`` directly. ``ctrl_enable`` reaches the core through a ``sync_cell``. ``core_busy`` and ``axi_error`` reach ``apb_registers`` through ``sync_cell`` instances inside it, and the raw ``rst_n`` port through a third, so that it knows when the core is in reset.
+``apb_registers`` gives ``cfg`` (``cfg_t``, ``pclk`` domain, static while ``CTRL.ENABLE`` is 1) and ``ctrl_enable``. ``ctrl_enable`` reaches the core through a ``sync_cell``. The top level copies ``cfg`` into ``cfg_core`` while the synchronized enable is high and the core holds no command, and ``window_fetch`` reads only ``cfg_core``. Commands are accepted once the enable is still seen high two edges after the copy. ``core_busy``, ``busy_or_ready`` (``core_busy`` or the registered ``cmd_ready``) and ``axi_error`` reach ``apb_registers`` through ``sync_cell`` instances inside it, and the raw ``rst_n`` port through another, so that it knows when the core is in reset. ``STATUS.BUSY`` takes ``core_busy`` while ``CTRL.ENABLE`` is 1 and ``busy_or_ready`` while it is 0.
 
 BIST and TAP
 ------------
 
-``tap_controller`` gives ``bist_run`` and ``bist_mask`` (``tck`` domain). ``memory_bist`` synchronizes ``bist_run``, samples ``bist_mask`` once the synchronized ``bist_run`` has risen, and starts when ``core_idle`` is high. It drives ``bist_op`` to all twelve wrappers and collects their ``bist_fail`` bits into ``bist_result`` (``clk`` domain: done, busy, pass, fail flags and first failing addresses). ``tap_controller`` synchronizes ``done`` and ``busy`` and captures the rest once the synchronized ``done`` is high. ``bist_active`` (a run in progress or requested) closes ``cmd_ready``.
+``tap_controller`` gives ``bist_run`` and ``bist_mask`` (``tck`` domain). ``memory_bist`` synchronizes ``bist_run``, samples ``bist_mask`` once the synchronized ``bist_run`` has risen, and starts when ``core_idle`` is high. It drives ``bist_op`` to all twelve wrappers and collects their ``bist_fail`` bits into ``bist_result`` (``clk`` domain: done, busy, pass, fail flags and first failing addresses). ``tap_controller`` synchronizes ``done`` and ``busy`` and captures the rest once the synchronized ``done`` is high. It hands its synchronized ``done`` back, and ``memory_bist`` clears the results only once that is seen low in ``clk``, so they have no core reset. ``bist_active`` (a run in progress or requested) closes ``cmd_ready``.
 
 Reset synchronizers
 -------------------

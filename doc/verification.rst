@@ -184,8 +184,11 @@ The project's own scripts cover the targets that sign-off does not measure, and 
      - every register behind a port's logic is clocked within 30 ps of its clock's mean arrival, with the insertion delay, the macros' lead and the clock pins' slew reported, at SS and at FF; a register that the falling edge clocks, such as the TAP's 17 update flops, counts from that edge (design review S2)
      - routed layout with extracted parasitics
    * - Bump points
-     - the committed drop-analysis feed points are those of the frozen floorplan
+     - the committed drop-analysis feed points are those of the frozen floorplan, and no two bumps of either rail stand closer than 50 um
      - floorplan
+   * - BIST selects
+     - in ``func`` and ``bist``, none of the 96 BIST select copies (``bist_q``'s select bit and the copies for the request and each 16 bits of write data in the twelve wrappers) launches a timed path, and all 96 are found
+     - synthesized netlist in continuous integration, routed netlist in ``make signoff``
    * - Reset simulation
      - no handshake or status output is unknown after reset, with ``tck`` stopped, in a four-state simulation; then, with ``tck`` running, the TAP's 17 update flops keep their cleared values when ``trst_n`` is released at a falling edge of ``tck`` (design review E1)
      - synthesized netlist in continuous integration, routed netlist in ``make signoff``
@@ -199,14 +202,14 @@ The project's own scripts cover the targets that sign-off does not measure, and 
      - the March test run through the TAP passes on all twelve macros, with IDCODE, BYPASS, the run length and the result registers checked
      - stitched netlist in continuous integration, routed netlist in ``make signoff``
 
-Each is seen to fail on a bad input: the floorplan check on a layout with one reference macro turned round, on one with a bank register moved out of its channel, and after the clock tree on a copy with a taller die and on one whose small buffers and delay cells are swapped for BUFx16f to go over 52.5% (``make check-floorplan-cts-fault``), the congestion check on a route of the layout without M6 and M7 and on an empty report, the view checks on a Liberty view with one arc removed, on one with a wrong pin capacitance, on a LEF with one pin moved, on a comparison of the LEF's pins with release 1.3's after one pin is moved by a track, and after ``axi_rdata[5]`` and ``axi_rdata[7]`` are swapped, the pin order check on a copy with those two pins swapped and on one with ``cmd_data[64]`` moved 0.48 um down past its neighbours, and on a SCANDEF with two flops swapped, the reset check on a netlist whose TDO register has lost its clear and on one whose ``RUN`` flop's data input is tied to 1 (both in ``make reset-sim``), the TAP testbench on a copy of ``tap_controller`` with the update moved back to the rising edge (in ``make tap-sim``), the shift simulation on a chain cut at flop 300 of chain 5, the BIST simulation on a copy of the 256x64 model with bit 17 of word 0x5a stuck at 1 in macro 6 alone (which must fail with that macro and address only), and the skew check at a bound of 5 ps. The bump check fails on a copy of the points with one point moved (``make check-bumps-fault``). The drop analysis itself found the stale points of the earlier outline on no strap.
+Each is seen to fail on a bad input: the floorplan check on a layout with one reference macro turned round, on one with a bank register moved out of its channel, and after the clock tree on a copy with a taller die and on one whose small buffers and delay cells are swapped for BUFx16f to go over 52.5% (``make check-floorplan-cts-fault``), the congestion check on a route of the layout without M6 and M7 and on an empty report, the view checks on a Liberty view with one arc removed, on one with a wrong pin capacitance, on a LEF with one pin moved, on a comparison of the LEF's pins with release 1.3's after one pin is moved by a track, and after ``axi_rdata[5]`` and ``axi_rdata[7]`` are swapped, the pin order check on a copy with those two pins swapped and on one with ``cmd_data[64]`` moved 0.48 um down past its neighbours, and on a SCANDEF with two flops swapped, the reset check on a netlist whose TDO register has lost its clear and on one whose ``RUN`` flop's data input is tied to 1 (both in ``make reset-sim``), the TAP testbench on a copy of ``tap_controller`` with the update moved back to the rising edge (in ``make tap-sim``), the shift simulation on a chain cut at flop 300 of chain 5, the BIST simulation on a copy of the 256x64 model with bit 17 of word 0x5a stuck at 1 in macro 6 alone (which must fail with that macro and address only), and the skew check at a bound of 5 ps. The bump check fails on a copy of the points with one point moved and on one with a VDD bump moved 35.4 um from its neighbours (``make check-bumps-fault``), and the select check on constraints that hold only ``bist_q``'s select bit, where 84 of the 96 copies launch a timed path (``make check-mode-selects``). The drop analysis itself found the stale points of the earlier outline on no strap.
 
 The block is flat, with one level, so there is no hierarchy to time flat. Its own Liberty views are checked against flat timing of the block as above. Two ports are compared in a stated way: ``rst_n`` and ``scan_in[0]`` reach registers of another clock under ``set_max_delay -ignore_clock_latency``, whose latency a view's check arc holds, so their arcs alone are compared, and a recovery check from an unbuffered input can read up to the chip driver's delay into a lumped pin capacitance pessimistic in the view, which the check prints.
 
 Gaps
 ----
 
-Faults are injected only by holding single cells of the macro models at a fixed value on read, so coupling and address-decoder faults are not modelled, and macros 0 to 2, 4, 6 to 8 and 10 never fail in the testbench (macro 6 fails in the gate-level BIST simulation's fault case). The bounds on macro accesses are checked only in the runs without a BIST run or a core reset, because a March test and a refill after a reset break the tie between read phases and CUs. The ``trst_n`` abort at the end of a run in ``+test=bist`` reaches the abort of the last compares, but its results at the ports are the same as those of a run that completes and is cleared at once, so no check tells the two apart. The workload's picture is 96x64 samples, and several of its CUs touch the border and need fewer read beats than a CU inside a large picture. Its ``stream_cycles`` is therefore lower than such a stream would give.
+Faults are injected only by holding single cells of the macro models at a fixed value on read, so coupling and address-decoder faults are not modelled, and macros 0 to 2, 4, 6 to 8 and 10 never fail in the testbench (macro 6 fails in the gate-level BIST simulation's fault case). The bounds on macro accesses are checked only in the runs without a BIST run or a core reset, because a March test and a refill after a reset break the tie between read phases and CUs. The ``trst_n`` abort at the end of a run in ``+test=bist`` reaches the abort of the last compares, but its results at the ports are the same as those of a run that completes and is cleared at once, so no check tells the two apart. The core resets around ``BIST_STATUS`` captures follow passing March runs only, so ``BIST_ADDR`` is checked there only as 0, and a failing run across a core reset is not tested. The testbench's RTL runs do not see a register left unknown after power-up, which only the four-state gate-level simulations and sign-off's gate-level runs from random starts can show. The workload's picture is 96x64 samples, and several of its CUs touch the border and need fewer read beats than a CU inside a large picture. Its ``stream_cycles`` is therefore lower than such a stream would give.
 
 Besides the rising-edge ``tap_tdo``, the TAP differs from IEEE 1149.1 in the manufacturer field of ``IDCODE``, which is 0 and no JEDEC code (:doc:`interface`). Releases 1.0 to 1.2 also loaded the instruction register and ``BIST_CTRL`` at the rising edge that leaves Update-IR or Update-DR. That difference was found while the gate-level BIST testbench was written, and release 1.3 removed it.
 
